@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# ci.mk : checks run on every landing
+# -----------------------------------------------------------------------------
+
+CI_OUT  := $(BUILD)/ci
+CI_JOBS ?= 8
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-flow ci-early
+
+# Bench, design rules and mutants, on the RTL
+ci-function:
+	signoff run signoff/xbar_bank.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/bank_function
+	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+
+# Constraints and taps before routing: the partition on its placed database, the top on its netlist
+ci-early: $(BUILD)/xbar_bank/4_gpl.odb $(BUILD)/xbar_tile/1_synth.v
+	signoff run signoff/xbar_bank.toml -j $(CI_JOBS) --early $(BUILD)/xbar_bank/4_gpl.odb --out $(CI_OUT)/bank_early
+	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) --early $(BUILD)/xbar_tile/1_synth.v --out $(CI_OUT)/tile_early

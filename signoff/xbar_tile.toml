@@ -1,0 +1,66 @@
+# -----------------------------------------------------------------------------
+# xbar_tile.toml : sign-off configuration of the tile top level
+# -----------------------------------------------------------------------------
+
+include = "signoff/xbar_tile.limits.toml"
+design  = "designs/xbar_tile.json"
+patience = 8
+
+[files]
+synth = "build/xbar_tile/1_synth.v"
+odb   = "build/xbar_tile/final.odb"
+gds   = "build/xbar_tile/final.gds"
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/xbar_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/xbar_tile_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Macros and the hardened partition
+# -----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/sram_probe_pkg.sv", "rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name   = "xbar_bank"
+lef    = "build/xbar_bank/xbar_bank.lef"
+gds    = "build/xbar_bank/final.gds"
+lib    = { slow = "build/xbar_bank/xbar_bank_SS.lib", typical = "build/xbar_bank/xbar_bank_TT.lib", fast = "build/xbar_bank/xbar_bank_FF.lib" }
+report = "build/signoff/xbar_bank/report.json"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["presetn", "rst_n"]
+reason = "reset state of each domain shown to the other through two-flop synchronizers"
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
