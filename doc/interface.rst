@@ -171,7 +171,8 @@ different inputs to one output are ordered by the allocator (high priority first
 
 A cell on cout_*[i] occupies one cell time. Beat b is valid at the edge of phase 4 + b at which the tile below samples
 it (the first beat at phase 4, the last at phase 3 of the next cell time). Beat 0 carries cout_soc[i] = 1. All
-eight beats carry cout_valid[i] = 1. Outside a cell cout_valid[i] and cout_soc[i] are 0.
+eight beats carry cout_valid[i] = 1, except in the case of a broken transit cell below. Outside a cell cout_valid[i]
+and cout_soc[i] are 0.
 
 The header of a local cell leaves with its stamp field set by the bank that stored it, its reserved bits zero and a
 new CRC. The header of a transit cell leaves as it arrived.
@@ -181,8 +182,13 @@ new CRC. The header of a transit cell leaves as it arrived.
 
 tin_*[i] follows the same timing: beat 0 with tin_soc[i] = 1 is sampled at phase 4, beats 1 to 7 at phases 5 to 3.
 The first transit start of cell that the tile accepts after reset is sampled at edge R + 12. A transit cell with a
-bad header CRC, a misaligned start, or broken framing is dropped and counts once in BANK_TIN_ERR. A misaligned start
-also breaks a transit cell in progress.
+bad header CRC or a misaligned start is dropped and counts once in BANK_TIN_ERR. A misaligned start also breaks a
+transit cell in progress.
+
+A transit cell whose framing breaks (tin_valid[i] low at beat 1 to 7, or tin_soc[i] high at beat 1 to 7) counts once
+in BANK_TIN_ERR. If it has not started on cout, it is dropped. If it has already started on cout, because a transit
+cell can be chosen as soon as its header is in, it is sent on with cout_valid[i] low from the first missing beat, so
+that the tile below drops it in turn; it then also counts in BANK_TX.
 
 5.3 NACK
 --------
@@ -246,7 +252,8 @@ no effect. Byte addresses are word aligned; paddr[1:0] are ignored.
 ----------------
 
 The registers are listed below. Counters are 16 bits wide, wrap at 65535, read as zero in bits 31:16, and may be
-written to set their value. An event in the same clk cycle as the write is added to the written value.
+written to set their value. Events in the clk cycle in which the write takes effect are added to the written value, so
+no event is lost.
 
 =================  ====================  ====  =============================================================
 Address            Name                  Type  Fields
@@ -282,7 +289,9 @@ from the next cell time. Changing the column in mid-traffic is allowed and loses
 
 rst_n resets the whole clk domain: input buffers, banks, allocator, configuration and counters. It is sampled at
 every clk edge. From the 8th edge after the first edge that samples rst_n low until edge R + 8, the tile holds
-row_credit, cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any row or transit port. Cells in
+row_credit, cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any row or transit port. nack_out
+falls after edge R + 8, so a tile above that obeys it starts its first transit cell at edge R + 20 at the earliest;
+a start at edge R + 12 is accepted all the same. Cells in
 the tile when rst_n falls are lost, and a cell on cout may be cut short. After rst_n rises, CFG reads 0 and every
 counter reads 0.
 
@@ -315,7 +324,7 @@ High cell arrives with no free cell, low tail is sent  The low tail is sent in f
                                                        that is not being sent is pushed out instead
 Enqueue and dequeue of the only cell of a queue        The dequeued cell is sent and the new cell becomes the head
 A local and a transit head tie in priority and stamp   Tie counter, section 5.4
-APB write to a counter in a cycle with its event       Written value plus one
+APB write to a counter in a cycle with its events      Written value plus the events of that cycle
 CFG column written while a cell is being checked       The cell uses the column in force at its header check
 rst_n alone                                            Section 7.1. APB interface state is kept.
 presetn alone                                          Section 7.2. Cells, configuration and counters are kept.

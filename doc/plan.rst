@@ -1,0 +1,107 @@
+==================================
+Pokeweed-XBAR design specification
+==================================
+
+1 Design
+========
+
+Pokeweed-XBAR is one tile of a 4x4 crosspoint fabric: an 8x8 buffered crossbar for 64-byte cells in ASAP7, clocked at
+1.0375 GHz (963.8 ps). Eight input ports take cells from the chip's row retiming station, check them and store them
+in their own input buffers. In every cell time of eight cycles an allocator moves head cells over two crossbar planes
+into eight output banks. Each bank is a hardened partition (xbar_bank) that serves one output column. It stores up to
+128 cells, takes cells from the tile above over the transit link, and sends the oldest head cell to the tile below.
+The top level (xbar_tile) holds the input ports, the allocator, the crossbar, the spine write buses, the APB
+registers and the reset distribution.
+
+Arbitration follows the scalable distributed arbitration of Oki et al., "A 10-Gb/s (1.25 Gb/s x 8) 4 x 2
+0.25-um CMOS/SIMOX ATM Switch Based on Scalable Distributed Arbitration" (IEEE Journal of Solid-State Circuits, vol.
+34, no. 12, December 1999), Section III; the two planes follow the
+tandem-crosspoint scheme of the same paper, Section IV; the linked-list buffer control follows Siegel et al., "Design
+of a Single-Chip ATM Switching Element", Section 4.3. The ports, cell timing and registers are specified in
+"Pokeweed-XBAR ports and registers". This document gives the internal structure and the numbers derived from it.
+
+The tile carries 8 x 512 bits x 1.0375 GHz / 8 = 531.2 Gb/s when every output sends one cell per cell time.
+
+2 Units
+=======
+
+The top level holds the units below.
+
+==========  =====  ========================================================================================
+Unit        Count  Function
+==========  =====  ========================================================================================
+in_port     8      Input register, framing and CRC check, local filter, FIFO of 8 cells in its 64x64 buffer,
+                   route byte and priority of all buffered cells in flops, credit return
+alloc       1      Plane 0 then plane 1 grants per cell time, high priority first, then round robin
+xbar        1      Two planes of eight registered 8:1 multiplexers
+wbus        8      Two spine stages of both write buses of one bank, and two return stages of its accept flags
+apb_regs    1      APB slave, configuration, event counters, clock-domain handshake
+rst_dist    1      Registered reset distribution for clk and pclk, reset status across the domains
+==========  =====  ========================================================================================
+
+Each partition holds the units below.
+
+==========  ========================================================================================
+Unit        Function
+==========  ========================================================================================
+bank_wr     Plane input registers, stamp and CRC rewrite, free-cell allocation, beat writes
+qmgr        Free list and high and low queues as linked lists in the two 64x28 SRAMs, push-out
+cellbuf     Four 256x64 cell SRAMs, striped by beat
+transit     Flop buffer of TRANSIT_DEPTH = 3 cells for the transit link, NACK generation
+out_arb     Choice among the four heads, cell output
+==========  ========================================================================================
+
+3 Memories
+==========
+
+Every memory is an ASAP7 platform macro behind a wrapper, one wrapper module per macro type. Each wrapper has its
+own behavioural model with the pins of the macro's LEF, in which a write replaces the word.
+
+===================  =====  ============  ==============================================================
+Macro                Count  Use           Organization
+===================  =====  ============  ==============================================================
+fakeregfile_64x64    8      Input buffer  8 cells of 8 beats, word {slot, beat}; both clocks on clk
+fakeram_256x64       32     Cell buffer   128 cells, beat b in SRAM b mod 4 at word {cell, b[2]}
+fakeram7_64x28       16     Descriptors   Cell k in SRAM k[6] at word k[5:0]: next, prev, stamp, prio, queued
+===================  =====  ============  ==============================================================
+
+The SRAMs have a typical timing view only. Timing derates on them are 10%, against 5% on cells and nets, and every
+figure that rests on their model is an estimate.
+
+4 Clocks, resets and modes
+==========================
+
+The clocks are listed below.
+
+=====  ======  ==========  =======  ===============================
+Clock  Port    func        shift    Notes
+=====  ======  ==========  =======  ===============================
+clk    clk     963.8 ps    10 ns    Main clock
+pclk   pclk    5 ns        10 ns    APB, asynchronous to clk
+=====  ======  ==========  =======  ===============================
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and
+FF. rst_n and presetn are synchronous inputs timed like data, because every tile of the fabric must leave reset in the
+same cycle. Each is registered at its pin and distributed through a timed register tree. Every flop has a synchronous
+reset, since the ASAP7 scan flops have no reset pin, and every clock-gate enable is open during reset.
+
+In func, scan_en and test_mode are 0. In shift both are 1 and both clocks run at 10 ns. Scan is full scan; the clock
+gates are ICGx1 cells whose SE pin is driven by scan_en.
+
+5 Sizing
+========
+
+TRANSIT_DEPTH is 3. A depth of 2 loses an output slot whenever a local cell delays a backlogged transit stream (a
+local cell, then two held transit cells, then an empty buffer while the next transit cell is still arriving), so the
+depth is not used to adjust the cell count. The cell counts measured at synthesis are recorded in the runs table
+against the planned 20,000 cells per partition and 16,000 for the top's own logic.
+
+6 Limits of the design
+======================
+
+A low transit cell that waits in the transit buffer while local high cells fill the output holds its slot, and once
+low transit cells fill the buffer, NACK also stops high cells in the tile above. A single NACK wire cannot tell the
+priorities apart, so this case remains.
+
+A cell that waits 2048 or more stamp steps compares as younger than a new cell. With g = 0 that is 2048 cell times
+(about 15.8 us); with g = 4 it is 32,768 cell times.
