@@ -233,8 +233,8 @@ move the stamps of one tile against another.
 
 A bank holds 128 cells. The allocator grants a low-priority cell only while the bank signals room for it, so a low
 cell is never lost for lack of space. When a high-priority cell arrives and no cell is free, the low-priority cell
-that was queued last is removed and counted in BANK_PUSHOUT, unless it is being sent in that cell time. A pushed-out
-cell never appears on cout.
+that was queued last is removed and counted in BANK_PUSHOUT. Push-out acts before the output choice of the same cell
+time, so a cell that has been chosen for sending is never pushed out. A pushed-out cell never appears on cout.
 
 6 APB interface
 ===============
@@ -320,8 +320,10 @@ The outcome wherever two requests meet on one resource is listed below.
 Case                                                   Outcome
 =====================================================  =================================================================
 Both planes grant cells to one bank in a cell time     Both cells are stored. The plane 0 cell is queued first.
-High cell arrives with no free cell, low tail is sent  The low tail is sent in full, and the last queued low cell
-                                                       that is not being sent is pushed out instead
+High cell arrives with no free cell                    Push-out acts before the output choice of the same cell
+                                                       time, so the cell that is sent is never pushed out. A
+                                                       push-out that empties the low queue leaves the choice
+                                                       to the other heads.
 Enqueue and dequeue of the only cell of a queue        The dequeued cell is sent and the new cell becomes the head
 A local and a transit head tie in priority and stamp   Tie counter, section 5.4
 APB write to a counter in a cycle with its events      Written value plus the events of that cycle
