@@ -79,11 +79,22 @@ Bits     Field  Use
 =======  =====  =====================================================================================
 
 Each queue keeps its head and tail in flops: head cell, head next and head stamp, and tail cell, tail prev and
-tail stamp, with a cell count. A queue of one cell is described by its tail flops alone, and its head cell equals
-its tail cell. The descriptor of a queued cell is written when the cell stops being the tail, so the word in SRAM is
-complete for every queued cell except the tail, whose word is in flops. An enqueue therefore costs one write (the old
-tail's word, now with its next field), a dequeue one read (the word of the new head), and a push-out one read (the
-word of the new tail).
+tail stamp, with a cell count. The head cell flop is valid whenever the queue is not empty, including a queue of one
+cell, in which it names the same cell as the tail cell flop. Head next and head stamp are valid only while the queue
+holds two cells or more, and the head stamp of a queue of one cell is taken from the tail stamp flop.
+
+The cell that a dequeue frees and whose beats are read for cout is always the one named by the head cell flop, never
+one taken from the tail flops. A push-out never changes the head cell flop, whereas the tail flops are refilled from
+a descriptor read as late as BP 4 (section 5.3). If a low queue of three cells has its head chosen while high cells
+on both planes push out the other two, the tail cell flop at BP 2 still names the cell that plane 1 is writing, and
+a dequeue taken from it would send and free the wrong cell and lose the head. A bank of 128 cells cannot reach this
+case through its pins, because with F = 0 and the high queue empty it holds at least 126 low cells, but a bank with
+fewer cells (as in the queue model) can, and the rule costs nothing.
+
+The descriptor of a queued cell is written when the cell stops being the tail, so the word in SRAM is complete for
+every queued cell except the tail, whose word is in flops. An enqueue therefore costs one write (the old tail's word,
+now with its next field), a dequeue one read (the word of the new head), and a push-out one read (the word of the new
+tail).
 
 3.2 Access schedule
 -------------------
@@ -174,13 +185,20 @@ Each of the high and low queues is a linked list in arrival order. A cell is enq
 previous cell time) or BP 6 (plane 1's cell) only if all eight of its beats arrived valid. An enqueue of cell X into
 queue q does the following:
 
-* If q is empty, X becomes head and tail. Nothing is written.
+* If q is empty, the head cell and tail cell flops are both loaded with X, and the tail stamp with X's stamp.
+  Nothing is written.
 * Otherwise the tail's word is written with next = X (slot 6 or 7), X becomes the tail with prev set to the old
   tail, and if q held one cell its head next is set to X and its head stamp to the old tail's stamp.
 
-A dequeue at BP 2 makes head next the new head. If the queue then holds two cells or more, the new head's word is
-read in slot 2 and loaded at BP 3. If it holds one cell, the head is the tail, whose stamp is already in flops. If
-it holds none, the queue is empty.
+The decision at BP 1 registers the index of the chosen local cell from the head cell flop of its queue. A dequeue at
+BP 2 frees that cell, and the cell SRAM reads of section 7.3 use the same index. The head cell flop cannot change
+between the head registers of BP 7 and the dequeue, because enqueues come at BP 5 and BP 6 and a push-out leaves it
+alone. The dequeue then acts on the count as it stands after any push-out of the cell time:
+
+* Three cells or more: head next becomes the head cell, and its word is read in slot 2 (issued at BP 1) and loaded
+  into head next and head stamp at BP 3.
+* Two cells: head next becomes the head cell. It is now also the tail, so its stamp is already in flops.
+* One cell: the queue becomes empty, and its flops are ignored until the next enqueue loads them.
 
 5.2 Bypasses
 ------------
@@ -194,8 +212,12 @@ Enqueue into an empty queue                             Head and tail flops load
 Dequeue of the only cell, enqueue in the same cell      The dequeue at BP 2 empties the queue, and the
 time                                                    enqueue at BP 5 or BP 6 then loads head and tail
 Enqueue behind a queue of one cell                      Head next and head stamp set by the enqueue
-Dequeue that leaves one cell                            Head is the tail; stamp taken from the tail flops
-Dequeue or push-out of the only cell                    Count reaches 0; head and tail flops are ignored
+Dequeue that leaves one cell                            Head cell loaded from head next, stamp taken from
+                                                        the tail stamp flop
+Push-out that leaves one cell                           Head cell flop unchanged, so a dequeue in the same
+                                                        cell time takes the right cell before the tail
+                                                        flops are refilled
+Dequeue or push-out of the only cell                    Count reaches 0, and head and tail flops are ignored
 ======================================================  ==================================================
 
 5.3 Push-out
@@ -209,6 +231,9 @@ once, the tail cell becomes the old tail's prev, and that cell's word is read to
 * Push-out by B at BP 1 after one by A: slot 1 returns the prev of the cell that B removes, which becomes the tail
   at BP 2, and slot 3 reads its word, loaded at BP 4.
 * Push-out by B alone: the tail moves to the tail's prev at BP 1, and slot 3 reads its word, loaded at BP 4.
+
+Until these loads the tail flops may name a removed cell or carry its prev and stamp. A push-out never changes the
+head cell flop, which is why the dequeue takes its cell from there (section 3.1).
 
 A cell chosen for sending is dequeued at BP 2 of its cell time, so it is never in the low queue when a later cell
 arrives. A push-out in the cell time of a decision acts before that decision. If a push-out leaves the low queue
@@ -282,7 +307,8 @@ after any value above n - 1 that a change of cfg_pos has left.
 ------------
 
 The chosen cell's beat b is read at BP b + 2 (cell SRAM b mod 4, or the transit slot), registered at BP b + 3, and
-loaded into the cout register at BP b + 4, so that the tile below samples beat 0 at tile phase 4. cout_soc is 1 with
+loaded into the cout register at BP b + 4, so that the tile below samples beat 0 at tile phase 4. A local cell is
+read at the index that the decision took from the head cell flop (section 5.1). cout_soc is 1 with
 beat 0. cout_valid is 1 on all eight beats of a local cell and on every beat of a transit cell up to its first
 missing beat (section 8.4). cout_data holds its last value outside a cell.
 
@@ -430,8 +456,8 @@ R + 8.
 12 Assertions
 =============
 
-The RTL carries the following immediate assertions. Yosys reads them as $check cells, which synthesis must remove
-before mapping.
+The RTL carries the following immediate assertions. Synthesis reads the RTL with assertions ignored, so the netlist
+holds no $check cells.
 
 =====================================================  =========
 Check                                                  Unit
