@@ -143,7 +143,7 @@ Otherwise                                 Stored and sent to every local output 
 ========================================  ==================================================  ===============
 
 A stored cell whose framing breaks after the header (row_valid[i] low at beat 1 to 7, or row_soc[i] high at beat 1
-to 7) is a broken cell. It increments IN_FRAME once. It is still sent to every output that it names, with valid low
+to 7) is a broken cell. It has counted in IN_CELLS when it was stored, and increments IN_FRAME once. It is still sent to every output that it names, with valid low
 on the write bus from the first missing beat, and every bank that receives it frees it without queueing it and
 increments BANK_BROKEN. It never appears on cout. A beat with row_valid[i] low at beats 1 to 7 of a broken cell is
 not stored, and the cell's later beats are ignored.
@@ -160,7 +160,8 @@ one per cycle. A pulse is never returned for a start of cell sampled before edge
 4.4 Order
 ---------
 
-Cells of one input port that are stored are delivered to each output in the order in which they arrived. Cells from
+Cells of one input port and one priority that are stored are delivered to each output in the order in which they
+arrived. A high cell may overtake an earlier low cell of the same input. Cells from
 different inputs to one output are ordered by the allocator (high priority first, then round robin).
 
 5 Column ports
@@ -186,9 +187,11 @@ bad header CRC or a misaligned start is dropped and counts once in BANK_TIN_ERR.
 transit cell in progress.
 
 A transit cell whose framing breaks (tin_valid[i] low at beat 1 to 7, or tin_soc[i] high at beat 1 to 7) counts once
-in BANK_TIN_ERR. If it has not started on cout, it is dropped. If it has already started on cout, because a transit
-cell can be chosen as soon as its header is in, it is sent on with cout_valid[i] low from the first missing beat, so
-that the tile below drops it in turn; it then also counts in BANK_TX.
+in BANK_TIN_ERR and never in BANK_TIN. The output choice for a cell time is made at the edge of phase 0 before its
+first cout beat. A transit cell whose break is sampled before that edge (beats 1 to 3) is never chosen and is
+dropped. A cell already chosen when its break is sampled (beats 4 to 7), because a transit cell can be chosen as
+soon as its header is in, is sent on with cout_valid[i] low from the first missing beat, so that the tile below drops
+it in turn. Such a cell also counts in BANK_TX.
 
 5.3 NACK
 --------
@@ -211,11 +214,16 @@ cell of the local high queue, the oldest of the local low queue, the oldest high
 transit cell. A transit cell can be chosen once its header has been sampled, so a cell whose header arrived at phase 4
 can leave at phase 4 of the next cell time.
 
-High priority goes first. Among the heads of equal priority the older stamp wins. Stamp a is older than stamp b when
-(b - a) mod 4096 lies between 1 and 2047, so a difference of 2048 or more counts as a wrap and a cell that waited
-longer than 2047 stamp steps compares as younger. At equal stamps a tie counter selects: it runs from 0 to n - 1
-(n = CFG.position + 1), and at 0 the local cell is chosen and otherwise the transit cell. The counter advances at
-every tie between a local and a transit head, and is reset to 0 by rst_n.
+High priority goes first. Among the heads of equal priority the local queue and the transit buffer each offer their
+oldest cell, with local stamp l and transit stamp t. The local cell is chosen when it is older, that is when
+(t - l) mod 4096 lies between 1 and 2047. At equal stamps a tie counter selects. In every other case, including
+stamps exactly 2048 apart, the transit cell is chosen. A difference of 2048 or more therefore counts as a wrap, and a
+cell that waited longer than 2047 stamp steps compares as younger.
+
+The tie counter runs from 0 to n - 1 (n = CFG.position + 1) and then back to 0. At 0 the local cell is chosen and
+otherwise the transit cell. It advances each time a cell is sent on a tie between a local and a transit head, and is
+reset to 0 by rst_n. If the position is lowered below the count, the next tie takes the transit cell and returns the
+counter to 0.
 
 Within one priority the local queue and the transit buffer each keep arrival order. A low transit cell never holds
 back a high transit cell.
@@ -340,4 +348,6 @@ First cycle after presetn                              Setup phase at Q + 1
 The write latency of a cell is counted from the edge that samples its beat 0 at a row pin to the edge at which beat 0
 is written into the cell SRAM of a bank. In an idle tile, for a cell that starts at phase 0 and is granted on plane 0,
 it is 8 cycles for every one of the eight banks, counting both the sampling edge e0 and the writing edge e0 + 7. A cell
-granted on plane 1 is written one cycle later.
+granted on plane 1 is written one cycle later. A local cell granted in cell time k is queued after its last beat is
+written, and can leave on cout at the earliest in cell time k + 3 (its beat 0 on cout at the phase 4 edge of that
+cell time).

@@ -7,9 +7,10 @@ package xbar_ref_pkg;
   // ===========================================================================
   // Constants
   // ===========================================================================
-  localparam int NPORT       = 8;
   localparam int TRANSIT_LAG = 8;
-  // Edges from a beat-0 write in a bank until the cell is taken as queued
+  // The interface gives no time from a bank write to the queue, so the output
+  // choice checks take a local cell as queued only three cell times after its
+  // beat-0 write.
   localparam int QUEUED_LAG  = 24;
 
   localparam bit [11:0] A_ID           = 12'h000;
@@ -35,7 +36,6 @@ package xbar_ref_pkg;
   typedef enum int {
     OC_NONE,
     OC_STORED,
-    OC_MISALIGNED,
     OC_CRC,
     OC_IGNORED,
     OC_OVERFLOW,
@@ -221,7 +221,6 @@ package xbar_ref_pkg;
     longint      idle_slots[8][$];
 
     int          next_id;
-    int          ambiguous_column;
 
     function new();
       next_id = 32'h0100_0000;
@@ -274,7 +273,6 @@ package xbar_ref_pkg;
       end
       by_route.delete();
       counter.delete();
-      ambiguous_column = 0;
     endfunction
 
     function void set_release(longint release_edge);
@@ -417,7 +415,6 @@ package xbar_ref_pkg;
       mine = local_byte(entry.beat[0][31:0], columns[0]);
       foreach (columns[i]) begin
         if (local_byte(entry.beat[0][31:0], columns[i]) != mine) begin
-          ambiguous_column++;
           fail($sformatf("bench: cell %0d on port %0d checked while the column changes, routes differ", entry.id, port));
         end
       end
