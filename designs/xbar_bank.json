@@ -17,11 +17,6 @@
       "port": "clk",
       "period_ns": 0.9638,
       "target_ns": 0.9638
-    },
-    {
-      "port": "pclk",
-      "period_ns": 5.0,
-      "target_ns": 5.0
     }
   ],
   "reset": {

@@ -71,6 +71,13 @@ output_pct = [0.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 8.0
 
+# Clock pins, driven like the other inputs
+[[timing.port]]
+name    = ["clk"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
 # -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------

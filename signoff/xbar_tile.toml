@@ -24,6 +24,17 @@ name = "shift"
 sdc  = ["constraints/xbar_tile_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Clock pins
+# -----------------------------------------------------------------------------
+
+# Clock pins, driven like the other inputs
+[[timing.port]]
+name    = ["clk", "pclk"]
+modes   = ["func"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# -----------------------------------------------------------------------------
 # Macros and the hardened partition
 # -----------------------------------------------------------------------------
 
