@@ -77,7 +77,8 @@ module alloc (
   logic [7:0] cand1 [8];
   logic [7:0] pick0 [8];
   logic [7:0] pick1 [8];
-  logic [7:0] from_ptr [8];
+  logic [7:0] from_ptr0 [8];
+  logic [7:0] from_ptr1 [8];
 
   always_comb begin
     for (int j = 0; j < 8; j++) begin
@@ -93,8 +94,8 @@ module alloc (
       end
       cand0[j] = (high0 != 8'd0) ? high0 : low0;
       cand1[j] = (high1 != 8'd0) ? high1 : low1;
-      pick0[j] = rr_pick(cand0[j], from_ptr[j]);
-      pick1[j] = rr_pick(cand1[j], from_ptr[j]);
+      pick0[j] = rr_pick(cand0[j], from_ptr0[j]);
+      pick1[j] = rr_pick(cand1[j], from_ptr1[j]);
     end
   end
 
@@ -102,26 +103,29 @@ module alloc (
   // Grant registers
   // ---------------------------------------------------------------------------
   // Plane 0 is registered at phase 2 and plane 1 at phase 3. Each is held for
-  // the eight beats of its slot. Both planes share one pointer per output.
+  // the eight beats of its slot. Each plane keeps its own pointer per output.
+  // A shared pointer would follow a high input that wins plane 0 in every cell
+  // time, and plane 1 would then serve the same low input each time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int j = 0; j < 8; j++) begin
         grant0[8*j +: 8] <= 8'd0;
         grant1[8*j +: 8] <= 8'd0;
-        from_ptr[j]      <= 8'hFF;
+        from_ptr0[j]     <= 8'hFF;
+        from_ptr1[j]     <= 8'hFF;
       end
     end else if (phase == 3'd1) begin
       for (int j = 0; j < 8; j++) begin
         grant0[8*j +: 8] <= pick0[j];
         if (pick0[j] != 8'd0) begin
-          from_ptr[j] <= next_from(pick0[j]);
+          from_ptr0[j] <= next_from(pick0[j]);
         end
       end
     end else if (phase == 3'd2) begin
       for (int j = 0; j < 8; j++) begin
         grant1[8*j +: 8] <= pick1[j];
         if (pick1[j] != 8'd0) begin
-          from_ptr[j] <= next_from(pick1[j]);
+          from_ptr1[j] <= next_from(pick1[j]);
         end
       end
     end

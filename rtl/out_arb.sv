@@ -134,24 +134,32 @@ module out_arb #(
   end
 
   pick_t high_pick;
+  pick_t high_local;
   pick_t low_pick;
   pick_t low_pick_alone;
-  pick_t pick_all;
-  pick_t pick_alone;
+  pick_t low_local;
 
   assign high_pick      = choose(hh_v, hh_s, th_v, th_s, th_n, 1'b1, tie_count == 2'd0);
+  assign high_local     = choose(hh_v, hh_s, 1'b0, th_s, th_n, 1'b1, tie_count == 2'd0);
   assign low_pick       = choose(lh_v, lh_s, tl_v, tl_s, tl_n, 1'b0, tie_count == 2'd0);
   assign low_pick_alone = choose(1'b0, lh_s, tl_v, tl_s, tl_n, 1'b0, tie_count == 2'd0);
-  assign pick_all       = high_pick.valid ? high_pick : low_pick;
-  assign pick_alone     = high_pick.valid ? high_pick : low_pick_alone;
+  assign low_local      = choose(lh_v, lh_s, 1'b0, tl_s, tl_n, 1'b0, tie_count == 2'd0);
 
   // ---------------------------------------------------------------------------
   // Pick and decision
   // ---------------------------------------------------------------------------
-  // Picks are registered at BP 0. The decision at BP 1 takes the pick without
-  // the local low head when a push-out at BP 0 or BP 1 emptied the low queue.
-  pick_t       pick_q;
-  pick_t       pick_alone_q;
+  // Picks are registered per class at BP 0. The decision at BP 1 takes the low
+  // pick without the local low head when a push-out at BP 0 or BP 1 emptied
+  // the low queue. A transit head that the transit buffer no longer offers at
+  // BP 1 is a cell in progress whose framing broke at beat 1 to 3, and the
+  // class then falls back to its local head.
+  pick_t       high_q;
+  pick_t       high_local_q;
+  pick_t       low_q;
+  pick_t       low_alone_q;
+  pick_t       low_local_q;
+  pick_t       high_now;
+  pick_t       low_now;
   pick_t       chosen;
   logic        nack_q;
   logic        send;
@@ -161,14 +169,37 @@ module out_arb #(
   logic [SLOT_W-1:0] dec_slot;
   logic [6:0]  dec_cell;
 
-  assign chosen = lo_keep ? pick_q : pick_alone_q;
-  assign send   = live && !nack_q && chosen.valid;
+  always_comb begin
+    high_now = high_q;
+    if (high_q.valid && !high_q.local_cell && !th_valid) begin
+      high_now = high_local_q;
+    end
+
+    if (lo_keep) begin
+      low_now = low_q;
+      if (low_q.valid && !low_q.local_cell && !tl_valid) begin
+        low_now = low_local_q;
+      end
+    end else begin
+      low_now = low_alone_q;
+      if (low_alone_q.valid && !tl_valid) begin
+        low_now = '0;
+      end
+    end
+
+    chosen = high_now.valid ? high_now : low_now;
+  end
+
+  assign send = live && !nack_q && chosen.valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nack_q       <= 1'b1;
-      pick_q       <= '0;
-      pick_alone_q <= '0;
+      high_q       <= '0;
+      high_local_q <= '0;
+      low_q        <= '0;
+      low_alone_q  <= '0;
+      low_local_q  <= '0;
       tie_count    <= '0;
       dec_v        <= 1'b0;
       dec_local    <= 1'b0;
@@ -178,8 +209,11 @@ module out_arb #(
     end else begin
       nack_q <= nack_in;
       if (phase == 3'd7) begin
-        pick_q       <= pick_all;
-        pick_alone_q <= pick_alone;
+        high_q       <= high_pick;
+        high_local_q <= high_local;
+        low_q        <= low_pick;
+        low_alone_q  <= low_pick_alone;
+        low_local_q  <= low_local;
       end
       if (phase == 3'd0) begin
         dec_v     <= send;

@@ -215,18 +215,26 @@ module transit #(
   // ---------------------------------------------------------------------------
   // Oldest transit heads
   // ---------------------------------------------------------------------------
-  // older[j][i] is set when slot j was stored before slot i.
+  // older[j][i] is set when slot j was stored before slot i. The cell in
+  // progress is withdrawn from the heads from the cycle in which a broken beat
+  // sits in the input register, so the decision at BP 1 never takes a cell
+  // that broke at beat 1 to 3. It is the newest cell, so no other slot moves up.
   logic [DEPTH-1:0] is_high;
+  logic [DEPTH-1:0] offered;
   logic [DEPTH-1:0] oldest_high;
   logic [DEPTH-1:0] oldest_low;
+  logic             broken_now;
+
+  assign broken_now = rx_on && !at_head && !good;
 
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       is_high[i] = data[i][0][HDR_PRIO];
+      offered[i] = (busy[i] || new_cell[i]) && !(broken_now && rx_slot == SLOT_W'(i));
     end
     for (int i = 0; i < DEPTH; i++) begin
-      oldest_high[i] = (busy[i] || new_cell[i]) && is_high[i];
-      oldest_low[i]  = (busy[i] || new_cell[i]) && !is_high[i];
+      oldest_high[i] = offered[i] && is_high[i];
+      oldest_low[i]  = offered[i] && !is_high[i];
       for (int j = 0; j < DEPTH; j++) begin
         if (j != i && busy[j] && (older[j][i] || new_cell[i])) begin
           if (is_high[j]) begin

@@ -284,24 +284,37 @@ out.
 
 A local cell is eligible from the decision of bank cell time K + 2 if it was written in cell time K (section 3.3).
 A transit cell is eligible from the decision that follows its header, and stays eligible until it is chosen or
-dropped. The four heads are the local high and low queue heads and the oldest high and oldest low transit cell,
-where "oldest" is the order in which the transit headers were stored.
+dropped. A cell whose framing breaks at beat 1, 2 or 3 is withdrawn before that decision (section 8.4). The four
+heads are the local high and low queue heads and the oldest high and oldest low transit cell, where "oldest" is the
+order in which the transit headers were stored.
 
 7.2 Pick and decision
 ---------------------
 
 The choice runs in three stages. At BP 7 (tile phase 6) the arbiter registers the four heads as they stand after
-BP 6, with the cfg_pos value that sets the tie counter's range. At BP 0 (tile phase 7) it registers two picks from
-them: one among all four heads and one that ignores the local low head. Each pick takes the high class if it
-has a head, else the low class. Within a class the older stamp wins (stamp a is older than b when (b - a) mod 4096
-lies in 1 to 2047), and equal stamps of a local and a transit head are a tie, which the tie counter settles: at 0
-the local cell wins, otherwise the transit cell.
+BP 6, with the cfg_pos value that sets the tie counter's range. At BP 0 (tile phase 7) it registers five picks
+from them, listed below. Within a class the older stamp wins (stamp a is older than b when (b - a) mod 4096 lies in
+1 to 2047), and equal stamps of a local and a transit head are a tie, which the tie counter settles: at 0 the local
+cell wins, otherwise the transit cell.
+
+==============  ==========================================================
+Pick            Heads compared
+==============  ==========================================================
+high_q          Local high and transit high
+high_local_q    Local high alone
+low_q           Local low and transit low
+low_alone_q     Transit low alone
+low_local_q     Local low alone
+==============  ==========================================================
 
 At BP 1 (tile phase 0) the decision is registered. It is empty while nack_in, as sampled at BP 0 (tile phase 7), is
-1, and before the first cell time after reset. Otherwise it is the pick among all heads, or the pick without the
-local low head when a push-out at BP 0 or BP 1 of the same cell time has emptied the low queue. The tie counter
-advances when a cell is sent on a tie. It runs from 0 to n - 1 (n = cfg_pos + 1) and returns to 0 after n - 1, or
-after any value above n - 1 that a change of cfg_pos has left.
+1, and before the first cell time after reset. Otherwise the high pick is taken if it is valid, else the low pick.
+The low pick is low_q, or low_alone_q when a push-out at BP 0 or BP 1 of the same cell time has emptied the low
+queue. If the pick of a class names a transit cell that the transit buffer no longer offers as a head in the cycle
+before BP 1, the cell broke at beat 1 to 3 and the class falls back to its local pick (high_local_q, low_local_q, or
+none when a push-out has emptied the low queue). The tie counter advances when a cell is sent on a tie. It runs from
+0 to n - 1 (n = cfg_pos + 1) and returns to 0 after n - 1, or after any value above n - 1 that a change of cfg_pos
+has left.
 
 7.3 Cell out
 ------------
@@ -398,16 +411,23 @@ Case                                         Outcome
 Bad header CRC at an aligned start           Dropped. Its slot does not become busy.
 Start of cell at a tile phase other than 4   Dropped. A cell in progress is broken at that beat.
 No free slot                                 Dropped
-Beat 1 to 7 with tin_valid low or tin_soc    The cell is broken. No later beat is valid.
-high (broken framing), cell not chosen
-Broken framing, cell already forwarded       Sent with cout_valid low from the first missing beat, so
-                                             the tile below drops it. ev_tx and ev_tin_err both pulse.
+Broken framing at beat 1, 2 or 3             Never chosen. Dropped at tile phase 4 after its last beat.
+Broken framing at beat 4 to 7, cell not      Dropped at tile phase 4 after its last beat
+chosen
+Broken framing at beat 4 to 7, cell chosen   Sent with cout_valid low from the first missing beat, so
+at the decision after its header             the tile below drops it. ev_tx and ev_tin_err both pulse.
 ===========================================  ============================================================
 
+Broken framing is tin_valid low or tin_soc high at beat 1 to 7, and no later beat of the cell is valid. The decision
+after the header is registered at BP 1 (tile phase 0), when beats 1 to 3 have been sampled and beat 4 has not. A
+break at beat 1 or 2 is already in the cell's broken flag by then, and a break at beat 3 sits in the tin register
+in the cycle before BP 1. From the cycle in which the broken beat is in the tin register, the buffer stops offering
+the cell as a head, so the decision never takes it. The cell in progress is always the newest in the buffer, so
+withdrawing it moves no other cell up to the head of its class.
+
 A cell is judged at its last beat time (tile phase 3), and a broken cell that was not chosen is dropped at tile
-phase 4. The decision that follows the header does not look at beats 1 to 7, and beats 4 to 7 arrive only after
-it, so a cell chosen there is sent whatever its later beats bring. Every good transit cell, forwarded or held,
-pulses ev_tin at tile phase 4 after its last beat.
+phase 4. It pulses ev_tin_err once and never ev_tin. Every good transit cell, forwarded or held, pulses ev_tin at
+tile phase 4 after its last beat.
 
 8.5 Known limitation
 --------------------

@@ -19,7 +19,7 @@ Unit         Instance                          Function
 ===========  ================================  ==========================================================
 rst_dist     u_rst_dist                        Reset registers of clk and pclk, clk reset status for APB
 in_port      g_port[i].u_port (i = 0 to 7)     Input register, header check, FIFO of 8 cells, credits
-alloc        u_alloc                           Plane 0 and plane 1 grants, round robin per output
+alloc        u_alloc                           Plane 0 and plane 1 grants, round robin per output and plane
 xbar         u_xbar                            Two planes of eight 8:1 multiplexers, slot tick
 wbus         g_spine[j].u_wbus (j = 0 to 7)    Two spine stages of the write buses of bank j, accept flags
 apb_regs     u_apb_regs                        APB slave, CFG, 80 event counters, clk handshake
@@ -158,9 +158,13 @@ for one output and is held for the eight beats of its slot. The rules below appl
   plane 0 is not a candidate for it.
 * A high-priority head is a candidate only while acc_hi[j] is 1, and a low-priority head only while acc_lo[j] is 1.
 * If any high-priority candidate remains, only high-priority candidates take part.
-* Round robin: each output has one pointer, shared by both planes and reset to input 0. The grant goes to the first
-  candidate with an index at or above the pointer, else to the first candidate from input 0. After a grant the
-  pointer moves to the winner plus one (modulo 8). Plane 1 uses the pointer left by plane 0 of the same cell time.
+* Round robin: each output has one pointer for each plane, reset to input 0. The grant goes to the first candidate
+  with an index at or above the pointer of its plane, else to the first candidate from input 0. After a grant that
+  pointer moves to the winner plus one (modulo 8), and the pointer of the other plane is not changed.
+
+The pointers are kept apart because a pointer shared by both planes would follow the plane 0 winner. A high head that
+wins plane 0 in every cell time would then put the plane 1 pointer just above itself each time, and the first low
+input above it would take every plane 1 grant.
 
 An input can win several outputs on one plane, because all planes carry the same head read stream. An output
 receives at most one cell per plane and cell time, and at most two in all.
@@ -292,7 +296,7 @@ The flops of the top's own logic are listed below by unit, from the Yosys statis
 Unit            Flops  Main contents
 ==============  =====  ================================================================
 in_port (x8)    219    Input register, slot route and priority, valid beats, pointers
-alloc           192    Grant registers of both planes, round robin pointers
+alloc           259    Grant registers and round robin pointers of both planes
 xbar            1,589  Plane output registers, plane 1 read-data delay
 wbus (x8)       270    Two stages of both write buses and wr_tick, accept flags
 apb_regs        1,458  80 counters of 16 bits, event registers, handshake, CFG
