@@ -189,77 +189,101 @@ module apb_regs (
   // ---------------------------------------------------------------------------
   // Event registers
   // ---------------------------------------------------------------------------
-  // Counter index: reg * 8 + port, reg as in the address map
-  logic [1:0] in_event   [40];
-  logic       bank_event [40];
+  // Counter n is reg r of port or bank i, with n = 40 * bank + 8 * r + i and
+  // bank and r as in the address map. IN_FRAME adds two when its events meet.
+  localparam int COUNTERS = 80;
+
+  logic [COUNTERS-1:0] event_any;
+  logic [7:0]          frame_two;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int n = 0; n < 40; n++) begin
-        in_event[n]   <= 2'd0;
-        bank_event[n] <= 1'b0;
-      end
+      event_any <= '0;
+      frame_two <= '0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
-        in_event[i]        <= {1'b0, ev_in_stored[i]};
-        in_event[8 + i]    <= {1'b0, ev_in_crc[i]};
-        in_event[16 + i]   <= {1'b0, ev_in_misaligned[i]} + {1'b0, ev_in_broken[i]};
-        in_event[24 + i]   <= {1'b0, ev_in_overflow[i]};
-        in_event[32 + i]   <= {1'b0, ev_in_ignored[i]};
-        bank_event[i]      <= ev_tx[i];
-        bank_event[8 + i]  <= ev_tin[i];
-        bank_event[16 + i] <= ev_tin_err[i];
-        bank_event[24 + i] <= ev_pushout[i];
-        bank_event[32 + i] <= ev_bank_broken[i];
-      end
+      event_any <= {ev_bank_broken, ev_pushout, ev_tin_err, ev_tin, ev_tx, ev_in_ignored, ev_in_overflow,
+                    ev_in_misaligned | ev_in_broken, ev_in_crc, ev_in_stored};
+      frame_two <= ev_in_misaligned & ev_in_broken;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Index decode
+  // ---------------------------------------------------------------------------
+  // Group g = 5 * bank + r holds the eight counters of one register name.
+  logic [9:0]          group_hit;
+  logic [7:0]          port_hit;
+  logic [COUNTERS-1:0] counter_write;
+  logic                count_write;
+
+  assign count_write = access && hold_write && !hold_cfg;
+
+  always_comb begin
+    for (int g = 0; g < 10; g++) begin
+      group_hit[g] = (hold_bank == (g >= 5)) && (hold_reg == 3'(g % 5));
+    end
+    for (int i = 0; i < 8; i++) begin
+      port_hit[i] = (hold_port == 3'(i));
+    end
+    for (int n = 0; n < COUNTERS; n++) begin
+      counter_write[n] = count_write && group_hit[n / 8] && port_hit[n % 8];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Written value
+  // ---------------------------------------------------------------------------
+  // Only the addressed counter is written, so the written value plus its
+  // events is formed once, from the events of that counter.
+  logic [9:0]  group_any;
+  logic        target_any;
+  logic        target_two;
+  logic [15:0] written;
+
+  always_comb begin
+    for (int g = 0; g < 10; g++) begin
+      group_any[g] = |(event_any[8 * g +: 8] & port_hit);
+    end
+    target_any = |(group_any & group_hit);
+    target_two = group_hit[2] && |(frame_two & port_hit);
+  end
+
+  assign written = hold_wdata + {14'd0, target_two, target_any && !target_two};
 
   // ---------------------------------------------------------------------------
   // Counters
   // ---------------------------------------------------------------------------
-  // A write loads the written value plus the events of the same cycle. The
-  // three sums are shared by all counters.
-  logic [15:0] in_count   [40];
-  logic [15:0] bank_count [40];
-  logic [5:0]  hold_index;
-  logic        count_write;
-  logic [15:0] written [3];
+  // The reset enters the data selects and the enable rather than a branch of
+  // its own. A reset branch costs a gate on every bit after the data
+  // multiplexer and keeps synthesis from gating the clock of a counter.
+  logic [COUNTERS-1:0][15:0] count;
 
-  assign hold_index  = {hold_reg, hold_port};
-  assign count_write = access && hold_write && !hold_cfg;
-  assign written[0]  = hold_wdata;
-  assign written[1]  = hold_wdata + 16'd1;
-  assign written[2]  = hold_wdata + 16'd2;
+  for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
+    logic        two;
+    logic [15:0] carry;
+    logic        take_written;
+    logic        take_increment;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 40; n++) begin
-        in_count[n] <= 16'd0;
-      end
-    end else begin
-      for (int n = 0; n < 40; n++) begin
-        if (count_write && !hold_bank && hold_index == 6'(n)) begin
-          in_count[n] <= (in_event[n] == 2'd2) ? written[2] : (in_event[n][0] ? written[1] : written[0]);
-        end else if (in_event[n] != 2'd0) begin
-          in_count[n] <= in_count[n] + {14'd0, in_event[n]};
-        end
-      end
+    if (n / 8 == 2) begin : g_frame
+      assign two = frame_two[n % 8];
+    end else begin : g_single
+      assign two = 1'b0;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int n = 0; n < 40; n++) begin
-        bank_count[n] <= 16'd0;
-      end
-    end else begin
-      for (int n = 0; n < 40; n++) begin
-        if (count_write && hold_bank && hold_index == 6'(n)) begin
-          bank_count[n] <= bank_event[n] ? written[1] : written[0];
-        end else if (bank_event[n]) begin
-          bank_count[n] <= bank_count[n] + 16'd1;
-        end
+    // Carry into bit k, which starts at bit 1 when adding two
+    assign carry[0] = !two;
+    assign carry[1] = two || count[n][0];
+
+    for (genvar k = 2; k < 16; k++) begin : g_carry
+      assign carry[k] = carry[k - 1] && count[n][k - 1];
+    end
+
+    assign take_written   = rst_n && counter_write[n];
+    assign take_increment = rst_n && !counter_write[n];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || counter_write[n] || event_any[n]) begin
+        count[n] <= (written & {16{take_written}}) | ((count[n] ^ carry) & {16{take_increment}});
       end
     end
   end
@@ -282,15 +306,28 @@ module apb_regs (
   // ---------------------------------------------------------------------------
   // Read data, held for the pclk domain until the request falls
   // ---------------------------------------------------------------------------
+  logic [9:0][15:0] group_read;
+  logic [15:0]      count_read;
+
+  // Port or bank within each group, then the group
+  always_comb begin
+    count_read = 16'd0;
+    for (int g = 0; g < 10; g++) begin
+      group_read[g] = 16'd0;
+      for (int i = 0; i < 8; i++) begin
+        group_read[g] = group_read[g] | (count[8 * g + i] & {16{port_hit[i]}});
+      end
+      count_read = count_read | (group_read[g] & {16{group_hit[g]}});
+    end
+  end
+
   // No reset, so that the value cannot move while the pclk domain samples it
   always_ff @(posedge clk) begin
     if (access && !hold_write) begin
       if (hold_cfg) begin
         read_hold <= {21'd0, cfg_gstep, 2'd0, cfg_position, 2'd0, cfg_column};
-      end else if (hold_bank) begin
-        read_hold <= {16'd0, bank_count[hold_index]};
       end else begin
-        read_hold <= {16'd0, in_count[hold_index]};
+        read_hold <= {16'd0, count_read};
       end
     end
   end

@@ -275,6 +275,14 @@ following edge. An in_port event decided at check edge c, or a bank event regist
 its counter at edge c + 2. A write access loads the written value plus the events that the counter adds at the same
 edge. A read returns the value before that edge's events. IN_FRAME can add two at one edge (section 3.1).
 
+The held index is decoded once into a group (bank and register name, ten groups) and a port or bank number (eight), and
+both decodes serve the write enables, the written value and the read multiplexer. Each counter has its own clock gate,
+opened by its event, by a write to it or by the main reset. With the gate open and no write, the counter loads itself
+plus one, or plus two for IN_FRAME. Only one counter is written at a time, so the written value plus the events of the
+addressed counter is formed once and fans out to every counter. The main reset clears a counter through its data selects
+and its clock gate rather than through a gate on each bit. The read multiplexer is an AND-OR tree that selects the port
+or bank number within each group and then the group.
+
 A CFG write takes effect at the edge of the clk-side access (edge W). Headers checked at edge W + 1 or later use the
 new column. cfg_pos and cfg_gstep reach the bank pins at the same edge and are registered again inside each bank.
 
