@@ -1,0 +1,283 @@
+===============================
+Pokeweed-XBAR floorplan
+===============================
+
+1 Design
+========
+
+The tile is a rectangle 1.2 times as tall as wide, notched at its southwest corner for the chip's row retiming
+station. Eight copies of the hardened bank partition (xbar_bank) stand above the notch in four rows of mirrored pairs
+about a north-south spine. The right column holds the partition as drawn (R0) and the left column holds it flipped
+about the north-south axis (MY), so every inner edge faces the spine and every outer edge faces the die edge. The strip
+east of the notch holds the eight input ports with their 64x64 input buffers, and the allocator and crossbar at the
+foot of the spine. The spine holds the two write-bus stages of every bank, the accept-flag stages and the clock trunk.
+
+Every size below is derived from the cell areas measured on the synthesized netlists after scan replacement, and the
+scripts compute them again on every run: flow/floorplan_bank.tcl for the partition and flow/floorplan_tile.tcl for the
+top. The figures in this note are those of the run recorded in section 6. Lengths are in um.
+
+2 Partition
+===========
+
+2.1 Outline
+-----------
+
+The four cell SRAMs and the two channels between them span the core from west to east along the north edge, so the
+partition is exactly as wide as that row. No wire crosses the row on M2 or M4, so every west to east connection (write
+data to the far pair, read data to the output arbiter, the queue logic) runs in the band south of it, and the height is
+what gives that band its tracks. The height is sized from the measured cell area at a starting utilization of 52%, and
+corrected once by the row area that the macros, halos and taps actually leave. Utilization is the standard-cell area,
+taps included, over the core area less the macro and halo area, which is the area of the rows left after the halos cut
+them. A first layout with the SRAM row 97 um long and 42 um short of the height left a band of 14 um, whose middle the
+descriptor SRAMs narrowed to 7 um; its global route overflowed by 8,997 (section 6). The present layout leaves a band
+of 23.9 um.
+
+The measured areas and the resulting outline are listed below.
+
+==========================================  ================
+Item                                        Value
+==========================================  ================
+Standard-cell area after scan replacement   1,636.6 um2
+Tap and end-cap cells (993)                 29.0 um2
+Macros: 4 x 702.2 + 2 x 87.8                2,984.5 um2
+Halos                                       328.6 um2
+Row area                                    3,195.4 um2
+Starting utilization                        0.521
+Die                                         98.280 x 68.040
+Core (0.54 margin on every side)            97.200 x 66.960
+Band south of the cell SRAMs                23.9
+==========================================  ================
+
+The width steps by 0.432 um from an offset of 0.216 um. The width is then a multiple of the site width (0.054 um),
+and is 0.024 um more than a multiple of the M5 pitch (0.048 um), so the M5 tracks and sites of a copy flipped MY land
+on the same grid as those of a copy in R0. The height steps by the row height.
+
+2.2 Macros
+----------
+
+As drawn, data enters on the west edge (write buses) and leaves on the east edge (cell out). All SRAM pins lie on the
+west edge of the macro (M4), and the supply pins are horizontal M4 stripes, so only R0 and MY keep the supply pins
+crossing the vertical M5 straps. The placement script finds the SRAMs by master name and sorts them by instance name.
+
+The macro positions are listed below (as drawn).
+
+====================  ================  ======  ==========  ======================================================
+Macro                 Master            Orient  Pins face   Position
+====================  ================  ======  ==========  ======================================================
+u_cell_sram0          fakeram_256x64    MY      east        flush with the north and west core edges
+u_cell_sram1          fakeram_256x64    R0      west        north edge, across a 15.12 um channel from u_cell_sram0
+u_cell_sram2          fakeram_256x64    MY      east        north edge, back to back with u_cell_sram1
+u_cell_sram3          fakeram_256x64    R0      west        north edge, across a 15.12 um channel, flush east
+u_desc_sram (two)     fakeram7_64x28    R0, MY  west, east  back to back, flush with the south edge, in the middle
+====================  ================  ======  ==========  ======================================================
+
+The cell SRAMs face each other in pairs across a 15.12 um channel, which holds their address and data registers and
+leaves room for the hold buffers that the SRAM inputs need after the clock tree. The channel rows are 12.96 um long,
+and each ends in a tap cell, since the end cap is the tap cell. Every macro sits at a y position on the M4 pitch,
+which puts its pins on M4 tracks, and has a halo of 1.08 um, which cuts the rows and is the keep-out.
+
+2.3 Pins
+--------
+
+The partition has one pin order, which serves both orientations: all pins sit on M4 tracks of the west and east
+edges, and MY leaves their y positions unchanged. They stand within the band south of the cell SRAMs, where their
+wires can run east. The groups are listed below, from south to north within each edge.
+
+=======  ====  ================================================================================  =====  ========
+Edge     Side  Pins in order                                                                     Count  Pitch
+=======  ====  ================================================================================  =====  ========
+West     in    scan_in, scan_out, scan_en, test_mode, cfg_pos, cfg_gstep, ev_*, acc_hi, acc_lo,  153    3 tracks
+               rst_n, clk, wr_tick, wr0/wr1 valid and soc, then wr0_data[b] and wr1_data[b]
+               interleaved bit by bit
+East     out   nack_out, nack_in, tin_valid, tin_soc, cout_valid, cout_soc, then tin_data[b]     134    3 tracks
+               and cout_data[b] interleaved bit by bit
+=======  ====  ================================================================================  =====  ========
+
+Pins are 0.192 um long and 0.024 um wide. The M4 pitch is 0.048 um.
+
+2.4 Power grid and layers
+-------------------------
+
+The partition routes on M1 to M5 (global route and abstract alike) and has no shape above M5. M1 and M2 carry the
+rails, and M5 straps (0.12 um wide, VDD and VSS 0.072 um apart, 5.4 um pitch) run over the whole core, the SRAMs
+included, where they drop vias onto the SRAMs' M4 supply stripes. The M5 straps are the partition's supply pins. The
+LEF abstract obstructs M1 to M5 over the whole outline, so the top crosses the partition on M6 and M7 only.
+
+3 Top level
+===========
+
+3.1 Outline
+-----------
+
+Above the notch stand four partition rows and the channels around them: one under the first row, three between rows
+and one over the last. The row pitch is the partition height plus the widest channel allowed (12 um), rounded down to
+the 2.16 um step of the partition origins. The rows and channels fill four fifths of the tile height, which fixes the
+tile height and, at 1.2, its width. The spine gets the width that the two columns and the edge gaps leave. The outline
+would grow if that fell under 40 um, which is what the sixteen 66-bit write buses need in vertical tracks on M3, M5
+and M7 at half use, but with partitions 68 um tall it comes out at 140 um. The notch is a fifth of the width and of the
+height, rounded to the partition grid.
+
+The resulting figures are listed below.
+
+=======================================  ==========================================
+Item                                     Value
+=======================================  ==========================================
+Tile                                     345.384 x 414.720 (height 1.201 x width)
+Notch (southwest)                        69.120 x 82.080
+Die area                                 137,564 um2
+Partition rows (lower edge)              95.04, 174.96, 254.88, 334.80
+Row pitch and channel between rows       79.92, channel 11.88
+Notch top to first row                   12.96
+North margin over the last row           11.88
+Edge gap (die edge to outer edge)        4.32
+Left column (MY)                         x 4.320 to 102.600
+Right column (R0)                        x 242.784 to 341.064
+Spine                                    140.184 wide, x 102.600 to 242.784
+Strip east of the notch                  x 69.120 to 345.384, y 0 to 95.04
+=======================================  ==========================================
+
+OpenROAD builds the die as the six-sided polygon itself: rows, taps and the power grid follow it, and no row stands in
+the notch.
+
+3.2 Partitions
+--------------
+
+Row r, counted from the bottom, holds bank 2r in the left column and bank 2r+1 in the right column. The crossbar's
+outputs then leave the spine foot in bank order, and each spine row serves one even and one odd bank, so the two
+write-bus stages of every bank span one row pitch at most past the foot. The partition origins step by 0.432 um in x
+and 2.16 um in y, which keeps their rows, sites, M4 pins and M5 straps on the top's grid in both orientations.
+
+The placement of the banks is listed below.
+
+======  ======  =====  ==============  ====================================
+Bank    Row     Side   Orientation     Column links on
+======  ======  =====  ==============  ====================================
+0, 1    0       L, R   MY, R0          west, east die edge beside the bank
+2, 3    1       L, R   MY, R0          west, east die edge beside the bank
+4, 5    2       L, R   MY, R0          west, east die edge beside the bank
+6, 7    3       L, R   MY, R0          west, east die edge beside the bank
+======  ======  =====  ==============  ====================================
+
+3.3 Strip and input buffers
+---------------------------
+
+The eight 64x64 input buffers are spread along the strip, one per bump cell, because together they draw about 54 mW
+and a group at the notch would be a hot spot with bumps on one side only. The strip is cut into eight slots of equal
+width (34 um), port i in slot i, with even ports in a low row and odd ports in a high row, so that neighbours in the
+same row stand 68 um apart and neighbours across the rows about 50 um. Each buffer turns its pins towards the foot of the
+spine, where the crossbar reads it: buffers west of the spine's centre line are MY, those east of it R0.
+
+3.4 Pins
+--------
+
+Each top-level pin group lands on the edge given below.
+
+================================  =======================  =====  ==================================================
+Pins                              Edge                     Layer  Position
+================================  =======================  =====  ==================================================
+row_* of ports 0 to 3             notch, east edge         M4     port 0 lowest, 67 pins a port, spread evenly
+row_* of ports 4 to 7             notch, north edge        M5     port 4 westmost, 67 pins a port, spread evenly
+tin_*[i], cout_*[i], nack_*[i]    die edge beside bank i   M4     at the height of the bank pin that it feeds
+clk, pclk, rst_n, presetn, APB,   north edge               M5     over the spine, clocks and resets in the middle
+scan_en, test_mode, scan_in,
+scan_out
+================================  =======================  =====  ==================================================
+
+The column links therefore reach their partition pins by a straight M4 wire across the 4.32 um edge gap.
+
+3.5 Layers
+----------
+
+The layer use of both levels is listed below.
+
+=======  =====================================  ========================================
+Layer    Partition                              Top
+=======  =====================================  ========================================
+M1, M2   rails, signals                         rails, signals
+M3, M4   signals, pins on M4                    signals, pins on M4
+M5       signals, supply straps and pins        signals, light supply straps, pins on M5
+M6, M7   none                                   signals, crossing the partitions
+M8, M9   none                                   supply mesh only
+=======  =====================================  ========================================
+
+3.6 Power mesh and bumps
+------------------------
+
+The top grid has M1 and M2 rails, M5 straps every 10.8 um, and a mesh of M8 (horizontal) and M9 (vertical) straps,
+1.6 um wide, with each rail's straps every 10 um and the two rails 5 um apart. M6 and M7 carry only the via stacks from
+M5 to M8, which leaves them to the signals that cross the partitions. The mesh reaches each partition's M5 straps by
+stacks from M8, and each input buffer has M5 straps of its own every 2.16 um across its M4 supply pins. The vias
+between M5 and M8 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since pdngen's default arrays
+break the cut spacing rules there. M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 ohm a square before any drop
+analysis.
+
+The VDD and VSS bumps stand on 50 um square grids, the VSS grid offset by 25 um in x and y from the VDD grid, and each
+bump is moved onto the nearest M9 and M8 straps of its own net. A bump is kept where its 16 um pad lies inside the die
+and clear of the notch, which gives 40 VDD and 34 VSS bumps. flow/bumps.tcl writes them, after the grid is built, to
+build/xbar_tile/bumps.csv with one feed point a line, in the columns below.
+
+======  ================================================
+Column  Content
+======  ================================================
+bump    Bump name (VDD_0, VSS_0 and so on)
+net     VDD or VSS
+layer   M9
+x_um    x of the feed point, on an M9 strap of the net
+y_um    y of the feed point, on an M8 strap of the net
+======  ================================================
+
+3.7 Area without logic
+----------------------
+
+The strip and spine hold more area than the top's logic needs, since the outline is set by the four partition rows.
+The top's logic is placed at a target density of 0.60 and settles at about 55% utilization where it stands. The report
+measures it over the 10.8 um bins whose cells other than taps fill more than 15% of the bin's rows, and gives the row
+area that remains without logic (section 6).
+
+4 Flow
+======
+
+The flow is one OpenROAD script a stage, driven by mk/pnr.mk, and each stage leaves a database in build/xbar_bank or
+build/xbar_tile. The stages are listed below.
+
+===============  ===================================  ================================================================
+Database         Script                               Step
+===============  ===================================  ================================================================
+2_floorplan.odb  floorplan_bank.tcl, floorplan_tile   outline, scan replacement, macros, pins, taps
+3_pdn.odb        pdn_bank.tcl, pdn_tile.tcl           power grid; at the top also build/xbar_tile/bumps.csv
+4_gpl.odb        place.tcl (PLACE_STEP=global)        port buffers, timing-driven global placement, checks
+5_place.odb      place.tcl (PLACE_STEP=detail)        repair_design, repair_timing at SS, detailed placement
+===============  ===================================  ================================================================
+
+The global placement step stops on a constraint that matches nothing, an unconstrained endpoint other than a scan
+output (chains are stitched later), an unclocked register, a combinational loop or an unconnected supply pin. From
+5_place.odb of the partition, flow/abstract.tcl writes the LEF abstract and one Liberty view a corner (SS, FF, TT), each
+in its own session and from the constraints without set_driving_cell. The top reads the abstract and the SS view.
+Clock and signal wires are estimated with the kit's layer values, clock nets on M5.
+
+scripts/check_floorplan.tcl holds a database and the flow settings to these targets: the routing-layer limits of the
+locked limits file, utilization, macro legality, orientation, pin side and keep-out, the partition grid and pin sides,
+the notch, the channels and the share of scan flops. `make ci-flow` takes the partition through global placement,
+runs that check, and then requires two bad inputs to be refused: tests/cases/xbar_bank_unmatched.sdc (a constraint on
+a port that does not exist) and a top layer of M6 given to the check.
+
+5 Make targets
+==============
+
+The make targets of this part of the flow are listed below.
+
+==================  ================================================================================
+Target              Result
+==================  ================================================================================
+place-bank          build/xbar_bank/5_place.odb, 5_place.rpt, 5_place_paths.rpt, placed.png
+abstract-bank       build/xbar_bank/xbar_bank.lef, xbar_bank_ss.lib, xbar_bank_ff.lib, xbar_bank_tt.lib
+place-tile          build/xbar_tile/5_place.odb, 5_place.rpt, 5_place_paths.rpt, placed.png
+check-bank          floorplan check on the placed partition
+check-tile          floorplan check on the placed top
+ci-flow             partition through global placement, with the checks of section 4
+==================  ================================================================================
+
+6 Results at placement
+======================
+
+RESULTS

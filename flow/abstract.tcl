@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# abstract.tcl : LEF abstract and timing view of the placed bank
+# -----------------------------------------------------------------------------
+
+source flow/libs.tcl
+set run_dir $::env(RUN_DIR)
+set view    $::env(VIEW)
+set_thread_count $::env(THREADS)
+read_db $run_dir/5_place.odb
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# LEF abstract
+# -----------------------------------------------------------------------------
+# Every layer up to the partition's top layer is obstructed over the whole
+# outline, so the top crosses the partition on M6 and M7 only, whatever the
+# partition's own wiring holds at this stage.
+if {$view eq "lef"} {
+  set tech [[ord::get_db] getTech]
+  set die  [$block getDieArea]
+  set top_level [[$tech findLayer $::env(TOP_LAYER)] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level} {
+      odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
+  write_abstract_lef -bloat_occupied_layers $run_dir/xbar_bank.lef
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Timing view of one corner
+# -----------------------------------------------------------------------------
+set corner [string toupper $view]
+foreach lib [set LIB_$corner] { read_liberty $lib }
+
+# write_timing_model adds the driving cell of the clock port to every arc, so
+# the view is written from the SDC with set_driving_cell left out.
+rename set_driving_cell set_driving_cell_ignored
+proc set_driving_cell {args} {}
+set ::scan_free 1
+read_sdc $::env(SDC_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name xbar_bank_[string tolower $corner] -cell_name xbar_bank \
+  $run_dir/xbar_bank_[string tolower $corner].lib

@@ -1,0 +1,50 @@
+# -----------------------------------------------------------------------------
+# pdn_bank.tcl : power grid of xbar_bank on M1 to M5
+# -----------------------------------------------------------------------------
+
+source flow/libs.tcl
+set run_dir $::env(RUN_DIR)
+set_thread_count $::env(THREADS)
+read_db $run_dir/2_floorplan.odb
+
+# -----------------------------------------------------------------------------
+# Supply nets
+# -----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+# The partition ends on M5, so its M5 straps are its supply pins. The top
+# reaches them from its own grid above the partition.
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# -----------------------------------------------------------------------------
+# SRAMs
+# -----------------------------------------------------------------------------
+# The SRAM supply pins run horizontally on M4 across the whole macro, so the M5
+# straps cross every SRAM and drop vias onto them.
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ni $sram_masters} {
+    lappend sram_masters [$master getName]
+  }
+}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $run_dir/3_pdn.odb
