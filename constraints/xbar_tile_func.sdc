@@ -39,6 +39,13 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+if {[info exists ::scan_free] && $::scan_free} {
+  # Flow only: scan_en and test_mode are static in functional mode and switch only
+  # in shift at 10 ns, which the shift constraints time, so their setup at the
+  # functional period is not checked. Hold stays checked so shift paths get repair.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------

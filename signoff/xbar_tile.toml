@@ -54,7 +54,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name   = "xbar_bank"
 lef    = "build/xbar_bank/xbar_bank.lef"
 gds    = "build/xbar_bank/final.gds"
-lib    = { slow = "build/xbar_bank/xbar_bank_SS.lib", typical = "build/xbar_bank/xbar_bank_TT.lib", fast = "build/xbar_bank/xbar_bank_FF.lib" }
+lib    = { slow = "build/xbar_bank/xbar_bank_ss.lib", typical = "build/xbar_bank/xbar_bank_tt.lib", fast = "build/xbar_bank/xbar_bank_ff.lib" }
 report = "build/signoff/xbar_bank/report.json"
 
 # -----------------------------------------------------------------------------
