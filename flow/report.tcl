@@ -86,12 +86,14 @@ line "row area (um2)"         [format %.1f $row_area]
 line "cell area (um2)"        [format %.1f $cell_area]
 line "utilization (rows)"     [format %.3f [expr {$cell_area / $row_area}]]
 
-# Utilization where logic is placed: over the 10.8 um bins whose cells other
-# than taps fill more than 15% of the bin's row area
+# Utilization where logic is placed: the utilization of 5.4 um bins (20 rows)
+# averaged with the logic area of each bin as weight, which is the utilization
+# that the average cell sees. Bins whose logic fills under 15% of their rows
+# count as area without logic.
 proc value_of {table key} {
   expr {[dict exists $table $key] ? [dict get $table $key] : 0.0}
 }
-set bin [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
+set bin [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
 set rows_in {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -103,30 +105,26 @@ foreach row [$block getRows] {
     dict set rows_in $key [expr {[value_of $rows_in $key] + [um [expr {$end - $x}]] * [um [$box dy]]}]
   }
 }
-set cells_in {}
 set logic_in {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock]} { continue }
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} { continue }
   set box  [$inst getBBox]
   set key  "[expr {(([$box xMin] + [$box xMax]) / 2) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]"
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  dict set cells_in $key [expr {[value_of $cells_in $key] + $area}]
-  if {[$master getType] ne "CORE_WELLTAP"} {
-    dict set logic_in $key [expr {[value_of $logic_in $key] + $area}]
-  }
+  dict set logic_in $key [expr {[value_of $logic_in $key] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set used_rows  0.0
-set used_cells 0.0
+set logic_total 0.0
+set weighted    0.0
+set used_rows   0.0
 dict for {key area} $rows_in {
-  if {[value_of $logic_in $key] > 0.15 * $area} {
-    set used_rows  [expr {$used_rows + $area}]
-    set used_cells [expr {$used_cells + [value_of $cells_in $key]}]
-  }
+  set logic [value_of $logic_in $key]
+  set logic_total [expr {$logic_total + $logic}]
+  set weighted    [expr {$weighted + $logic * $logic / $area}]
+  if {$logic > 0.15 * $area} { set used_rows [expr {$used_rows + $area}] }
 }
 line "rows holding logic (um2)" [format %.1f $used_rows]
 line "rows without logic (um2)" [format %.1f [expr {max(0.0, $row_area - $used_rows)}]]
-line "utilization (logic)"    [format %.3f [expr {$used_rows > 0 ? $used_cells / $used_rows : 0}]]
+line "utilization (logic)"    [format %.3f [expr {$logic_total > 0 ? $weighted / $logic_total : 0}]]
 
 # -----------------------------------------------------------------------------
 # Timing

@@ -14,6 +14,8 @@ BANK_TOP_LAYER    ?= M5
 BANK_SUPPLY_LAYER ?= M5
 BANK_SDC          ?= constraints/xbar_bank_func.sdc
 
+# The top's logic needs a seventh of the rows that the outline gives it, and the
+# placer spreads it below its target density; at 0.85 it settles near 52%.
 TILE_UTILIZATION  ?= 0.55
 TILE_DENSITY      ?= 0.85
 TILE_TOP_LAYER    ?= M7
@@ -171,5 +173,5 @@ ci-flow: $(BANK_DIR)/4_gpl.odb
 	else echo "FAIL  check_floorplan stopped for another reason"; exit 1; fi
 
 clean-pnr:
-	rm -rf $(addprefix $(BANK_DIR)/,2_* 3_* 4_* 5_* xbar_bank.lef xbar_bank_*.lib logs)
+	rm -rf $(addprefix $(BANK_DIR)/,2_* 3_* 4_* 5_* xbar_bank.lef xbar_bank_*.lib placed.png ci_case logs)
 	rm -rf $(addprefix $(TILE_DIR)/,2_* 3_* 4_* 5_* bumps.csv placed.png logs)

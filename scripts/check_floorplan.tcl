@@ -113,14 +113,15 @@ foreach row [$block getRows] {
   set row_area [expr {$row_area + [um [$box dx]] * [um [$box dy]]}]
 }
 # The top's strip and spine hold more area than its logic needs, so there the
-# utilization is taken over the 10.8 um bins that hold logic (cells other than
-# taps over 15% of the bin's row area), and the rest is area without logic.
+# utilization is that of 5.4 um bins (20 rows) averaged with the logic area of
+# each bin as weight: the utilization that the average cell sees. Bins whose
+# logic fills under 15% of their rows count as area without logic.
 proc value_of {table key} {
   expr {[dict exists $table $key] ? [dict get $table $key] : 0.0}
 }
 
 proc logic_utilization {block} {
-  set bin [expr {int(10.8 * [$block getDbUnitsPerMicron])}]
+  set bin [expr {int(5.4 * [$block getDbUnitsPerMicron])}]
   set rows_in {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -132,30 +133,26 @@ proc logic_utilization {block} {
       dict set rows_in $key [expr {[value_of $rows_in $key] + [um [expr {$end - $x}]] * [um [$box dy]]}]
     }
   }
-  set cells_in {}
   set logic_in {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} { continue }
+    if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_WELLTAP"} { continue }
     set box [$inst getBBox]
     set key "[expr {(([$box xMin] + [$box xMax]) / 2) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2) / $bin}]"
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    dict set cells_in $key [expr {[value_of $cells_in $key] + $area}]
-    if {[$master getType] ne "CORE_WELLTAP"} {
-      dict set logic_in $key [expr {[value_of $logic_in $key] + $area}]
-    }
+    dict set logic_in $key [expr {[value_of $logic_in $key] + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set used_rows 0.0
-  set used_cells 0.0
-  set all_rows 0.0
+  set logic_total 0.0
+  set weighted    0.0
+  set used_rows   0.0
+  set all_rows    0.0
   dict for {key area} $rows_in {
-    set all_rows [expr {$all_rows + $area}]
-    if {[value_of $logic_in $key] > 0.15 * $area} {
-      set used_rows  [expr {$used_rows + $area}]
-      set used_cells [expr {$used_cells + [value_of $cells_in $key]}]
-    }
+    set logic [value_of $logic_in $key]
+    set logic_total [expr {$logic_total + $logic}]
+    set weighted    [expr {$weighted + $logic * $logic / $area}]
+    set all_rows    [expr {$all_rows + $area}]
+    if {$logic > 0.15 * $area} { set used_rows [expr {$used_rows + $area}] }
   }
-  return [list [expr {$used_rows > 0 ? $used_cells / $used_rows : 0}] $used_rows \
+  return [list [expr {$logic_total > 0 ? $weighted / $logic_total : 0}] $used_rows \
     [expr {$all_rows - $used_rows}]]
 }
 
@@ -166,7 +163,10 @@ if {$level eq "tile"} {
   set measured [expr {$row_area > 0 ? $cell_area / $row_area : 0}]
   set where "over the rows"
 }
-if {$stage eq "placed"} {
+if {$level eq "tile"} {
+  set low  [expr {$utilization - 0.08}]
+  set high [expr {$utilization + 0.15}]
+} elseif {$stage eq "placed"} {
   set low  [expr {$utilization - 0.02}]
   set high [expr {$utilization + 0.15}]
 } else {

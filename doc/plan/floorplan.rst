@@ -28,9 +28,8 @@ data to the far pair, read data to the output arbiter, the queue logic) runs in 
 what gives that band its tracks. The height is sized from the measured cell area at a starting utilization of 52%, and
 corrected once by the row area that the macros, halos and taps actually leave. Utilization is the standard-cell area,
 taps included, over the core area less the macro and halo area, which is the area of the rows left after the halos cut
-them. A first layout with the SRAM row 97 um long and 42 um short of the height left a band of 14 um, whose middle the
-descriptor SRAMs narrowed to 7 um; its global route overflowed by 8,997 (section 6). The present layout leaves a band
-of 23.9 um.
+them. A first layout, 117 um wide and 58 um tall, left a band of 14 um under the SRAM row, and the descriptor SRAMs narrowed
+its middle to 7 um. Its global route overflowed by 8,997 (section 6). The present layout leaves a band of 23.9 um.
 
 The measured areas and the resulting outline are listed below.
 
@@ -143,8 +142,7 @@ the notch.
 --------------
 
 Row r, counted from the bottom, holds bank 2r in the left column and bank 2r+1 in the right column. The crossbar's
-outputs then leave the spine foot in bank order, and each spine row serves one even and one odd bank, so the two
-write-bus stages of every bank span one row pitch at most past the foot. The partition origins step by 0.432 um in x
+outputs then leave the spine foot in bank order, and each spine row serves one even and one odd bank. The partition origins step by 0.432 um in x
 and 2.16 um in y, which keeps their rows, sites, M4 pins and M5 straps on the top's grid in both orientations.
 
 The placement of the banks is listed below.
@@ -203,8 +201,8 @@ M8, M9   none                                   supply mesh only
 3.6 Power mesh and bumps
 ------------------------
 
-The top grid has M1 and M2 rails, M5 straps every 10.8 um, and a mesh of M8 (horizontal) and M9 (vertical) straps,
-1.6 um wide, with each rail's straps every 10 um and the two rails 5 um apart. M6 and M7 carry only the via stacks from
+The top grid has M1 and M2 rails, M5 straps every 5.4 um, and a mesh of M8 (horizontal) and M9 (vertical) straps,
+1.6 um wide, with each rail's straps every 6 um and the two rails 3 um apart. M6 and M7 carry only the via stacks from
 M5 to M8, which leaves them to the signals that cross the partitions. The mesh reaches each partition's M5 straps by
 stacks from M8, and each input buffer has M5 straps of its own every 2.16 um across its M4 supply pins. The vias
 between M5 and M8 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since pdngen's default arrays
@@ -213,7 +211,7 @@ analysis.
 
 The VDD and VSS bumps stand on 50 um square grids, the VSS grid offset by 25 um in x and y from the VDD grid, and each
 bump is moved onto the nearest M9 and M8 straps of its own net. A bump is kept where its 16 um pad lies inside the die
-and clear of the notch, which gives 40 VDD and 34 VSS bumps. flow/bumps.tcl writes them, after the grid is built, to
+and clear of the notch, which gives 54 VDD and 47 VSS bumps. flow/bumps.tcl writes them, after the grid is built, to
 build/xbar_tile/bumps.csv with one feed point a line, in the columns below.
 
 ======  ================================================
@@ -230,9 +228,25 @@ y_um    y of the feed point, on an M8 strap of the net
 ----------------------
 
 The strip and spine hold more area than the top's logic needs, since the outline is set by the four partition rows.
-The top's logic is placed at a target density of 0.60 and settles at about 55% utilization where it stands. The report
-measures it over the 10.8 um bins whose cells other than taps fill more than 15% of the bin's rows, and gives the row
-area that remains without logic (section 6).
+The top's logic is placed at a global placement density of 0.85, and its own connections then gather it at the foot
+and along the middle of the spine, and beside the partitions' inner edges. Its utilization is measured on bins of
+5.4 um (20 rows): the utilization of each bin, averaged with the logic area of the bin as weight, which is the
+utilization that the average cell sees. Bins whose logic fills under 15% of their rows count as area without logic.
+
+The areas at placement are listed below.
+
+=======================================  ==============
+Item                                     Value
+=======================================  ==============
+Row area of the top                      77,767 um2
+Rows holding logic                       9,970 um2
+Rows without logic                       67,798 um2
+Top cell area after placement            5,704 um2
+Utilization where logic is placed        0.515
+=======================================  ==============
+
+The regions are not fenced: the placer settles the logic at this density by itself. Averaged plainly over 10.8 um bins,
+the same logic gave 0.35, 0.39 and 0.45 at placement densities of 0.60, 0.70 and 0.85.
 
 4 Flow
 ======
@@ -280,4 +294,70 @@ ci-flow             partition through global placement, with the checks of secti
 6 Results at placement
 ======================
 
-RESULTS
+Timing is at the SS corner with ideal clocks and placement parasitics, with the derates and uncertainty of each
+level's constraints. The flow's constraints leave scan_en and test_mode free, so that shift paths are repaired for hold
+too, and so they also time scan_en at the functional period. The functional mode holds both at 0, as sign-off does.
+The top reads the partition's SS timing view. Both levels were rebuilt from their netlists (`make clean-pnr`, then
+`make place-bank abstract-bank check-bank ci-flow place-tile check-tile`, 30 minutes on 8 threads), and the top again
+from its power grid on after the mesh change of section 3.6. The results are listed below.
+
+=========================================  ==================  ==================
+Figure                                     xbar_bank           xbar_tile
+=========================================  ==================  ==================
+Standard cells (taps included)             11,465              47,788
+Scan flops (all flops)                     2,391               7,237
+SLVT share                                 0.0%                0.0%
+Utilization                                0.519 (rows)        0.515 (logic)
+Worst slack, functional mode               +117.3 ps           +16.3 ps
+Worst slack, flow constraints              +117.2 ps           +16.2 ps
+Failing endpoints                          0                   0
+Global route overflow (estimate)           59                  0
+=========================================  ==================  ==================
+
+The partition's overflow lies at the mouth of the channel between u_cell_sram0 and u_cell_sram1 (x 10 to 40 um,
+y 20 to 30 um), where the channel's wires turn into the band.
+
+In earlier runs on a larger top netlist (38,600 cells against 32,900 now), every failing endpoint of the top started
+at the scan_en port (worst -110 to -134 ps with the flow constraints, 0 failing in functional mode). The flow's
+constraints give scan_en an input delay of 40% of the period, and its buffer tree to about 7,500 loads took 300 to
+420 ps of cell delay over 6 to 10 levels. On the present netlist the same paths meet, with as little as 1.6 ps to
+spare in one run, so the top's scan enable stays the path to watch at the clock tree.
+
+The first partition layout placed the cell SRAM row over 97 um of a 117 um wide partition, left a band of 14 um south
+of it, and stood the descriptor SRAMs in the middle of that band. Its timing met (+106 ps), but global routing
+overflowed by 8,997, almost all on M2 and M3 in the middle of the band, where every west to east wire had to pass.
+The present layout (section 2.1) widens the band to 23.9 um and brought the overflow to between 14 and 59.
+
+The run times on 8 threads are listed below.
+
+====================  ==========  ==========
+Stage                 xbar_bank   xbar_tile
+====================  ==========  ==========
+2_floorplan           10 s        12 s
+3_pdn                 7 s         293 s
+4_gpl                 55 s        770 s
+5_place               19 s        44 s
+Report and picture    151 s       123 s
+Abstract (4 views)    29 s        -
+====================  ==========  ==========
+
+An early drop analysis of the top's VDD grid was run once by hand on the placed top, outside the flow: TT corner,
+OpenROAD's default activity, bumps of 16 um on a 50 um grid as analyze_power_grid places them (-source_type BUMPS),
+M8 and M9 at the resistances of section 3.6. The partitions' timing views carry no power, so their own current is
+missing, and the SRAM estimates of the statement of work are not added. The results are listed below.
+
+=================================================  ===========  =====================================
+Grid                                               Worst drop   Worst place
+=================================================  ===========  =====================================
+M5 every 10.8 um, mesh every 10 um, bumps 50 um    3.43%        input buffers of ports 3 and 1
+M5 every 5.4 um, mesh every 10 um, bumps 50 um     3.36%        input buffers of ports 3 and 1
+M5 every 10.8 um, mesh every 10 um, bumps 40 um    3.43%        input buffers of ports 3 and 1
+M5 every 5.4 um, mesh every 6 um, bumps 50 um      2.07%        input buffers of ports 3 and 1
+=================================================  ===========  =====================================
+
+The last grid was measured again on the flow's own placement with the same result (2.07%). The drop is local to the input buffers and falls with the number of mesh straps, and so of via stacks, over them,
+not with the bump pitch. The last grid is the flow's. The partitions' current will raise the drop, so it must be run
+again against the 2.5% share once the partitions' power is known.
+
+The figures rest on placement parasitics, ideal clocks and the SRAMs' typical-only views, so they are estimates. Not
+run at this stage: clock tree, routing, hold, the FF and TT corners, and sign-off's drop analysis.
