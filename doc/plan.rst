@@ -105,3 +105,86 @@ priorities apart, so this case remains.
 
 A cell that waits 2048 or more stamp steps compares as younger than a new cell. With g = 0 that is 2048 cell times
 (about 15.8 us); with g = 4 it is 32,768 cell times.
+
+7 Floorplan
+===========
+
+The tile is a rectangle 1.2 times as tall as wide, notched at its southwest corner for the chip's row retiming
+station. The eight partitions stand above the notch in four rows of mirrored pairs about a north-south spine: the
+right column holds the partition as drawn and the left column holds it flipped about the north-south axis (MY), so
+every inner edge faces the spine and every outer edge the die edge. The strip east of the notch holds the eight input
+ports with their buffers spread along it, and the allocator and crossbar at the foot of the spine. Input ports land on
+the notch's north and east edges, each partition's column links on the die edge beside it, and APB, clocks, resets
+and scan on the north edge. Partitions route on M1 to M5, the top on M1 to M7 with M6 and M7 over the partitions,
+and M8 and M9 carry the power mesh from VDD and VSS bumps 50 um apart on each rail.
+
+The outline and every size follow from the measured cell areas; the derivation, macro placement, pin order and grid
+are given in the floorplan note ("Pokeweed-XBAR floorplan"). The main figures of the placed run are listed below.
+
+==============================  ==========================  ==========================
+Item                            Partition                   Tile
+==============================  ==========================  ==========================
+Outline (um)                    98.280 x 68.040             345.384 x 414.720
+Notch (um)                      none                        69.120 x 82.080
+Utilization (logic)             0.519 over the rows         0.515 where logic stands
+Channels between partitions     none                        11.88 um
+==============================  ==========================  ==========================
+
+The partition's height of 68 um sets four rows and their channels at 320 um, which fixes a tile height of 415 um and
+at 1.2 a width of 345 um. The spine is then 140 um wide, far more than the top logic needs at 55%, and 67,800 um2 of
+the top's rows hold no logic. A partition that is wider and lower would shrink the tile; the first outline of that
+kind (117 x 58 um) overflowed global routing in the band under its cell SRAMs.
+
+8 Clocking
+==========
+
+clk enters on the north edge at the spine and runs down the spine as a trunk that taps each partition row and the
+strip. Each partition has its own tree, whose insertion delay is read from its timing view. The top's tree drives
+every partition clock pin early by that insertion delay, so that partition and top registers share one mean arrival
+and the partition port budgets need no clock offset (design review R10). Inside the partition the SRAM clock pins
+hang on the register tree, not on a macro tree of their own. pclk serves only the APB side of apb_regs and its
+synchronizers.
+
+The crossings between clk and pclk are listed below. Each carries a bound of one clk period
+(set_max_delay -ignore_clock_latency with set_false_path -hold).
+
+=====================================  ==========  ==================================================
+Crossing                               Direction   Scheme
+=====================================  ==========  ==================================================
+APB request toggle                     pclk->clk   two-flop synchronizer (sync_2ff)
+APB acknowledge toggle                 clk->pclk   two-flop synchronizer (sync_2ff)
+Address, write data, write flag        pclk->clk   held stable from request to acknowledge (qualified)
+Read data and error                    clk->pclk   held stable from acknowledge to the next request
+clk domain reset state                 clk->pclk   two-flop synchronizer
+=====================================  ==========  ==================================================
+
+9 Verification
+==============
+
+The top-level testbench is self-checking and follows a cell-level reference model written from this specification
+and the port and register document. It has eleven runs (workload, latency, multicast, pushout, transit, backlog,
+transit_prio, errors, resets, apb, stamps), which take about 2.5 s together. The partition is tested where it stands,
+by the top's bench. Two Murphi models cover the transit link with NACK and the partition's queue pipeline; their scope
+and findings are given in "Pokeweed-XBAR protocol models".
+
+The project's own checks are listed below. Each has been seen to fail on a bad input.
+
+==========================  ====================================================================================
+Check                       Scope
+==========================  ====================================================================================
+make fourstate              Whole tile in Icarus from power-up X: every control output known from eight edges
+                            after reset through a traffic window
+make scan-flush-bank        A marked pattern shifted through both partition chains of the stitched netlist
+make scan-flush-tile        The same through all sixteen top chains, each passing through its partition chain
+make ci-flow                Partition through global placement; fails on an unconstrained endpoint, a constraint
+                            that matches nothing, an illegal macro or an unconnected supply pin, and holds the
+                            placed design to the floorplan and scan targets
+make model                  Both Murphi models (outside continuous integration)
+==========================  ====================================================================================
+
+10 Related documents
+====================
+
+The specification continues in "Pokeweed-XBAR ports and registers" (ports, timing at the pins, registers, resets),
+"Pokeweed-XBAR tile top level", "Pokeweed-XBAR output bank (xbar_bank)", "Pokeweed-XBAR protocol models",
+"Pokeweed-XBAR floorplan", "Pokeweed-XBAR partition routing" and "Pokeweed-XBAR plan review".

@@ -49,6 +49,9 @@ if {$step eq "global"} {
   buffer_ports
   global_placement -timing_driven -routability_driven \
     -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+  # Scan chains by location, now that the flops have places
+  source flow/scan_stitch.tcl
   global_connect
   estimate_parasitics -placement
 

@@ -6,7 +6,7 @@
 # $SCAN_REPORT, else to $RUN_DIR/scan_chains.rpt.
 
 # -----------------------------------------------------------------------------
-# Helpers
+# Procedures
 # -----------------------------------------------------------------------------
 proc scan_driver {net} {
   foreach iterm [$net getITerms] {

@@ -9,10 +9,10 @@ CI_JOBS ?= 8
 
 ci: ci-function ci-flow ci-early
 
-# Bench, design rules and mutants, on the RTL
+# Bench, design rules, coverage and mutants, on the RTL
 ci-function:
-	signoff run signoff/xbar_bank.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/bank_function
-	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	signoff run signoff/xbar_bank.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/bank_function
+	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 
 # Constraints and taps before routing: the partition on its placed database, the top on its
 # netlist with the placed partition's timing view, so that paths into the partitions are judged

@@ -90,7 +90,7 @@ $(BANK_DIR)/2_floorplan.odb: $(call hashes,$(BANK_DIR)/1_synth.v flow/floorplan_
 $(BANK_DIR)/3_pdn.odb: $(call hashes,$(BANK_DIR)/2_floorplan.odb flow/pdn_bank.tcl)
 	$(call openroad_run,flow/pdn_bank.tcl,3_pdn,$(BANK_ENV))
 
-$(BANK_DIR)/4_gpl.odb: $(call hashes,$(BANK_DIR)/3_pdn.odb flow/place.tcl $(BANK_SDC)) \
+$(BANK_DIR)/4_gpl.odb: $(call hashes,$(BANK_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(BANK_SDC)) \
     $(BANK_DIR)/pnr.settings
 	$(call openroad_run,flow/place.tcl,4_gpl,$(BANK_ENV) PLACE_STEP=global)
 
@@ -127,7 +127,7 @@ $(TILE_DIR)/3_pdn.odb $(TILE_DIR)/bumps.csv &: $(call hashes,$(TILE_DIR)/2_floor
     flow/bumps.tcl)
 	$(call openroad_run,flow/pdn_tile.tcl,3_pdn,$(TILE_ENV))
 
-$(TILE_DIR)/4_gpl.odb: $(call hashes,$(TILE_DIR)/3_pdn.odb flow/place.tcl $(TILE_SDC) $(TILE_VIEWS)) \
+$(TILE_DIR)/4_gpl.odb: $(call hashes,$(TILE_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl $(TILE_SDC) $(TILE_VIEWS)) \
     $(TILE_DIR)/pnr.settings
 	$(call openroad_run,flow/place.tcl,4_gpl,$(TILE_ENV) PLACE_STEP=global)
 

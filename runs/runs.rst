@@ -1,0 +1,22 @@
+==================
+Pokeweed-XBAR runs
+==================
+
+Every run that decided something is listed below, with the stage it reached and its main figures. Slack is in ps at
+SS; placement figures use ideal clocks and placement parasitics. A dash marks a figure that the run did not measure.
+Each run has a record of its own in this folder.
+
+=====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
+Run    Commit   Level      Stage       WNS         TNS         Hold WNS   Overflow  DRC    Area (um2)
+=====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
+r01    b52bde2  bank       synthesis   0 (ideal)   0           -          -         -      4,365 with SRAMs
+r01    b52bde2  tile       synthesis   0 (ideal)   0           -          -         -      6,966 own logic
+r01    8b91ca2  tile       synthesis   -           -           -          -         -      6,481 own logic
+r02    35f0173  tile       placement   -133.9      -234,694.5  -          -         -      5,786 cells
+r03    4e2c98a  bank       placement   +117.2      0           -          59        -      1,660 cells
+r03    4e2c98a  tile       placement   +16.2       0           -          0         -      5,696 cells
+r04    HEAD     bank       placement   +109.8      0           -          -         -      scan chains in flow
+r04    HEAD     tile       placement   +17.8       0           -          -         -      scan chains in flow
+=====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
+
+Each record is named after its run.
