@@ -39,19 +39,19 @@ The targets of the statement of work are listed below against the measured resul
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup at SS, partition | WNS >= 0 at sign-off; -48 ps placed | +109.8 ps placed, ideal clocks | r04, COMMIT |
-| Setup at SS, top | WNS >= 0 at sign-off; -48 ps placed | +17.8 ps placed, ideal clocks | r04, COMMIT |
+| Setup at SS, partition | WNS >= 0 at sign-off; -48 ps placed | +109.8 ps placed, ideal clocks | r04, 5a27084 |
+| Setup at SS, top | WNS >= 0 at sign-off; -48 ps placed | +17.8 ps placed, ideal clocks | r04, 5a27084 |
 | Hold at SS and FF | >= 0 | not measured on the current floorplan | open |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s | signoff bench, 5a3e5fe |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles | signoff bench, 5a3e5fe |
 | Write latency spread over banks | 0 | 0 | signoff bench, 5a3e5fe |
-| Partition utilization | 52% starting | 51.9% | r04, COMMIT |
-| Top logic utilization | 55% starting | 50.2% where logic stands | r04, COMMIT |
+| Partition utilization | 52% starting | 51.9% | r04, 5a27084 |
+| Top logic utilization | 55% starting | 50.2% where logic stands | r04, 5a27084 |
 | Channels between partitions | <= 12 um | 11.88 um | r03, 4e2c98a |
-| SLVT share | <= 35% of cells | 0.0% (both levels) | r04, COMMIT |
+| SLVT share | <= 35% of cells | 0.0% (both levels) | r04, 5a27084 |
 | Static IR drop | 0.5% partition, 2.5% top | not measured by signoff | open |
-| Partition cells | 20,000 planned | 10,642 synthesized, 11,465 placed | r01 b52bde2, r04 COMMIT |
-| Top cells (own logic) | 16,000 planned | 32,926 synthesized, 47,786 placed with taps | r01 8b91ca2, r04 COMMIT |
+| Partition cells | 20,000 planned | 10,642 synthesized, 11,465 placed | r01 b52bde2, r04 5a27084 |
+| Top cells (own logic) | 16,000 planned | 32,926 synthesized, 47,786 placed with taps | r01 8b91ca2, r04 5a27084 |
 | Flat timing across both levels | met at SS and FF | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
