@@ -14,17 +14,17 @@ at commit b52bde2.
 
 The counts are listed below, taken from build/<level>/1_synth.stat.
 
-==========================  ==========  ================  ===============================
-Item                        xbar_bank   xbar_tile (own)   Planned
-==========================  ==========  ================  ===============================
-Cells                       10,642      38,576            20,000 and 16,000
-Flops                       2,391       7,237
-Clock gates (ICGx1)         39          226
-Macros                      6 SRAMs     8 register files
-Standard-cell area (um2)    about 1,460 about 5,130
-LVT share                   11.9%       14.5%
-Synthesis time              16 s        63 s
-==========================  ==========  ================  ===============================
+==========================  ============  ================  ===============================
+Item                        xbar_bank     xbar_tile (own)   Planned
+==========================  ============  ================  ===============================
+Cells                       10,642        38,576            20,000 and 16,000
+Flops                       2,391         7,237
+Clock gates (ICGx1)         39            226
+Macros                      6 SRAMs       8 register files
+Standard-cell area (um2)    about 1,460   about 5,130
+LVT share                   11.9%         14.5%
+Synthesis time              16 s          63 s
+==========================  ============  ================  ===============================
 
 The partition is about half of its planned size at the larger of the two depths, so TRANSIT_DEPTH stays at 3, which
 is also the only depth that keeps the output busy when local cells delay a backlogged transit stream (design review

@@ -15,8 +15,8 @@ r01    8b91ca2  tile       synthesis   -           -           -          -     
 r02    35f0173  tile       placement   -133.9      -234,694.5  -          -         -      5,786 cells
 r03    4e2c98a  bank       placement   +117.2      0           -          59        -      1,660 cells
 r03    4e2c98a  tile       placement   +16.2       0           -          0         -      5,696 cells
-r04    5a27084    bank       placement   +109.8      0           -          -         -      scan chains in flow
-r04    5a27084    tile       placement   +17.8       0           -          -         -      scan chains in flow
+r04    5a27084  bank       placement   +109.8      0           -          -         -      1,660 cells
+r04    5a27084  tile       placement   +17.8       0           -          -         -      5,710 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.
