@@ -191,7 +191,8 @@ in BANK_TIN_ERR and never in BANK_TIN. The output choice for a cell time is made
 first cout beat. A transit cell whose break is sampled before that edge (beats 1 to 3) is never chosen and is
 dropped. A cell already chosen when its break is sampled (beats 4 to 7), because a transit cell can be chosen as
 soon as its header is in, is sent on with cout_valid[i] low from the first missing beat, so that the tile below drops
-it in turn. Such a cell also counts in BANK_TX.
+it in turn. For a start of cell inside the cell, the first missing beat is that beat itself. From the first missing
+beat on, cout_valid[i] and cout_soc[i] are 0 and cout_data[i] is undefined. Such a cell also counts in BANK_TX.
 
 5.3 NACK
 --------
@@ -202,7 +203,8 @@ was started only if nack_in[i] was 0 at edge e - 5. A cell that has started is a
 nack_in does during it.
 
 A transit cell counts as held from the edge at which its last beat is sampled until the cell time in which the
-output arbiter chooses it. The transit buffer holds TRANSIT_DEPTH = 3 cells, and nack_out[i] is high while at most one
+output arbiter chooses it. A dropped or broken transit cell is never held. nack_out is loaded at every edge from the
+held count. The transit buffer holds TRANSIT_DEPTH = 3 cells, and nack_out[i] is high while at most one
 of them is free. An upstream tile that obeys nack_out therefore never overflows the buffer, and a tile that forwards
 every cell at once never raises nack_out.
 
@@ -349,5 +351,5 @@ The write latency of a cell is counted from the edge that samples its beat 0 at 
 is written into the cell SRAM of a bank. In an idle tile, for a cell that starts at phase 0 and is granted on plane 0,
 it is 8 cycles for every one of the eight banks, counting both the sampling edge e0 and the writing edge e0 + 7. A cell
 granted on plane 1 is written one cycle later. A local cell granted in cell time k is queued after its last beat is
-written, and can leave on cout at the earliest in cell time k + 3 (its beat 0 on cout at the phase 4 edge of that
-cell time).
+written, and takes part in the output choice from cell time k + 3 on (its beat 0 can be on cout at the phase 4 edge
+of that cell time).

@@ -8,10 +8,6 @@ package xbar_ref_pkg;
   // Constants
   // ===========================================================================
   localparam int TRANSIT_LAG = 8;
-  // The interface gives no time from a bank write to the queue, so the output
-  // choice checks take a local cell as queued only three cell times after its
-  // beat-0 write.
-  localparam int QUEUED_LAG  = 24;
 
   localparam bit [11:0] A_ID           = 12'h000;
   localparam bit [11:0] A_CFG          = 12'h004;
@@ -127,6 +123,15 @@ package xbar_ref_pkg;
     return d >= 12'd1 && d <= 12'd2047;
   endfunction
 
+  // Output choice between a local head of stamp l and a transit head of stamp t
+  // of one priority: 1 local, 0 transit, -1 tie counter
+  function automatic int local_wins(input logic [11:0] l, input logic [11:0] t);
+    if (l == t) begin
+      return -1;
+    end
+    return stamp_older(l, t) ? 1 : 0;
+  endfunction
+
   function automatic logic [11:0] stamp_of(input longint cell_time, input int gstep);
     logic [15:0] counter;
     counter = 16'(cell_time);
@@ -145,6 +150,9 @@ package xbar_ref_pkg;
     logic [7:0]  outputs;
     outcome_e    outcome;
     bit          broken;
+    int          break_beat;
+    bit          chosen;
+    longint      chosen_edge;
     longint      arrive_edge;
     longint      arrive_ct;
     longint      last_edge;
@@ -161,6 +169,9 @@ package xbar_ref_pkg;
       id = id_value;
       outcome = OC_NONE;
       broken = 0;
+      break_beat = -1;
+      chosen = 0;
+      last_edge = 64'h7FFF_FFFF_FFFF_FFFF;
       outputs = '0;
       for (int o = 0; o < 8; o++) begin
         written[o] = 0;
@@ -484,7 +495,7 @@ package xbar_ref_pkg;
 
       if (valid && soc) begin
         if (tin_frame[col].valid) begin
-          tin_break(col);
+          tin_break(col, tin_frame[col].beat);
         end
         tin_frame[col].valid = 0;
         if (ph != 4) begin
@@ -516,7 +527,7 @@ package xbar_ref_pkg;
       if (tin_frame[col].valid) begin
         entry = tin_frame[col].entry;
         if (!valid) begin
-          tin_break(col);
+          tin_break(col, tin_frame[col].beat);
           tin_frame[col].valid = 0;
           return null;
         end
@@ -537,20 +548,56 @@ package xbar_ref_pkg;
       return null;
     endfunction
 
-    function void tin_break(int col);
+    // A break at beat 1 to 3 comes before the cell's first output choice and
+    // drops it. From beat 4 on the cell stays a candidate until that choice
+    // shows on cout, see transit_slot.
+    function void tin_break(int col, int beat);
       ref_cell entry;
       entry = tin_frame[col].entry;
       if (entry == null || entry.outcome != OC_TIN_STORED || entry.broken) begin
         return;
       end
       entry.broken = 1;
-      entry.outcome = OC_TIN_ERR;
+      entry.break_beat = beat;
       bump(A_BANK_TIN_ERR + 12'(32 * col));
+      if (beat <= 3) begin
+        drop_transit(col, entry);
+      end
+    endfunction
+
+    function void drop_transit(int col, ref_cell entry);
+      entry.outcome = OC_TIN_ERR;
       foreach (transit_q[col][entry.prio][i]) begin
         if (transit_q[col][entry.prio][i] == entry) begin
           transit_q[col][entry.prio].delete(i);
           break;
         end
+      end
+    endfunction
+
+    // Slot at edge e (phase 4) of cout[col]: a broken transit cell whose first
+    // output choice has passed without it is dropped
+    function void transit_slot(int col, longint e, ref_cell sent);
+      ref_cell gone[$];
+      if (sent != null && sent.origin == ORIGIN_TIN && sent.outcome == OC_TIN_STORED && !sent.chosen) begin
+        if (sent.broken && sent.arrive_edge + 8 != e) begin
+          fail($sformatf("cout[%0d] sent transit cell %0d broken at beat %0d after its first output choice", col,
+                         sent.id, sent.break_beat));
+        end
+        sent.chosen = 1;
+        sent.chosen_edge = e;
+      end
+      for (int q = 0; q < 2; q++) begin
+        foreach (transit_q[col][q][i]) begin
+          ref_cell entry;
+          entry = transit_q[col][q][i];
+          if (entry.broken && !entry.chosen && entry.arrive_edge + 8 <= e) begin
+            gone.push_back(entry);
+          end
+        end
+      end
+      foreach (gone[i]) begin
+        drop_transit(col, gone[i]);
       end
     endfunction
 
@@ -652,6 +699,9 @@ package xbar_ref_pkg;
       end
       entry = by_id[pid];
       for (int b = 1; b < 8; b++) begin
+        if (entry.broken && entry.origin == ORIGIN_TIN && b >= entry.break_beat) begin
+          break;
+        end
         if (beat[b] !== entry.beat[b]) begin
           fail($sformatf("cout[%0d] cell %0d beat %0d is %h, sent as %h", col, pid, b, beat[b], entry.beat[b]));
         end
@@ -662,7 +712,7 @@ package xbar_ref_pkg;
           fail($sformatf("cout[%0d] sent transit cell %0d of column %0d", col, pid, entry.port));
           return null;
         end
-        if (entry.outcome != OC_TIN_STORED) begin
+        if (entry.outcome != OC_TIN_STORED || (entry.broken && !entry.chosen)) begin
           fail($sformatf("cout[%0d] sent transit cell %0d that must be dropped (%s%s)", col, pid,
                          entry.outcome.name(), entry.broken ? ", broken" : ""));
           return null;
@@ -835,7 +885,7 @@ package xbar_ref_pkg;
         foreach (local_q[col][p][i]) begin
           ref_cell entry;
           entry = local_q[col][p][i];
-          if (entry.written[col] && entry.write_edge[col] <= e - QUEUED_LAG) begin
+          if (entry.written[col] && queued_edge(entry, col) <= e) begin
             if (entry.prio) begin
               if (high == null || entry.write_edge[col] < high.write_edge[col]) begin
                 high = entry;
@@ -848,6 +898,29 @@ package xbar_ref_pkg;
           end
         end
       end
+    endfunction
+
+    // A local cell granted in cell time k is a head from the slot of cell time k + 3 on
+    function longint queued_edge(ref_cell entry, int col);
+      return r_edge + 8 + 8 * (entry.grant_ct[col] + 3) + 4;
+    endfunction
+
+    // Transit cells held at the phase-7 edge e: last beat in, not chosen
+    // for the cell time that started at e - 7
+    function int transit_held(int col, longint e);
+      int n;
+      n = 0;
+      for (int q = 0; q < 2; q++) begin
+        foreach (transit_q[col][q][i]) begin
+          ref_cell entry;
+          entry = transit_q[col][q][i];
+          if (!entry.broken && entry.outcome == OC_TIN_STORED && entry.last_edge <= e - 4
+              && !(entry.chosen && entry.chosen_edge <= e - 3)) begin
+            n++;
+          end
+        end
+      end
+      return n;
     endfunction
 
     function ref_cell transit_head(int col, int prio, longint e);

@@ -90,6 +90,11 @@ model = ["rtl/macros/sram_probe_pkg.sv", "rtl/macros/fakeram_256x64.sv"]
 name  = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.sv"]
 
+# Input buffer of the top, simulated with the partition where it stands
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
 # -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------

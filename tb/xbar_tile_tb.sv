@@ -136,8 +136,9 @@ module xbar_tile_tb;
   int           win_cells;
   longint       nack_from[8];
   longint       nack_until[8];
-  int           tie_column;
-  bit           tie_log[$];
+  logic [7:0]   tie_columns;
+  bit           tie_log[8][$];
+  int           tie_count[8];
 
   // ===========================================================================
   // Clocks
@@ -306,6 +307,13 @@ module xbar_tile_tb;
         if (nack_out[c] === 1'b1 && e >= r_edge + 8) begin
           nack_out_seen_high[c] = 1'b1;
         end
+        if (e > r_edge + 8) begin
+          int held;
+          held = model.transit_held(c, e);
+          if (nack_out[c] !== (held >= 2)) begin
+            fail($sformatf("nack_out[%0d] is %b with %0d of 3 transit cells held", c, nack_out[c], held));
+          end
+        end
       end
     end
 
@@ -342,7 +350,15 @@ module xbar_tile_tb;
     logic [63:0] data;
     data = cout_data[64*c +: 64];
     if (cap_n[c] > 0) begin
-      if (cout_valid[c] !== 1'b1 || cout_soc[c] !== 1'b0) begin
+      // a transit cell chosen before its break leaves with valid low from the missing beat
+      if (cap_cell[c] != null && cap_cell[c].origin == ORIGIN_TIN && cap_cell[c].broken
+          && cap_n[c] >= cap_cell[c].break_beat) begin
+        if (cout_valid[c] !== 1'b0 || cout_soc[c] !== 1'b0) begin
+          fail($sformatf("cout[%0d] beat %0d of transit cell %0d broken at beat %0d has valid %b soc %b", c, cap_n[c],
+                         cap_cell[c].id, cap_cell[c].break_beat, cout_valid[c], cout_soc[c]));
+        end
+        data = 'x;
+      end else if (cout_valid[c] !== 1'b1 || cout_soc[c] !== 1'b0) begin
         fail($sformatf("cout[%0d] beat %0d has valid %b soc %b", c, cap_n[c], cout_valid[c], cout_soc[c]));
         cap_n[c] = 0;
         return;
@@ -368,6 +384,7 @@ module xbar_tile_tb;
         end
         cap_cell[c] = model.lookup_header(data);
         slot_check(c, e, cap_cell[c], data);
+        model.transit_slot(c, e, cap_cell[c]);
       end else begin
         fail($sformatf("cout[%0d] valid %b soc %b at phase %0d outside a cell", c, cout_valid[c], cout_soc[c], ph));
       end
@@ -375,6 +392,7 @@ module xbar_tile_tb;
     end
     if (ph == 4) begin
       slot_check(c, e, null, '0);
+      model.transit_slot(c, e, null);
     end
   endfunction
 
@@ -418,7 +436,7 @@ module xbar_tile_tb;
     end
 
     // ties between a local and a transit head of the top priority
-    if (tie_column == c) begin
+    if (tie_columns[c]) begin
       ref_cell tie_local;
       ref_cell tie_transit;
       bit      top_high;
@@ -426,7 +444,7 @@ module xbar_tile_tb;
       tie_local = top_high ? local_high : local_low;
       tie_transit = top_high ? transit_high : transit_low;
       if (tie_local != null && tie_transit != null && tie_local.write_stamp[c] == tie_transit.beat[0][44:33]) begin
-        tie_log.push_back(sent.origin == ORIGIN_ROW);
+        tie_log[c].push_back(sent.origin == ORIGIN_ROW);
       end
     end
 
@@ -440,13 +458,13 @@ module xbar_tile_tb;
     end
     if (sent.origin == ORIGIN_ROW) begin
       rival = header[32] ? transit_high : transit_low;
-      if (rival != null && stamp_older(rival.beat[0][44:33], header[44:33])) begin
-        fail($sformatf("cout[%0d] sent cell %0d (stamp %0d) before older transit cell %0d (stamp %0d)", c, sent.id,
+      if (rival != null && local_wins(header[44:33], rival.beat[0][44:33]) == 0) begin
+        fail($sformatf("cout[%0d] sent cell %0d (stamp %0d) before transit cell %0d (stamp %0d)", c, sent.id,
                        header[44:33], rival.id, rival.beat[0][44:33]));
       end
     end else begin
       rival = header[32] ? local_high : null;
-      if (rival != null && stamp_older(rival.write_stamp[c], header[44:33])) begin
+      if (rival != null && local_wins(rival.write_stamp[c], header[44:33]) == 1) begin
         fail($sformatf("cout[%0d] sent transit cell %0d (stamp %0d) before older cell %0d (stamp %0d)", c, sent.id,
                        header[44:33], rival.id, rival.write_stamp[c]));
       end
@@ -497,7 +515,7 @@ module xbar_tile_tb;
     // a queued low cell must not have waited behind an idle slot or a younger transit cell
     if (!entry.prio) begin
       longint queued;
-      queued = entry.write_edge[c] + QUEUED_LAG;
+      queued = model.queued_edge(entry, c);
       foreach (model.idle_slots[c][i]) begin
         if (model.idle_slots[c][i] >= queued && model.idle_slots[c][i] < start) begin
           fail($sformatf("cout[%0d] idle at edge %0d while low cell %0d was queued", c, model.idle_slots[c][i], entry.id));
@@ -616,7 +634,7 @@ module xbar_tile_tb;
     item = row_cur[p];
     data = item.beat[row_beat[p]];
     valid = row_beat[p] != item.valid_drop;
-    soc = row_beat[p] == 0 || row_beat[p] == item.soc_at;
+    soc = row_beat[p] == 0 || row_beat[p] == item.soc_at || item.soc_mask[row_beat[p]];
     // a second start of cell inside the cell costs a credit of its own
     if (row_beat[p] != 0 && soc && valid && released(e) && e >= r_edge + 8) begin
       credits[p]--;
@@ -659,7 +677,7 @@ module xbar_tile_tb;
     item = tin_cur[c];
     data = item.beat[tin_beat[c]];
     valid = tin_beat[c] != item.valid_drop;
-    soc = tin_beat[c] == 0 || tin_beat[c] == item.soc_at;
+    soc = tin_beat[c] == 0 || tin_beat[c] == item.soc_at || item.soc_mask[tin_beat[c]];
     tin_beat[c]++;
     if (tin_beat[c] == 8) begin
       tin_cur[c] = null;
@@ -1296,10 +1314,46 @@ module xbar_tile_tb;
 
   // ---------------------------------------------------------------------------
   // pushout: fill a stopped bank with low cells on both planes, overflow a
-  // blocked port, then push the low cells out with high cells
+  // blocked port, then push the low cells out with high cells; then every
+  // bank at once, stopped, sending, and under random stops
   // ---------------------------------------------------------------------------
+  function automatic void show_pushouts(string label, int pushouts[8]);
+    string text;
+    text = "";
+    for (int o = 0; o < 8; o++) begin
+      text = {text, $sformatf(" %0d", pushouts[o] - model.pushout_seen[o])};
+    end
+    $display("push-outs per bank %s:%s", label, text);
+  endfunction
+
+  // The low cells pushed out of a bank were the last ones queued
+  function automatic void check_pushout_order(int out, longint from_edge, longint to_edge);
+    longint kept_latest;
+    longint lost_earliest;
+    kept_latest = -1;
+    lost_earliest = 64'h7FFF_FFFF_FFFF;
+    foreach (model.by_id[id]) begin
+      ref_cell entry;
+      entry = model.by_id[id];
+      if (entry.origin != ORIGIN_ROW || entry.prio || !entry.written[out] || entry.write_edge[out] < from_edge
+          || entry.write_edge[out] >= to_edge) begin
+        continue;
+      end
+      if (entry.delivered[out]) begin
+        kept_latest = entry.write_edge[out] > kept_latest ? entry.write_edge[out] : kept_latest;
+      end else begin
+        lost_earliest = entry.write_edge[out] < lost_earliest ? entry.write_edge[out] : lost_earliest;
+      end
+    end
+    if (kept_latest > lost_earliest) begin
+      fail($sformatf("bank %0d pushed out a low cell written at edge %0d but kept one written at edge %0d", out,
+                     lost_earliest, kept_latest));
+    end
+  endfunction
+
   task automatic test_pushout();
     localparam int OUT = 6;
+    longint      start_edge;
     int          writes_before;
     int          occupancy;
     int          pushouts[8];
@@ -1359,6 +1413,13 @@ module xbar_tile_tb;
         void'(queue_row(p, 8'h01 << OUT, 1));
       end
     end
+
+    // a low transit cell broken at beat 3 while high cells push out low cells
+    tick(8 * 40);
+    extra = make_tin_cell(0, stamp_of(ct_of(e_now), 0));
+    extra.valid_drop = 3;
+    tin_q[OUT].push_back(extra);
+    tin_q[OUT].push_back(make_tin_cell(0, stamp_of(ct_of(e_now) + 1, 0)));
     last = -1;
     while (last != probe_writes[OUT]) begin
       last = probe_writes[OUT];
@@ -1378,34 +1439,123 @@ module xbar_tile_tb;
     nack_level[OUT] = 0;
     settle_and_check(8'hFF, 4000);
 
-    // the low cells pushed out were the last ones queued
-    begin
-      longint kept_latest;
-      longint lost_earliest;
-      kept_latest = -1;
-      lost_earliest = 64'h7FFF_FFFF_FFFF;
-      foreach (model.by_id[id]) begin
-        ref_cell entry;
-        entry = model.by_id[id];
-        if (entry.origin != ORIGIN_ROW || entry.prio || !entry.written[OUT] || entry.write_edge[OUT] >= release_edge) begin
-          continue;
-        end
-        if (entry.delivered[OUT]) begin
-          kept_latest = entry.write_edge[OUT] > kept_latest ? entry.write_edge[OUT] : kept_latest;
-        end else begin
-          lost_earliest = entry.write_edge[OUT] < lost_earliest ? entry.write_edge[OUT] : lost_earliest;
-        end
-      end
-      if (kept_latest > lost_earliest) begin
-        fail($sformatf("bank %0d pushed out a low cell written at edge %0d but kept one written at edge %0d", OUT,
-                       lost_earliest, kept_latest));
+    check_pushout_order(OUT, 0, release_edge);
+
+    // every bank at once: broadcast low cells fill the banks, broadcast high cells push them out
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+    end
+    start_edge = e_now + 1;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 40; k++) begin
+        void'(queue_row(p, 8'hFF, 0));
       end
     end
+    tick(8 * 80);
+    for (int p = 4; p < 7; p++) begin
+      for (int k = 0; k < 48; k++) begin
+        void'(queue_row(p, 8'hFF, 1));
+      end
+    end
+    tick(8 * 90);
+    read_pushouts(pushouts);
+    for (int o = 0; o < 8; o++) begin
+      if (pushouts[o] <= model.pushout_seen[o]) begin
+        fail($sformatf("bank %0d pushed out no low cell for the broadcast high cells", o));
+      end
+    end
+    release_edge = e_now + 1;
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    settle_and_check(8'hFF, 4000);
+    for (int o = 0; o < 8; o++) begin
+      check_pushout_order(o, start_edge, release_edge);
+    end
+
+    // every bank nearly full of high cells takes four low cells, then sends
+    // while high cells arrive faster than they leave and push the low cells out
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 30; k++) begin
+        void'(queue_row(p, 8'hFF, 1));
+      end
+    end
+    tick(8 * 70);
+    for (int k = 0; k < 4; k++) begin
+      void'(queue_row(4, 8'hFF, 0));
+    end
+    tick(8 * 8);
+    for (int p = 5; p < 8; p++) begin
+      for (int k = 0; k < 24; k++) begin
+        void'(queue_row(p, 8'hFF, 1));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    tick(8 * 3);
+    for (int c = 0; c < 8; c++) begin
+      extra = make_tin_cell(0, stamp_of(ct_of(e_now), 0));
+      extra.valid_drop = 3;
+      tin_q[c].push_back(extra);
+      tin_q[c].push_back(make_tin_cell(0, stamp_of(ct_of(e_now) + 1, 0)));
+    end
+    tick(8 * 40);
+    read_pushouts(pushouts);
+    show_pushouts("with four low cells queued", pushouts);
+    settle_and_check(8'hFF, 4000);
+
+    // every bank sends while both planes bring high cells and push out a low cell in each cell time
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+    end
+    for (int p = 0; p < 2; p++) begin
+      for (int k = 0; k < 50; k++) begin
+        void'(queue_row(p, 8'hFF, 0));
+      end
+    end
+    tick(8 * 60);
+    for (int p = 2; p < 6; p++) begin
+      for (int k = 0; k < 50; k++) begin
+        void'(queue_row(p, 8'hFF, 1));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    tick(8 * 120);
+    read_pushouts(pushouts);
+    show_pushouts("while sending", pushouts);
+    settle_and_check(8'hFF, 4000);
+
+    // two outputs overloaded by every input and their transit links, under a random stop pattern
+    start_row_traffic(1, 0, 20, 8'h11, -1);
+    start_tin_traffic(1, 50, 3, -1, 8'h11);
+    for (int k = 0; k < 200; k++) begin
+      to_phase(2);
+      nack_level[0] = rand_pct(60);
+      nack_level[4] = rand_pct(40);
+      if (k == 60) begin
+        for (int p = 0; p < 8; p++) begin
+          row_gen[p].high_pct = 60;
+        end
+      end
+    end
+    stop_traffic();
+    nack_level[0] = 0;
+    nack_level[4] = 0;
+    read_pushouts(pushouts);
+    $display("push-outs under random stops: %0d on cout[0], %0d on cout[4]", pushouts[0] - model.pushout_seen[0],
+             pushouts[4] - model.pushout_seen[4]);
+    settle_and_check(8'hFF, 4000);
   endtask
 
   // ---------------------------------------------------------------------------
-  // transit: forwarding at once, nack_in with cells in flight, and the
-  // backlogged link under one local high cell every fourth cell time
+  // transit: forwarding at once, nack_in with cells in flight, the backlogged
+  // link under local high cells, and both priorities under random stops
   // ---------------------------------------------------------------------------
   task automatic test_transit();
     longint base;
@@ -1484,13 +1634,42 @@ module xbar_tile_tb;
       end
     end
     settle_and_check();
+
+    // upstream backlogged with low cells, local high cells in a random 60% of the cell times
+    start_tin_traffic(1, 0, 2, 120);
+    to_phase(0);
+    base = e_now + 1 + 8;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 120; k++) begin
+        if (rand_pct(60)) begin
+          void'(queue_row(p, 8'h01 << p, 1, base + 8 * k));
+        end
+      end
+    end
+    settle_and_check();
+
+    // both priorities on the link and locally, with random stops from below
+    start_tin_traffic(1, 50, 2, 150);
+    start_row_traffic(1, 50, 0, 8'hFF, 150);
+    for (int k = 0; k < 150; k++) begin
+      to_phase(2);
+      for (int c = 0; c < 8; c++) begin
+        nack_level[c] = rand_pct(20);
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    settle_and_check();
   endtask
 
   // ---------------------------------------------------------------------------
-  // transit_prio: low then high transit cells under local high load
+  // transit_prio: low then high transit cells under local high load, on one
+  // output and then on all
   // ---------------------------------------------------------------------------
   task automatic test_transit_prio();
     localparam int OUT = 4;
+    tx_item  passing[8][6];
     tx_item  low;
     tx_item  oldest;
     tx_item  high[3];
@@ -1542,13 +1721,50 @@ module xbar_tile_tb;
       end
     end
     settle_and_check();
+
+    // every output: a low transit cell waits under local high load while old
+    // high transit cells pass it, each at its first output choice
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 24; k++) begin
+        void'(queue_row(p, 8'h01 << p, 1));
+      end
+    end
+    tick(8 * 6);
+    for (int c = 0; c < 8; c++) begin
+      tin_q[c].push_back(make_tin_cell(0, 12'h000, 0));
+      for (int k = 0; k < 6; k++) begin
+        passing[c][k] = make_tin_cell(1, 12'h000, 40);
+        tin_q[c].push_back(passing[c][k]);
+      end
+    end
+    while (!stations_idle()) begin
+      tick(8);
+    end
+    tick(8 * 4);
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < 6; k++) begin
+        entry = cell_of(passing[c][k]);
+        if (entry == null || !entry.delivered[c]) begin
+          fail($sformatf("old high transit cell %0d did not leave cout[%0d]", passing[c][k].id, c));
+        end else if (entry.sent_edge[c] != entry.arrive_edge + 8) begin
+          fail($sformatf("old high transit cell %0d waited on cout[%0d] from edge %0d to %0d", entry.id, c,
+                         entry.arrive_edge, entry.sent_edge[c]));
+        end
+      end
+    end
+    settle_and_check();
   endtask
 
   // ---------------------------------------------------------------------------
-  // errors: header CRC, framing, no local bit, on a row port and a transit link
+  // errors: header CRC, framing, no local bit, on row ports and transit links,
+  // transit breaks before and after the output choice, broken cells on both planes
   // ---------------------------------------------------------------------------
   task automatic test_errors();
     tx_item  item;
+    tx_item  waited_nack;
+    tx_item  waited_local[2];
+    tx_item  broken_broadcast[$];
+    longint  base;
     tx_item  good;
     tx_item  first_bad;
     ref_cell entry;
@@ -1603,6 +1819,17 @@ module xbar_tile_tb;
     item.soc_at = 2;
     tin_q[6].push_back(item);
     tin_q[6].push_back(make_tin_cell(0, 12'h018));
+    item = make_tin_cell(1, 12'h020);
+    item.valid_drop = 2;
+    tin_q[6].push_back(item);
+    item = make_tin_cell(1, 12'h021);
+    item.valid_drop = 3;
+    tin_q[6].push_back(item);
+    tin_q[6].push_back(make_tin_cell(1, 12'h022));
+    item = make_tin_cell(0, 12'h023);
+    item.soc_at = 5;
+    tin_q[6].push_back(item);
+    tin_q[6].push_back(make_tin_cell(0, 12'h024));
 
     while (row_q[2].size() > 0 || row_q[3].size() > 0 || row_q[4].size() > 0 || tin_q[6].size() > 0) begin
       tick(8);
@@ -1625,11 +1852,101 @@ module xbar_tile_tb;
     end
     tick(8 * 4);
 
-    // a transit cell that breaks at its last beat while the output is idle
+    // transit cells that break at beat 4 and at their last beat while the output is idle
     item = make_tin_cell(0, 12'h01B);
     item.valid_drop = 7;
     tin_q[7].push_back(item);
     tin_q[7].push_back(make_tin_cell(0, 12'h01C));
+    item = make_tin_cell(1, 12'h01D);
+    item.valid_drop = 4;
+    tin_q[7].push_back(item);
+    tin_q[7].push_back(make_tin_cell(1, 12'h01E));
+    while (tin_q[7].size() > 0) begin
+      tick(8);
+    end
+    tick(8 * 4);
+
+    // a cell held by nack_in at its first output choice is not chosen before its break at beat 5
+    to_phase(4);
+    base = e_now + 1 + 16;
+    nack_from[0] = base - 8;
+    nack_until[0] = base + 4;
+    item = make_tin_cell(0, 12'h030);
+    item.at_edge = base;
+    tin_q[0].push_back(item);
+    waited_nack = make_tin_cell(0, 12'h031);
+    waited_nack.valid_drop = 5;
+    waited_nack.at_edge = base + 8;
+    tin_q[0].push_back(waited_nack);
+    item = make_tin_cell(0, 12'h032);
+    item.at_edge = base + 16;
+    tin_q[0].push_back(item);
+
+    // cells that wait behind local high cells break at beat 6 and 4 before their choice
+    nack_level[2] = 1;
+    for (int k = 0; k < 4; k++) begin
+      void'(queue_row(0, 8'h04, 1));
+    end
+    tick(8 * 8);
+    to_phase(0);
+    nack_level[2] = 0;
+    base = e_now + 1 + 4;
+    waited_local[0] = make_tin_cell(0, 12'h033);
+    waited_local[0].valid_drop = 6;
+    waited_local[0].at_edge = base;
+    tin_q[2].push_back(waited_local[0]);
+    waited_local[1] = make_tin_cell(1, stamp_of(ct_of(base) + 200, 0));
+    waited_local[1].valid_drop = 4;
+    waited_local[1].at_edge = base + 8;
+    tin_q[2].push_back(waited_local[1]);
+    item = make_tin_cell(0, 12'h034);
+    item.at_edge = base + 16;
+    tin_q[2].push_back(item);
+    while (tin_q[0].size() > 0 || tin_q[2].size() > 0 || row_q[0].size() > 0) begin
+      tick(8);
+    end
+    tick(8 * 8);
+    entry = cell_of(waited_nack);
+    if (entry == null || entry.delivered[0]) begin
+      fail("transit cell broken at beat 5 after waiting for nack_in was sent");
+    end
+    for (int k = 0; k < 2; k++) begin
+      entry = cell_of(waited_local[k]);
+      if (entry == null || entry.delivered[2]) begin
+        fail($sformatf("transit cell broken at beat %0d behind local high cells was sent", waited_local[k].valid_drop));
+      end
+    end
+
+    // broken broadcast cells against good ones, so that every bank gets a broken cell on each plane
+    for (int k = 0; k < 4; k++) begin
+      tx_item rival;
+      to_phase(0);
+      base = e_now + 1 + 8;
+      item = make_row_cell(8'hFF, k % 2);
+      item.at_edge = base;
+      item.valid_drop = k < 2 ? 1 : 5;
+      rival = make_row_cell(8'hFF, k % 2);
+      rival.at_edge = base;
+      row_q[k < 2 ? 6 : 7].push_back(item);
+      row_q[k < 2 ? 7 : 6].push_back(rival);
+      broken_broadcast.push_back(item);
+      tick(8 * 6);
+    end
+    for (int o = 0; o < 8; o++) begin
+      bit on_plane[2];
+      on_plane[0] = 0;
+      on_plane[1] = 0;
+      foreach (broken_broadcast[i]) begin
+        entry = cell_of(broken_broadcast[i]);
+        if (entry != null && entry.written[o]) begin
+          on_plane[phase_of(entry.write_edge[o]) == 7 ? 0 : 1] = 1;
+        end
+      end
+      if (!on_plane[0] || !on_plane[1]) begin
+        fail($sformatf("bank %0d did not get a broken cell on both planes (plane 0 %b, plane 1 %b)", o, on_plane[0],
+                       on_plane[1]));
+      end
+    end
 
     // the port with ten CRC errors must not have stalled
     entry = cell_of(good);
@@ -1704,6 +2021,21 @@ module xbar_tile_tb;
     apb_expect_error(1, A_CFG, 32'h0000_0012, "write during rst_n");
     apb_expect_error(0, A_CFG, '0, "read of CFG during rst_n");
     apb_hold_for_reset = 1;
+    while (e_now + 1 < l_edge + 140) begin
+      tick(1);
+    end
+
+    // starts around R on the upper ports and links are refused as well
+    for (int p = 4; p < 8; p++) begin
+      item = make_row_cell(8'h01, 0, 4'b0001);
+      item.at_edge = l_edge + 160 - 3;
+      item.soc_mask = 8'hFF;
+      row_q[p].push_back(item);
+      item = make_tin_cell(1, 12'h000);
+      item.at_edge = l_edge + 160 - 7;
+      item.soc_mask = 8'hFF;
+      tin_q[p].push_back(item);
+    end
     while (e_now + 1 < l_edge + 160) begin
       tick(1);
     end
@@ -1717,13 +2049,20 @@ module xbar_tile_tb;
       first_tin[p] = make_tin_cell(p % 2, 12'h000, 0);
       first_tin[p].at_edge = release_at + 12;
       // a cell at R itself is sampled before R + 8 and must be refused
-      item = make_row_cell(8'h01, 0, 4'b0001);
-      item.at_edge = release_at;
-      row_q[p].push_back(item);
+      if (p < 4) begin
+        item = make_row_cell(8'h01, 0, 4'b0001);
+        item.at_edge = release_at;
+        row_q[p].push_back(item);
+        item = make_tin_cell(1, 12'h000);
+        item.at_edge = release_at + 4;
+        tin_q[p].push_back(item);
+      end else begin
+        item = make_tin_cell(0, 12'h000);
+        item.at_edge = release_at + 1;
+        item.soc_mask = 8'h7F;
+        tin_q[p].push_back(item);
+      end
       row_q[p].push_back(first_row[p]);
-      item = make_tin_cell(1, 12'h000);
-      item.at_edge = release_at + 4;
-      tin_q[p].push_back(item);
       tin_q[p].push_back(first_tin[p]);
     end
     gen_columns = 4'b0001;
@@ -1951,9 +2290,10 @@ module xbar_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // stamps: tie counter at n = 1 and n = 3, stamp wrap with g = 0
+  // stamps: tie counter at n = 1, 3 and 2 on every output, heads one stamp
+  // step apart, stamp wrap and stamps 2048 apart with g = 0
   // ---------------------------------------------------------------------------
-  task automatic tie_round(int out, int position, int expect_period, string label);
+  task automatic tie_round(int position, int transit_cells, string label);
     longint  start;
     longint  window_edge;
     tx_item  locals[$];
@@ -1963,61 +2303,140 @@ module xbar_tile_tb;
 
     write_cfg(0, position, 4);
     stamp_gstep_up = 4;
-    nack_level[out] = 1;
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+    end
 
-    // local cells from two inputs, all granted in one stamp step of 16 cell times
+    // broadcast cells from two inputs, all granted in one stamp step of 16 cell times
     start = ct_of(e_now) + 16;
     start = start - start % 16 + 16;
     wait_edge(r_edge + 8 + 8 * (start + 1));
     window_edge = e_now + 1;
     for (int k = 0; k < 6; k++) begin
-      locals.push_back(queue_row(0, 8'h01 << out, 1, window_edge + 8 * k));
-      locals.push_back(queue_row(1, 8'h01 << out, 1, window_edge + 8 * k));
+      locals.push_back(queue_row(0, 8'hFF, 1, window_edge + 8 * k));
+      locals.push_back(queue_row(1, 8'hFF, 1, window_edge + 8 * k));
     end
-    for (int k = 0; k < 20; k++) begin
-      tin_q[out].push_back(make_tin_cell(1, stamp_of(start, 4)));
+    for (int c = 0; c < 8; c++) begin
+      for (int k = 0; k < transit_cells; k++) begin
+        tin_q[c].push_back(make_tin_cell(1, stamp_of(start, 4)));
+      end
     end
     wait_edge(window_edge + 8 * 12);
     foreach (locals[i]) begin
       entry = cell_of(locals[i]);
-      if (entry == null || !entry.written[out]) begin
-        fail($sformatf("%s: local cell %0d not in bank %0d", label, locals[i].id, out));
-      end else if (entry.write_stamp[out] != stamp_of(start, 4)) begin
-        fail($sformatf("%s: local cell %0d stamped %0d, expected %0d", label, entry.id, entry.write_stamp[out],
-                       stamp_of(start, 4)));
+      for (int c = 0; c < 8; c++) begin
+        if (entry == null || !entry.written[c]) begin
+          fail($sformatf("%s: local cell %0d not in bank %0d", label, locals[i].id, c));
+        end else if (entry.write_stamp[c] != stamp_of(start, 4)) begin
+          fail($sformatf("%s: local cell %0d stamped %0d in bank %0d, expected %0d", label, entry.id,
+                         entry.write_stamp[c], c, stamp_of(start, 4)));
+        end
       end
     end
 
-    tie_column = out;
-    tie_log.delete();
-    nack_level[out] = 0;
-    while (tin_q[out].size() > 0 || owed_cells() > 0) begin
+    for (int c = 0; c < 8; c++) begin
+      tie_log[c].delete();
+      nack_level[c] = 0;
+    end
+    tie_columns = 8'hFF;
+    while (!stations_idle() || owed_cells() > 0) begin
       tick(8);
     end
-    tie_column = -1;
+    tie_columns = 8'h00;
     tick(8 * 2);
 
-    ties = 0;
-    local_ties = 0;
-    foreach (tie_log[i]) begin
-      bit expect_local;
-      expect_local = (i % expect_period) == 0;
-      if (tie_log[i] != expect_local) begin
-        fail($sformatf("%s: tie %0d chose the %s cell, the tie counter wants the %s cell", label, i,
-                       tie_log[i] ? "local" : "transit", expect_local ? "local" : "transit"));
+    for (int c = 0; c < 8; c++) begin
+      ties = 0;
+      local_ties = 0;
+      foreach (tie_log[c][i]) begin
+        bit expect_local;
+        expect_local = tie_count[c] == 0;
+        if (tie_log[c][i] != expect_local) begin
+          fail($sformatf("%s: cout[%0d] tie %0d chose the %s cell, the tie counter (%0d) wants the %s cell", label, c,
+                         i, tie_log[c][i] ? string'("local") : string'("transit"), tie_count[c],
+                         expect_local ? string'("local") : string'("transit")));
+        end
+        tie_count[c] = tie_count[c] >= position ? 0 : tie_count[c] + 1;
+        ties++;
+        local_ties += tie_log[c][i];
       end
-      ties++;
-      local_ties += tie_log[i];
+      $display("%s: cout[%0d] %0d ties, %0d won by the local cell, tie counter left at %0d", label, c, ties,
+               local_ties, tie_count[c]);
+      if (ties < 6) begin
+        fail($sformatf("%s: cout[%0d] only %0d ties seen", label, c, ties));
+      end
     end
-    $display("%s: %0d ties, %0d won by the local cell", label, ties, local_ties);
-    if (ties < 6) begin
-      fail($sformatf("%s: only %0d ties seen", label, ties));
+  endtask
+
+  // Local and transit heads one stamp step apart on every output. The high
+  // local cell is granted in cell time k = residue (mod 32) and the low one in
+  // k + 1, so that the low five stamp bits run through 11101 to 00010.
+  task automatic order_round(int residue, int high_diff, int low_diff);
+    tx_item      high_local[8];
+    tx_item      low_local[8];
+    tx_item      high_transit[8];
+    tx_item      low_transit[8];
+    ref_cell     entry;
+    longint      k;
+    longint      e0;
+    int          a;
+    int          b;
+    logic [11:0] stamp;
+
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+    end
+    k = ct_of(e_now) + 2;
+    while (k % 32 != residue) begin
+      k++;
+    end
+    e0 = r_edge + 8 + 8 * k;
+    for (int p = 0; p < 8; p++) begin
+      high_local[p] = queue_row(p, 8'h01 << p, 1, e0);
+      low_local[(p + 4) % 8] = queue_row(p, 8'h01 << ((p + 4) % 8), 0, e0 + 8);
+    end
+    wait_edge(e0 + 8 * 5);
+    for (int o = 0; o < 8; o++) begin
+      entry = cell_of(high_local[o]);
+      stamp = entry == null ? 12'h000 : entry.write_stamp[o];
+      high_transit[o] = make_tin_cell(1, stamp + 12'(high_diff));
+      entry = cell_of(low_local[o]);
+      stamp = entry == null ? 12'h000 : entry.write_stamp[o];
+      low_transit[o] = make_tin_cell(0, stamp + 12'(low_diff));
+      tin_q[o].push_back(low_transit[o]);
+      tin_q[o].push_back(high_transit[o]);
+    end
+    while (!stations_idle()) begin
+      tick(8);
+    end
+    tick(8);
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    tick(8 * 6);
+    for (int o = 0; o < 8; o++) begin
+      a = sent_index(o, high_local[o].id);
+      b = sent_index(o, high_transit[o].id);
+      if (a < 0 || b < 0 || (a < b) != (high_diff > 0)) begin
+        fail($sformatf("cout[%0d]: high local and transit cells %0d stamp steps apart left in the wrong order", o,
+                       high_diff));
+      end
+      a = sent_index(o, low_local[o].id);
+      b = sent_index(o, low_transit[o].id);
+      if (a < 0 || b < 0 || (a < b) != (low_diff > 0)) begin
+        fail($sformatf("cout[%0d]: low local and transit cells %0d stamp steps apart left in the wrong order", o,
+                       low_diff));
+      end
     end
   endtask
 
   task automatic test_stamps();
     localparam int WRAP_OUT = 5;
     localparam int NEAR_OUT = 6;
+    localparam int EXACT_OUT = 7;
+    tx_item  exact_local;
+    tx_item  exact_transit;
+    ref_cell entry;
     tx_item  wrapped_local;
     tx_item  wrapped_transit;
     tx_item  near_local;
@@ -2027,34 +2446,67 @@ module xbar_tile_tb;
     int      b;
     tick(16);
 
-    // n = 1 first, so that the counter sits at 0 when n becomes 3
-    tie_round(2, 0, 1, "position 1");
-    tie_round(3, 2, 3, "position 3");
+    // n = 3 leaves the counter at 2 after 29 ties, then n = 2 lowers the count
+    tie_round(0, 20, "position 1");
+    tie_round(2, 19, "position 3");
+    for (int c = 0; c < 8; c++) begin
+      if (tie_count[c] != 2) begin
+        fail($sformatf("position 3 left the tie counter of cout[%0d] at %0d, the position change below needs 2", c,
+                       tie_count[c]));
+      end
+    end
+    tie_round(1, 20, "position 2 after 3");
 
-    // stamp wrap with g = 0: a low cell waits 2050 stamp steps
+    // one step apart, around the low five stamp bits
     write_cfg(0, 0, 0);
     stamp_gstep_up = 0;
+    order_round(29, 1, 1);
+    order_round(30, 1, -1);
+    order_round(31, -1, 1);
+    order_round(0, 1, -1);
+    order_round(1, -1, -1);
+
+    // stamp wrap with g = 0: a low cell waits 2050 stamp steps
     nack_level[WRAP_OUT] = 1;
     nack_level[NEAR_OUT] = 1;
+    nack_level[EXACT_OUT] = 1;
     to_phase(0);
     k0 = ct_of(e_now + 1);
     wrapped_local = queue_row(3, 8'h01 << WRAP_OUT, 0);
     near_local = queue_row(4, 8'h01 << NEAR_OUT, 0);
+    exact_local = queue_row(5, 8'h01 << EXACT_OUT, 0);
     tick(8 * 4);
     wait_edge(r_edge + 8 + 8 * (k0 + 2052));
     wrapped_transit = make_tin_cell(0, stamp_of(k0 + 2049, 0));
     tin_q[WRAP_OUT].push_back(wrapped_transit);
     near_transit = make_tin_cell(0, stamp_of(k0 + 2047, 0));
     tin_q[NEAR_OUT].push_back(near_transit);
+
+    // stamps exactly 2048 apart: the transit cell goes first
+    entry = cell_of(exact_local);
+    if (entry == null || !entry.written[EXACT_OUT]) begin
+      fail("stamp 2048 apart: the local cell was not written");
+      exact_transit = make_tin_cell(0, 12'h000);
+    end else begin
+      exact_transit = make_tin_cell(0, entry.write_stamp[EXACT_OUT] + 12'd2048);
+    end
+    tin_q[EXACT_OUT].push_back(exact_transit);
     tick(8 * 3);
     nack_level[WRAP_OUT] = 0;
     nack_level[NEAR_OUT] = 0;
+    nack_level[EXACT_OUT] = 0;
     tick(8 * 4);
+    a = sent_index(EXACT_OUT, exact_local.id);
+    b = sent_index(EXACT_OUT, exact_transit.id);
+    if (a < 0 || b < 0 || a < b) begin
+      fail($sformatf("stamps exactly 2048 apart: the local cell left %s the transit cell",
+                     a < 0 || b < 0 ? string'("not at all or with") : string'("before")));
+    end
     a = sent_index(WRAP_OUT, wrapped_local.id);
     b = sent_index(WRAP_OUT, wrapped_transit.id);
     if (a < 0 || b < 0 || a < b) begin
       fail($sformatf("stamp wrap: the cell that waited 2049 steps left %s the fresh transit cell",
-                     a < 0 || b < 0 ? "not at all or with" : "before"));
+                     a < 0 || b < 0 ? string'("not at all or with") : string'("before")));
     end
     a = sent_index(NEAR_OUT, near_local.id);
     b = sent_index(NEAR_OUT, near_transit.id);
@@ -2086,7 +2538,7 @@ module xbar_tile_tb;
     win_lo = 0;
     win_hi = 0;
     win_cells = 0;
-    tie_column = -1;
+    tie_columns = 8'h00;
     rst_n = 0;
     row_data = '0;
     row_valid = '0;
@@ -2122,6 +2574,7 @@ module xbar_tile_tb;
       probe_writes[p] = 0;
       nack_out_seen_high[p] = 0;
       idle_in_window[p] = 0;
+      tie_count[p] = 0;
       for (int k = 0; k < 16; k++) begin
         nack_hist[p][k] = 0;
       end
