@@ -1,0 +1,173 @@
+# -----------------------------------------------------------------------------
+# route.tcl : global route, antenna repair and detailed route
+# -----------------------------------------------------------------------------
+
+source flow/libs.tcl
+set run_dir   $::env(RUN_DIR)
+set design    $::env(DESIGN)
+set step      $::env(ROUTE_STEP)
+set top_layer $::env(TOP_LAYER)
+set_thread_count $::env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+if {$step eq "detail"} {
+  read_db $run_dir/7_grt.odb
+  set block [ord::get_db_block]
+  set start [clock seconds]
+
+  proc marker_nets {file} {
+    set nets {}
+    set handle [open $file]
+    while {[gets $handle text] >= 0} {
+      if {[string match "violation type*" $text]} { dict incr nets "" }
+      if {[regexp {^\s*srcs:\s*(.*)$} $text -> sources]} {
+        foreach source [split $sources " "] {
+          if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
+        }
+      }
+    }
+    close $handle
+    return $nets
+  }
+
+  set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+  set drc_report $run_dir/8_route_drc.rpt
+  set route_args [list -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1]
+  detailed_route {*}$route_args
+
+  # The router's own iterations stop at 20: past that, the markers left in the
+  # crowded mouths of the SRAM channels went from 10 to 6 in 22 iterations and
+  # over an hour. Instead the wires of every net that they name are removed
+  # and those nets routed again, up to three times.
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [marker_nets $drc_report]
+    set markers [expr {[dict exists $nets ""] ? [dict get $nets ""] : 0}]
+    puts "detailed route: $markers markers before repair round $round"
+    if {$markers == 0} { break }
+    foreach name [dict keys $nets] {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+      odb::dbWire_destroy [$net getWire]
+    }
+    detailed_route {*}$route_args
+  }
+
+  # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
+  set antennas [check_antennas -report_file $run_dir/8_route_antennas.rpt]
+  for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas -iterations 5
+    detailed_route {*}$route_args
+    set antennas [check_antennas -report_file $run_dir/8_route_antennas.rpt]
+  }
+
+  set nets [marker_nets $drc_report]
+  set markers [expr {[dict exists $nets ""] ? [dict get $nets ""] : 0}]
+
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+
+  set report [open $run_dir/8_route.rpt w]
+  puts $report "$design detailed route, layers M2 to $top_layer, $::env(THREADS) threads"
+  puts $report ""
+  puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+  puts $report [format "%-26s %s" "DRC markers" $markers]
+  puts $report [format "%-26s %s" "antenna violations" $antennas]
+  puts $report [format "%-26s %s" "unrouted signal nets" $unrouted]
+  close $report
+
+  write_db $run_dir/8_route.odb
+  if {$unrouted} { error "route: $unrouted signal nets have no wire" }
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Database, views and constraints
+# -----------------------------------------------------------------------------
+source flow/stage_timing.tcl
+
+define_corners ss ff
+foreach lib $LIB_SS { read_liberty -corner ss $lib }
+foreach lib $LIB_FF { read_liberty -corner ff $lib }
+read_db $run_dir/6_cts.odb
+
+set ::scan_free 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $DONT_USE
+
+# -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+# The SRAM row blocks M1 to M4, so every horizontal route and every net
+# between the two SRAM channels runs in the band south of it. With the
+# platform's 0.25 derate the band could not take those detours (2,597 overflow
+# after 20 iterations, four fifths of it over the SRAMs); 0.10 routes with none.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.10
+set start [clock seconds]
+
+utl::teeStringBegin
+global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose
+set route_log [utl::teeStringEnd]
+estimate_parasitics -global_routing
+
+set report [open $run_dir/7_grt.rpt w]
+puts $report "$design global route, layers M2 to $top_layer (clock M4 to $top_layer), SS and FF"
+puts $report ""
+foreach text [split $route_log "\n"] {
+  if {[regexp {^(Layer|---|M\d|Total)} $text]} { puts $report $text }
+}
+puts $report ""
+foreach text [timing_lines route] { puts $report $text }
+
+# -----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# -----------------------------------------------------------------------------
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/7_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $run_dir/7_grt_congestion.rpt
+
+# -----------------------------------------------------------------------------
+# Antennas
+# -----------------------------------------------------------------------------
+repair_antennas -iterations 5
+check_placement -verbose
+set antennas [check_antennas -report_file $run_dir/7_grt_antennas.rpt]
+global_connect
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+puts $report ""
+puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+puts $report [format "%-26s %s" "antenna violations" $antennas]
+puts $report [format "%-26s %s" "cells" [llength [[ord::get_db_block] getInsts]]]
+foreach text [clock_lines repaired] { puts $report $text }
+foreach text [timing_lines repaired] { puts $report $text }
+close $report
+
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $run_dir/7_grt_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 >> $run_dir/7_grt_paths.rpt
+
+write_db $run_dir/7_grt.odb

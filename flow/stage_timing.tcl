@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# stage_timing.tcl : slack and clock arrival figures by corner
+# -----------------------------------------------------------------------------
+
+# Worst slack, TNS and failing endpoints of each check at both corners
+proc timing_lines {stage} {
+  set lines {}
+  foreach scene {ss ff} {
+    foreach {check delay} {setup max hold min} {
+      set worst [find_timing_paths -scenes $scene -path_delay $delay -group_path_count 1]
+      set wns 1e30
+      foreach path $worst { set wns [expr {min($wns, [get_property $path slack])}] }
+      set tns 0.0
+      set failing 0
+      foreach path [find_timing_paths -scenes $scene -path_delay $delay -slack_max 0 \
+          -group_path_count 100000 -endpoint_path_count 1] {
+        set tns [expr {$tns + [get_property $path slack]}]
+        incr failing
+      }
+      lappend lines [format "%-8s %-3s %-6s worst %8.1f ps  TNS %9.1f ps  failing %5d" \
+        $stage $scene $check $wns $tns $failing]
+    }
+  }
+  foreach text $lines { puts $text }
+  return $lines
+}
+
+# Register clock arrivals as sign-off counts them, macros left out
+proc clock_lines {stage} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set lines {}
+  foreach scene {ss ff} {
+    set values {}
+    dict for {pin corners} $pins { lappend values [expr {1e12 * [dict get $corners $scene]}] }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "%-8s %-3s clock    mean %6.1f ps  min %6.1f ps  max %6.1f ps  skew %6.1f ps  sinks %d" \
+      $stage $scene $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [llength $values]]
+  }
+  foreach text $lines { puts $text }
+  return $lines
+}

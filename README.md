@@ -20,13 +20,14 @@ What is closed:
 
 - RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), with the interface, top-level, partition, model and floorplan
   documents.
-- Bench runs on the RTL, coverage above 90% of lines and branches, mutants at the top level.
+- All eleven bench runs pass on the RTL; coverage is above 99% of lines and branches at both levels; the top's
+  mutants pass.
 - Synthesis, scan replacement, scan stitching by location, floorplan, power grid and placement of both levels.
 - Four-state reset simulation, scan flush through every chain, Murphi models of the transit link and queue pipeline.
 
 What is open:
 
-- Partition mutants (25 of 30 caught at the last run, 26 needed), listed in tb/pending if still short.
+- Partition mutants: 25 of 30 caught, 26 needed (listed in signoff/pending).
 - Clock tree, routing, fill and GDS: the partition has been routed once on an earlier floorplan, the top not at all.
 - signoff timing, layout, decks and logic groups at both levels; flat timing across the levels; static IR drop
   with the partitions' power; hold at FF; the top's spine, which the outline leaves 140 um wide.
@@ -42,9 +43,9 @@ The targets of the statement of work are listed below against the measured resul
 | Setup at SS, partition | WNS >= 0 at sign-off; -48 ps placed | +109.8 ps placed, ideal clocks | r04, 5a27084 |
 | Setup at SS, top | WNS >= 0 at sign-off; -48 ps placed | +17.8 ps placed, ideal clocks | r04, 5a27084 |
 | Hold at SS and FF | >= 0 | not measured on the current floorplan | open |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s | signoff bench, 5a3e5fe |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles | signoff bench, 5a3e5fe |
-| Write latency spread over banks | 0 | 0 | signoff bench, 5a3e5fe |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s | signoff bench, 6e4e408 |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles | signoff bench, 6e4e408 |
+| Write latency spread over banks | 0 | 0 | signoff bench, 6e4e408 |
 | Partition utilization | 52% starting | 51.9% | r04, 5a27084 |
 | Top logic utilization | 55% starting | 50.2% where logic stands | r04, 5a27084 |
 | Channels between partitions | <= 12 um | 11.88 um | r03, 4e2c98a |
@@ -52,6 +53,8 @@ The targets of the statement of work are listed below against the measured resul
 | Static IR drop | 0.5% partition, 2.5% top | not measured by signoff | open |
 | Partition cells | 20,000 planned | 10,642 synthesized, 11,465 placed | r01 b52bde2, r04 5a27084 |
 | Top cells (own logic) | 16,000 planned | 32,926 synthesized, 47,786 placed with taps | r01 8b91ca2, r04 5a27084 |
+| Coverage of the RTL by the bench | 90% of lines and branches | top 99.8% and 99.2%, partition 100% and 99.6% | signoff coverage, 6e4e408 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 20, partition 25 and 17 | signoff mutants, 6e4e408 |
 | Flat timing across both levels | met at SS and FF | not run | open |
 | DRC, LVS, antennas | clean | not run | open |
 
@@ -68,7 +71,7 @@ The test command, run by continuous integration, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, takes the partition through global placement
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, takes the partition through global placement
 (failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply pin), runs
 `signoff run --early` at both levels, and checks the placed partition against the floorplan and scan targets.
 
@@ -80,6 +83,8 @@ Other targets:
 | `make place-bank`, `make place-tile` | Placed databases, reports and pictures |
 | `make model` | Murphi models of the transit link and the bank queue pipeline (outside CI) |
 | `make fourstate` | Four-state reset simulation in Icarus |
+| `make scan-flush-bank`, `make scan-flush-tile` | Shift a pattern through every scan chain of the stitched netlists |
+| `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes.
