@@ -86,6 +86,9 @@ Other targets:
 | `make scan-flush-bank`, `make scan-flush-tile` | Shift a pattern through every scan chain of the stitched netlists |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
+On a clean checkout with an empty HOME, `.ci/run` took 12.5 minutes at commit 6e4e408 (function group about 10
+minutes, partition flow and both early runs about 3 minutes).
+
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes.
 
