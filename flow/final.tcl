@@ -64,11 +64,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] \
     * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set wire_length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
-  incr wire_length [[$net getWire] getLength]
-}
 
 set report [open $run_dir/final.rpt w]
 puts $report "$design final, SS and FF, parasitics extracted with the kit's rules"
@@ -78,7 +73,6 @@ puts $report [format "%-26s %s" "  taps" [dict get $counts taps]]
 puts $report [format "%-26s %s" "fill cells" [dict get $counts fill]]
 puts $report [format "%-26s %s" "macros" [dict get $counts macros]]
 puts $report [format "%-26s %.1f" "cell area (um2)" $cell_area]
-puts $report [format "%-26s %.1f" "signal wire (um)" [ord::dbu_to_microns $wire_length]]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 foreach text [clock_lines final] { puts $report $text }
 foreach text [timing_lines final] { puts $report $text }

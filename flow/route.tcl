@@ -17,42 +17,13 @@ if {$step eq "detail"} {
   set block [ord::get_db_block]
   set start [clock seconds]
 
-  proc marker_nets {file} {
-    set nets {}
-    set handle [open $file]
-    while {[gets $handle text] >= 0} {
-      if {[string match "violation type*" $text]} { dict incr nets "" }
-      if {[regexp {^\s*srcs:\s*(.*)$} $text -> sources]} {
-        foreach source [split $sources " "] {
-          if {[regexp {^net:(.+)$} $source -> name]} { dict set nets $name 1 }
-        }
-      }
-    }
-    close $handle
-    return $nets
-  }
-
+  # The router stops at 20 iterations. Past that, the markers left in the
+  # crowded mouths of the SRAM channels went from 10 to 6 in 22 iterations
+  # (54 minutes), and rerouting the nets that they name made 82 of them.
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set drc_report $run_dir/8_route_drc.rpt
   set route_args [list -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_args
-
-  # The router's own iterations stop at 20: past that, the markers left in the
-  # crowded mouths of the SRAM channels went from 10 to 6 in 22 iterations and
-  # over an hour. Instead the wires of every net that they name are removed
-  # and those nets routed again, up to three times.
-  for {set round 1} {$round <= 3} {incr round} {
-    set nets [marker_nets $drc_report]
-    set markers [expr {[dict exists $nets ""] ? [dict get $nets ""] : 0}]
-    puts "detailed route: $markers markers before repair round $round"
-    if {$markers == 0} { break }
-    foreach name [dict keys $nets] {
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
-      odb::dbWire_destroy [$net getWire]
-    }
-    detailed_route {*}$route_args
-  }
 
   # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
   set antennas [check_antennas -report_file $run_dir/8_route_antennas.rpt]
@@ -62,11 +33,15 @@ if {$step eq "detail"} {
     set antennas [check_antennas -report_file $run_dir/8_route_antennas.rpt]
   }
 
-  set nets [marker_nets $drc_report]
-  set markers [expr {[dict exists $nets ""] ? [dict get $nets ""] : 0}]
+  set markers 0
+  set handle [open $drc_report]
+  while {[gets $handle text] >= 0} {
+    if {[string match "violation type*" $text]} { incr markers }
+  }
+  close $handle
 
   set unrouted 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
       continue
     }

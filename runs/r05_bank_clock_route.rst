@@ -37,6 +37,6 @@ platform's adjustment of 0.25 and the rule did not.
 
 The partition's insertion delay of about 285 ps at SS and 150 ps at FF is what the top's tree must drive each
 partition clock pin early by. Hold at the SRAM inputs needs repair at both corners, which the 15 ps hold margin
-covers. The skew of 135 ps after routing repair is over the sign-off bound at port registers (5% or 30 ps on ASAP7)
-and must be worked on. Detailed routing of this database was started and had not converged to zero violations (130
+covers. The register skew grew to 135 ps after routing repair; signoff's port-skew item passed on the routed
+database, but its clock-pin slew at TT (102 ps against 60 on 19 pins) did not. Detailed routing of this database was started and had not converged to zero violations (130
 left after 12 iterations) when the run was stopped; the partition has not been routed on its current outline.

@@ -7,8 +7,8 @@ Pokeweed-XBAR partition routing
 
 The bank partition (xbar_bank) is taken from its placed database to a routed database, a netlist, a DEF and a GDS
 by four OpenROAD scripts and one KLayout script, driven by mk/route.mk. Each stage reads the database of the stage
-before from build/xbar_bank and writes a new one beside it. Every OpenROAD run uses 4 threads (THREADS=4), and the
-detailed router runs with the same count.
+before from build/xbar_bank and writes a new one beside it. Every OpenROAD run, the detailed router included, uses
+the THREADS setting of make, which was 4 for the run recorded in section 6.
 
 The stages are listed below.
 
@@ -52,7 +52,7 @@ The trunk is built without the builder's double-spacing rule (-apply_ndr none), 
 Global routing uses M2 to M5 for signals and M4 to M5 for clocks, as the platform does, with a layer adjustment of
 0.10. Repair on global-route parasitics (repair_design, setup and hold) follows, each with an incremental global
 route. ASAP7's technology LEF has no antenna rules and the kit no diode cell, so repair_antennas and check_antennas
-find nothing. Detailed routing runs up to 64 iterations on the same layers.
+find nothing. Detailed routing runs 20 iterations on the same layers (section 3.2).
 
 3.1 Global-route overflow
 -------------------------
@@ -83,6 +83,17 @@ adjustment 0.10, clock M4-M5, 50 iterations    0               123,773          
 The flow therefore routes with an adjustment of 0.10, clocks on M4 and M5, and no double-spacing rule. The cross-
 channel nets are a placement fault and belong to the placement step: keeping each SRAM pair's pin logic in its own
 channel (a region or soft blockages) would remove the detours.
+
+3.2 Detailed-route markers
+--------------------------
+
+The detailed router converges to about ten markers by its twentieth iteration, all in the mouths of the SRAM
+channels, where the cross-channel nets of section 3.1 turn up beside the SRAM pins (for example M3 line ends 13 nm
+below the bottom edge of u_cell_sram2, and M2 and M4 shorts at its southeast corner). A first run with the default
+64 iterations held 10 markers from iteration 18 to 25 and 6 from iteration 34 to 41, and was stopped in iteration 42,
+after 2 hours 13 minutes. Removing the wires of the nets that the ten markers named and routing them again gave 392
+markers, then 82 after four more iterations, and was stopped too. The stage therefore ends at 20 iterations and reports what is left.
+These markers go with the cross-channel nets, so the placement fix of section 3.1 is also the routing fix.
 
 4 Final views
 =============
@@ -115,4 +126,65 @@ clean-route     removes the files above
 6 Run record
 ============
 
-RESULTS
+The run recorded here took the placed database of 15:46 (98.280 x 68.040 um die, 11,508 instances) through every
+stage at 4 threads. The placement has been redone since, so the stages must run again from cts-bank.
+
+6.1 Figures by stage
+--------------------
+
+The figures of each stage are listed below (ps; placement parasitics for the tree, global-route parasitics after
+global routing, extracted parasitics for the final database). Skew is the spread of the register clock arrivals.
+
+=============================  ==========  ==========  ==========  ==========
+Item                           Tree        Repaired    Global      Final
+=============================  ==========  ==========  ==========  ==========
+Insertion delay, SS (mean)     284.9       283.3       319.4       313.2
+Insertion delay, FF (mean)     150.6       149.8       175.6       171.9
+Skew at the registers, SS      78.3        76.4        134.9       140.3
+Skew at the registers, FF      41.8        40.8        83.9        83.5
+Setup worst slack, SS          +22.8       +26.2       +11.4       -23.3
+Setup TNS, SS                  0           0           0           -253.5 (25)
+Hold worst slack, SS           -45.3       +16.7       +19.5       -5.9
+Hold worst slack, FF           -28.6       +13.8       +15.1       +2.5
+Setup worst slack, FF          +236.1      +233.4      +209.9      +218.1
+=============================  ==========  ==========  ==========  ==========
+
+The other figures and the run times are listed below.
+
+==============  ==============================================================================  ==========
+Stage           Figures                                                                         Run time
+==============  ==============================================================================  ==========
+6_cts           454 clock buffers, 214 dummy loads, 942 hold buffers, 13,118 cells              59 s
+7_grt           overflow 0, usage M2 49.3%, M3 45.2%, M4 33.1%, M5 20.4%, 13,418 cells          207 s
+8_route         10 markers after 20 iterations, 0 antenna violations, 0 unrouted nets,          4,412 s
+                104,088 um of wire
+final           46,772 fill cells, cell area 1,892.4 um2                                        32 s
+final.gds       221,811 instances, fakerams empty                                               4 s
+==============  ==============================================================================  ==========
+
+The detailed router's markers by iteration were 8420, 2498, 1970, 784, 541, 408, 365, 332, 298, 207, 144, 130,
+119, 106, 32, 32, 12, 16, 10 and 10.
+
+6.2 Sign-off
+------------
+
+`signoff run signoff/xbar_bank.toml -j 4 --only timing,layout` on final.odb and final.gds ended in SIGNOFF FAIL.
+Its failing and open items are listed below.
+
+============  ==================================================================================================
+Check         Item and cause
+============  ==================================================================================================
+routing       10 markers and 4 shorts, all at the mouth of the right SRAM channel (section 3.2)
+slack         setup func SS -19.5 ps (18 endpoints, from the output arbiter's select flop _18403_ through three
+              placement buffers); hold func and shift SS -5.9 ps (2 endpoints in u_transit)
+clocks        clock-pin slew at TT 102 ps against 60 (19 of 2,391 pins); port skew passes
+electrical    slew at SS 430 ps against 320 on 20 pins, the worst on the cross-channel net _14037_/Y to _14040_/A2
+parasitics    scan_tie_lo partly annotated: the net and its tie cell have the same name, which breaks the SPEF
+power, ir     not run: Yosys refuses the final netlist because of the same name clash
+pending       antenna, placement, grid, macros and corners pass every item but the pending row, which is stale
+============  ==================================================================================================
+
+The setup, slew and clock-slew misses all come from wires longer than the estimates at the tree: the clock and the
+cross-channel nets detour through the band, so the tree built on M5 estimates was unbalanced by 60 ps once routed,
+and repair on global-route parasitics did not see the detours in full. Timing and slew must be repaired again after
+the placement fix of section 3.1, not by more margin.
