@@ -16,33 +16,23 @@ final-bank: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.gds
 # -----------------------------------------------------------------------------
 # OpenROAD and KLayout runs
 # -----------------------------------------------------------------------------
-# Arguments: script, log name, settings. The scripts read the database of the
-# stage before from RUN_DIR.
-define route_run
-	@mkdir -p $(@D)/logs
-	@echo "openroad $(1) -> $(@D) ($(2), $(THREADS) threads)"
-	@$(3) RUN_DIR=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
-	  /usr/bin/time -f "%e s, %M kB" -o $(@D)/logs/$(2).time \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit $(1) > $(@D)/logs/$(2).log 2>&1 \
-	  || { tail -n 40 $(@D)/logs/$(2).log; exit 1; }
-	@echo "$(2): $$(cat $(@D)/logs/$(2).time)"
-endef
+# openroad_run comes from pnr.mk, which is included before this file.
 
 # -----------------------------------------------------------------------------
 # Stages
 # -----------------------------------------------------------------------------
 $(ROUTE_DIR)/6_cts.odb: $(call hashes,$(ROUTE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON) $(ROUTE_SDC))
-	$(call route_run,flow/cts.tcl,6_cts,$(ROUTE_ENV))
+	$(call openroad_run,flow/cts.tcl,6_cts,$(ROUTE_ENV))
 
 $(ROUTE_DIR)/7_grt.odb: $(call hashes,$(ROUTE_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON))
-	$(call route_run,flow/route.tcl,7_grt,$(ROUTE_ENV) ROUTE_STEP=global)
+	$(call openroad_run,flow/route.tcl,7_grt,$(ROUTE_ENV) ROUTE_STEP=global)
 
 $(ROUTE_DIR)/8_route.odb: $(call hashes,$(ROUTE_DIR)/7_grt.odb flow/route.tcl)
-	$(call route_run,flow/route.tcl,8_route,$(ROUTE_ENV) ROUTE_STEP=detail)
+	$(call openroad_run,flow/route.tcl,8_route,$(ROUTE_ENV) ROUTE_STEP=detail)
 
 $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v &: \
     $(call hashes,$(ROUTE_DIR)/8_route.odb flow/final.tcl $(ROUTE_COMMON))
-	$(call route_run,flow/final.tcl,final,$(ROUTE_ENV))
+	$(call openroad_run,flow/final.tcl,final,$(ROUTE_ENV))
 
 # The LEF paths are given to KLayout whole, since a technology file's paths
 # count from the DEF's folder and a wrong one drops the vias with a warning only.

@@ -17,6 +17,7 @@ r03    4e2c98a  bank       placement   +117.2      0           -          59    
 r03    4e2c98a  tile       placement   +16.2       0           -          0         -      5,696 cells
 r04    5a27084  bank       placement   +109.8      0           -          -         -      1,660 cells
 r04    5a27084  tile       placement   +17.8       0           -          -         -      5,710 cells
+r05    759bdaf  bank       route       -19.5       -253.5      -5.9       0         10     earlier outline
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.
