@@ -26,6 +26,14 @@ set_max_delay $period -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Asynchronous crossing: no hold relation exists between the two clocks.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+# The chains exist only after scan replacement, so the netlist before it has
+# no scan pin.
+if {[llength [get_pins -quiet */SI]]} {
+  # Scan chains pass from clk into pclk registers only through their SI pins,
+  # which a register samples in shift alone, where both clocks come from one
+  # source and the shift constraints time the chain.
+  set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+}
 
 # -----------------------------------------------------------------------------
 # Mode

@@ -1,12 +1,14 @@
 # -----------------------------------------------------------------------------
-# abstract.tcl : LEF abstract and timing view of the placed bank
+# abstract.tcl : LEF abstract and timing views of the bank
 # -----------------------------------------------------------------------------
 
 source flow/libs.tcl
 set run_dir $::env(RUN_DIR)
 set view    $::env(VIEW)
+set source  [expr {[info exists ::env(SOURCE)] ? $::env(SOURCE) : "5_place"}]
+set db_dir  [expr {[info exists ::env(DB_DIR)] ? $::env(DB_DIR) : $run_dir}]
 set_thread_count $::env(THREADS)
-read_db $run_dir/5_place.odb
+read_db $db_dir/$source.odb
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
@@ -36,14 +38,21 @@ foreach lib [set LIB_$corner] { read_liberty $lib }
 
 # write_timing_model adds the driving cell of the clock port to every arc, so
 # the view is written from the SDC with set_driving_cell left out.
+# The routed views carry the partition's own clock tree and extracted wires,
+# so the top sees its insertion delay in every arc.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 set ::scan_free 1
-read_sdc $::env(SDC_FILE)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {$source eq "final"} {
+  read_spef $db_dir/final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+} else {
+  read_sdc $::env(SDC_FILE)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name xbar_bank_[string tolower $corner] -cell_name xbar_bank \

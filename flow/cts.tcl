@@ -16,6 +16,10 @@ source flow/stage_timing.tcl
 define_corners ss ff
 foreach lib $LIB_SS { read_liberty -corner ss $lib }
 foreach lib $LIB_FF { read_liberty -corner ff $lib }
+if {[info exists ::env(BLOCK_LIBS_SS)]} {
+  read_liberty -corner ss $::env(BLOCK_LIBS_SS)
+  read_liberty -corner ff $::env(BLOCK_LIBS_FF)
+}
 read_db $run_dir/5_place.odb
 
 set ::scan_free 1
@@ -35,25 +39,38 @@ set start [clock seconds]
 # The tree builder puts macros on a tree of their own, balanced apart from the
 # registers. The SRAM clock pins are taken off the clock net here and hung on
 # the register tree once it is built.
+# At the top the partitions' clock pins come off as well, for a trunk of their own.
 set sram_clocks {}
+set bank_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-      lappend sram_clocks $iterm [[$iterm getNet] getName]
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+      if {[[$inst getMaster] getName] eq "xbar_bank"} {
+        lappend bank_pins $iterm
+      } else {
+        lappend sram_clocks $iterm [[$iterm getNet] getName]
+      }
       $iterm disconnect
     }
   }
 }
 puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clocks] / 2}]"
+puts "partition clock pins taken off the tree: [llength $bank_pins]"
 
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # No double-spacing rule on the trunk: in the band south of the SRAM row the
 # global router gave it up net by net, fifty iterations each, and did not finish.
+# Sign-off allows 60 ps of slew at the clock pins at the typical corner, which
+# is about 80 ps at the slow one. The tree is built and repaired against 70 ps
+# at SS, with leaf clusters kept small enough for one buffer to meet it.
+set_max_transition 70 [all_clocks] -clock_path
 repair_clock_inverters
 clock_tree_synthesis \
+  -sink_clustering_size 16 \
+  -sink_clustering_max_diameter 30 \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -root_buf BUFx12f_ASAP7_75t_R \
   -sink_clustering_enable \
@@ -107,7 +124,9 @@ foreach {iterm net_name} $sram_clocks {
   }
   lassign $nearest leaf_inst feed_net
 
-  # New buffer just outside the macro edge that holds the pin
+  # New buffer just outside the macro edge that holds the pin. A pin far from
+  # every leaf gets a strong buffer beside the leaf instead, so that the long
+  # wire loads only the macro's own net and not the leaves' shared feed.
   set box [$sram getBBox]
   set gap [expr {2 * [$block getDbUnitsPerMicron]}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -115,7 +134,12 @@ foreach {iterm net_name} $sram_clocks {
   } else {
     set x [expr {[$box xMax] + $gap}]
   }
-  set buffer [odb::dbInst_create $block [$leaf_inst getMaster] clkbuf_sram_$index]
+  set master [$leaf_inst getMaster]
+  if {[ord::dbu_to_microns $best] > 50.0} {
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    lassign [$leaf_inst getLocation] x pin_y
+  }
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net    [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed_net
@@ -126,6 +150,22 @@ foreach {iterm net_name} $sram_clocks {
   puts [format "%s/clk on %s beside %s (%s), %.1f um away" [$sram getName] [$net getName] \
     [$leaf_inst getName] [$feed_net getName] [ord::dbu_to_microns $best]]
   incr index
+}
+
+# -----------------------------------------------------------------------------
+# Partition clock trunk
+# -----------------------------------------------------------------------------
+set feed {}
+if {[llength $bank_pins]} {
+  source flow/clock_feed.tcl
+  set port_net [[$block findBTerm clk] getNet]
+  build_partition_trunk $bank_pins $port_net
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set handle [open $::env(BANK_INSERTION)]
+  set bank_insertion [dict get [read $handle] ss]
+  close $handle
+  set feed [balance_levels $port_net $bank_pins $bank_insertion]
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -148,13 +188,23 @@ puts $report ""
 puts $report [format "%-26s %s" "tree build (s)" $tree_time]
 foreach text [clock_lines tree] { puts $report $text }
 foreach text [timing_lines tree] { puts $report $text }
+if {[llength $feed]} {
+  lassign $feed count bare offset
+  puts $report [format "%-26s %s" "partition insertion (ps)" $bank_insertion]
+  puts $report [format "%-26s %.1f ps with no delay, %d delay buffers, %.1f ps left" \
+    "level offset at SS" $bare $count $offset]
+}
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
 # The SRAM inputs need about 50 ps of hold at every corner. The 15 ps margin
 # covers the partition's hold seen worse in flat timing at the top.
-repair_design
+# Data slew is repaired 40 ps inside the Liberty limit of 320 ps at SS, since
+# detailed routing adds to what placement parasitics show.
+set_max_transition 280 [current_design]
+repair_design -slew_margin 10 -cap_margin 10
+repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
@@ -197,5 +247,10 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
   -fields {fanout capacitance slew} -digits 1 > $run_dir/6_cts_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 >> $run_dir/6_cts_paths.rpt
+
+# Mean register arrival, which the top's partition trunk is balanced against
+set insertion [open $run_dir/6_cts.insertion w]
+foreach scene {ss ff} { puts $insertion [format "%s %.1f" $scene [register_arrival_ps $scene]] }
+close $insertion
 
 write_db $run_dir/6_cts.odb

@@ -11,7 +11,11 @@ set_thread_count $::env(THREADS)
 define_corners ss ff
 foreach lib $LIB_SS { read_liberty -corner ss $lib }
 foreach lib $LIB_FF { read_liberty -corner ff $lib }
-read_db $run_dir/8_route.odb
+if {[info exists ::env(BLOCK_LIBS_SS)]} {
+  read_liberty -corner ss $::env(BLOCK_LIBS_SS)
+  read_liberty -corner ff $::env(BLOCK_LIBS_FF)
+}
+read_db $run_dir/9_eco.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -47,6 +51,11 @@ read_spef -corner ff $run_dir/final.spef
 set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+
+# Mean register arrival, which the top's partition trunk is balanced against
+set insertion [open $run_dir/final.insertion w]
+foreach scene {ss ff} { puts $insertion [format "%s %.1f" $scene [register_arrival_ps $scene]] }
+close $insertion
 
 # -----------------------------------------------------------------------------
 # Report

@@ -1,8 +1,9 @@
 # -----------------------------------------------------------------------------
-# gds.py : stream the routed partition to GDS with KLayout
+# gds.py : stream a routed level to GDS with KLayout
 # -----------------------------------------------------------------------------
 # Run as: klayout -zz -rd platform_dir=DIR -rd design=NAME -rd def_file=DEF
-#         -rd out_file=GDS -r flow/gds.py
+#         -rd out_file=GDS [-rd block_lefs=LEF,... -rd block_gds=GDS,...]
+#         -r flow/gds.py
 
 import os
 import re
@@ -30,7 +31,12 @@ config.lef_files = [
     os.path.join(lef_dir, "asap7sc7p5t_28_SL_1x_220121a.lef"),
     os.path.join(lef_dir, "fakeram_256x64.lef"),
     os.path.join(lef_dir, "fakeram7_64x28.lef"),
+    os.path.join(lef_dir, "fakeregfile_64x64.lef"),
 ]
+# A top level adds its partition's abstract, and its layout further down
+block_lefs = [path for path in globals().get("block_lefs", "").split(",") if path]
+block_gds = [path for path in globals().get("block_gds", "").split(",") if path]
+config.lef_files += [os.path.abspath(path) for path in block_lefs]
 config.read_lef_with_def = False
 options.lefdef_config = config
 
@@ -52,6 +58,12 @@ for cell in layout.each_cell():
         cell.clear()
 for vt in ("R", "L", "SL"):
     layout.read(os.path.join(gds_dir, f"asap7sc7p5t_28_{vt}_220121a.gds"))
+# A partition's GDS holds the same library cells and vias, which it replaces
+# whole rather than adding a second copy of their shapes.
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in block_gds:
+    layout.read(os.path.abspath(path), block_options)
 
 streamed = pya.Layout()
 streamed.dbu = layout.dbu
@@ -61,9 +73,10 @@ top.copy_tree(layout.cell(design))  # noqa: F821
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-# The fakerams have no layout in the kit, as in the platform's own flow.
+# The SRAM and register file models have no layout in the kit, as in the
+# platform's own flow.
 errors = 0
-allowed = re.compile(r"fakeram.*")
+allowed = re.compile(r"fake(ram|regfile).*")
 for cell in streamed.each_cell():
     if cell.is_empty():
         if allowed.match(cell.name):

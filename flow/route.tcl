@@ -70,6 +70,10 @@ source flow/stage_timing.tcl
 define_corners ss ff
 foreach lib $LIB_SS { read_liberty -corner ss $lib }
 foreach lib $LIB_FF { read_liberty -corner ff $lib }
+if {[info exists ::env(BLOCK_LIBS_SS)]} {
+  read_liberty -corner ss $::env(BLOCK_LIBS_SS)
+  read_liberty -corner ff $::env(BLOCK_LIBS_FF)
+}
 read_db $run_dir/6_cts.odb
 
 set ::scan_free 1
@@ -106,19 +110,13 @@ puts $report ""
 foreach text [timing_lines route] { puts $report $text }
 
 # -----------------------------------------------------------------------------
-# Repair on global-route parasitics
+# Repair
 # -----------------------------------------------------------------------------
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $run_dir/7_grt_congestion.rpt
-estimate_parasitics -global_routing
-
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $run_dir/7_grt_congestion.rpt
+# No repair here. With the router's parasitics, any repair or legalization
+# updates the routes incrementally, and the incremental router, which runs none
+# of the extra iterations that the first route needed, stopped on congestion
+# (GRT-0232). The tree stage repairs on placement parasitics, and the ECO stage
+# repairs what is left on extracted parasitics of the routed database.
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -136,8 +134,8 @@ puts $report ""
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 puts $report [format "%-26s %s" "antenna violations" $antennas]
 puts $report [format "%-26s %s" "cells" [llength [[ord::get_db_block] getInsts]]]
-foreach text [clock_lines repaired] { puts $report $text }
-foreach text [timing_lines repaired] { puts $report $text }
+foreach text [clock_lines antenna] { puts $report $text }
+foreach text [timing_lines antenna] { puts $report $text }
 close $report
 
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \

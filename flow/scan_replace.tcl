@@ -29,7 +29,9 @@ if {[$block findInst scan_tie_lo] ne "NULL"} {
   error "scan_replace: scan_tie_lo exists, the block was converted already"
 }
 set tie      [odb::dbInst_create $block $tie_master scan_tie_lo]
-set tie_net  [odb::dbNet_create $block scan_tie_lo]
+# The net has a name of its own: a net and an instance of one name make the
+# written netlist and SPEF ambiguous.
+set tie_net  [odb::dbNet_create $block scan_si_lo]
 [$tie findITerm L] connect $tie_net
 
 # Flops

@@ -40,3 +40,11 @@ proc clock_lines {stage} {
   foreach text $lines { puts $text }
   return $lines
 }
+
+# Mean register arrival in ps, macros left out
+proc register_arrival_ps {scene} {
+  set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+  set values {}
+  dict for {pin corners} $pins { lappend values [expr {1e12 * [dict get $corners $scene]}] }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}

@@ -19,4 +19,5 @@ ci-function:
 ci-early: $(BUILD)/xbar_bank/4_gpl.odb $(BUILD)/xbar_tile/1_synth.v \
           $(addprefix $(BUILD)/xbar_bank/xbar_bank_,ss.lib tt.lib ff.lib)
 	signoff run signoff/xbar_bank.toml -j $(CI_JOBS) --early $(BUILD)/xbar_bank/4_gpl.odb --out $(CI_OUT)/bank_early
-	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) --early $(BUILD)/xbar_tile/1_synth.v --out $(CI_OUT)/tile_early
+	signoff run signoff/xbar_tile.toml -j $(CI_JOBS) -D bank_views=$(BUILD)/xbar_bank --early $(BUILD)/xbar_tile/1_synth.v \
+	  --out $(CI_OUT)/tile_early

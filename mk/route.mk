@@ -1,50 +1,86 @@
 # -----------------------------------------------------------------------------
-# route.mk : clock tree, routing and final views of the partition
+# route.mk : clock tree, routing, final views and GDS of both levels
 # -----------------------------------------------------------------------------
 
-ROUTE_DIR := $(BUILD)/xbar_bank
-ROUTE_SDC ?= constraints/xbar_bank_func.sdc
-ROUTE_ENV  = DESIGN=xbar_bank SDC_FILE=$(ROUTE_SDC) TOP_LAYER=M5
 ROUTE_COMMON := flow/libs.tcl flow/stage_timing.tcl
+VIEW_DIR     := $(BANK_DIR)/views
 
-.PHONY: cts-bank route-bank final-bank clean-route
+# The top is timed against the routed partition's views, and its partition
+# trunk is balanced against the routed partition's insertion delay.
+BANK_VIEWS   := $(addprefix $(VIEW_DIR)/xbar_bank_,ss.lib tt.lib ff.lib)
+BANK_ROUTE_ENV = DESIGN=xbar_bank SDC_FILE=$(BANK_SDC) TOP_LAYER=$(BANK_TOP_LAYER)
+TILE_ROUTE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
+                 BLOCK_LIBS_SS=$(VIEW_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(VIEW_DIR)/xbar_bank_ff.lib \
+                 BANK_INSERTION=$(BANK_DIR)/final.insertion
 
-cts-bank:   $(ROUTE_DIR)/6_cts.odb
-route-bank: $(ROUTE_DIR)/8_route.odb
-final-bank: $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.gds
+.PHONY: cts-bank route-bank eco-bank final-bank views-bank cts-tile route-tile eco-tile final-tile clean-route
+
+cts-bank:   $(BANK_DIR)/6_cts.odb
+route-bank: $(BANK_DIR)/8_route.odb
+eco-bank:   $(BANK_DIR)/9_eco.odb
+final-bank: $(BANK_DIR)/final.odb $(BANK_DIR)/final.gds
+views-bank: $(BANK_VIEWS)
+cts-tile:   $(TILE_DIR)/6_cts.odb
+route-tile: $(TILE_DIR)/8_route.odb
+eco-tile:   $(TILE_DIR)/9_eco.odb
+final-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 
 # -----------------------------------------------------------------------------
-# OpenROAD and KLayout runs
+# Stages of one level
 # -----------------------------------------------------------------------------
-# openroad_run comes from pnr.mk, which is included before this file.
+# $(1) folder, $(2) environment, $(3) extra inputs of the tree and route stages
+define route_stages
+$(1)/6_cts.odb $(1)/6_cts.insertion &: $$(call hashes,$(1)/5_place.odb flow/cts.tcl flow/clock_feed.tcl \
+    $$(ROUTE_COMMON) $(3))
+	$$(call openroad_run,flow/cts.tcl,6_cts,$(2))
+
+$(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(3))
+	$$(call openroad_run,flow/route.tcl,7_grt,$(2) ROUTE_STEP=global)
+
+$(1)/8_route.odb: $$(call hashes,$(1)/7_grt.odb flow/route.tcl)
+	$$(call openroad_run,flow/route.tcl,8_route,$(2) ROUTE_STEP=detail)
+
+$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/clock_feed.tcl $$(ROUTE_COMMON) $(3))
+	$$(call openroad_run,flow/eco.tcl,9_eco,$(2))
+
+$(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.insertion &: \
+    $$(call hashes,$(1)/9_eco.odb flow/final.tcl $$(ROUTE_COMMON) $(3))
+	$$(call openroad_run,flow/final.tcl,final,$(2))
+endef
+
+$(eval $(call route_stages,$(BANK_DIR),$(BANK_ROUTE_ENV),$(BANK_SDC)))
+$(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(BANK_VIEWS) $(BANK_DIR)/final.insertion))
 
 # -----------------------------------------------------------------------------
-# Stages
+# Views of the routed partition
 # -----------------------------------------------------------------------------
-$(ROUTE_DIR)/6_cts.odb: $(call hashes,$(ROUTE_DIR)/5_place.odb flow/cts.tcl $(ROUTE_COMMON) $(ROUTE_SDC))
-	$(call openroad_run,flow/cts.tcl,6_cts,$(ROUTE_ENV))
+# One session a corner, so that each Liberty holds its own corner only
+$(BANK_VIEWS): $(VIEW_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/final.odb $(BANK_DIR)/final.spef flow/abstract.tcl $(BANK_SDC))
+	@mkdir -p $(@D)
+	$(call openroad_run,flow/abstract.tcl,views_$*,$(BANK_ENV) VIEW=$* SOURCE=final DB_DIR=$(BANK_DIR))
 
-$(ROUTE_DIR)/7_grt.odb: $(call hashes,$(ROUTE_DIR)/6_cts.odb flow/route.tcl $(ROUTE_COMMON))
-	$(call openroad_run,flow/route.tcl,7_grt,$(ROUTE_ENV) ROUTE_STEP=global)
-
-$(ROUTE_DIR)/8_route.odb: $(call hashes,$(ROUTE_DIR)/7_grt.odb flow/route.tcl)
-	$(call openroad_run,flow/route.tcl,8_route,$(ROUTE_ENV) ROUTE_STEP=detail)
-
-$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v &: \
-    $(call hashes,$(ROUTE_DIR)/8_route.odb flow/final.tcl $(ROUTE_COMMON))
-	$(call openroad_run,flow/final.tcl,final,$(ROUTE_ENV))
-
+# -----------------------------------------------------------------------------
+# GDS
+# -----------------------------------------------------------------------------
 # The LEF paths are given to KLayout whole, since a technology file's paths
 # count from the DEF's folder and a wrong one drops the vias with a warning only.
-$(ROUTE_DIR)/final.gds: $(call hashes,$(ROUTE_DIR)/final.def flow/gds.py)
+define stream_gds
 	@mkdir -p $(@D)/logs
 	@echo "klayout flow/gds.py -> $@"
 	@/usr/bin/time -f "%e s, %M kB" -o $(@D)/logs/gds.time \
-	  klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd design=xbar_bank \
-	  -rd def_file=$(ROUTE_DIR)/final.def -rd out_file=$@ \
+	  klayout -zz -rd platform_dir=$(PLATFORM_DIR) -rd design=$(1) \
+	  -rd def_file=$(@D)/final.def -rd out_file=$@ $(2) \
 	  -r flow/gds.py > $(@D)/logs/gds.log 2>&1 \
 	  || { tail -n 40 $(@D)/logs/gds.log; rm -f $@; exit 1; }
 	@echo "gds: $$(cat $(@D)/logs/gds.time)"
+endef
+
+$(BANK_DIR)/final.gds: $(call hashes,$(BANK_DIR)/final.def flow/gds.py)
+	$(call stream_gds,xbar_bank,)
+
+$(TILE_DIR)/final.gds: $(call hashes,$(TILE_DIR)/final.def flow/gds.py $(BANK_DIR)/final.gds $(BANK_DIR)/xbar_bank.lef)
+	$(call stream_gds,xbar_tile,-rd block_lefs=$(BANK_DIR)/xbar_bank.lef -rd block_gds=$(BANK_DIR)/final.gds)
 
 clean-route:
-	rm -rf $(addprefix $(ROUTE_DIR)/,6_* 7_* 8_* final.*)
+	rm -rf $(addprefix $(BANK_DIR)/,6_* 7_* 8_* 9_* final.* views)
+	rm -rf $(addprefix $(TILE_DIR)/,6_* 7_* 8_* 9_* final.*)

@@ -2,9 +2,14 @@
 # xbar_tile.toml : sign-off configuration of the tile top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/xbar_tile.limits.toml"
+include = ["signoff/xbar_tile.limits.toml", "signoff/xbar_tile.bumps.toml"]
 design  = "designs/xbar_tile.json"
 patience = 8
+
+# Timing views of the partition: those of the routed partition, or, for the
+# early run on the netlist, those of the placed one (-D bank_views=...)
+[vars]
+bank_views = "build/xbar_bank/views"
 
 [files]
 synth = "build/xbar_tile/1_synth.v"
@@ -54,7 +59,7 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 name   = "xbar_bank"
 lef    = "build/xbar_bank/xbar_bank.lef"
 gds    = "build/xbar_bank/final.gds"
-lib    = { slow = "build/xbar_bank/xbar_bank_ss.lib", typical = "build/xbar_bank/xbar_bank_tt.lib", fast = "build/xbar_bank/xbar_bank_ff.lib" }
+lib    = { slow = "$bank_views/xbar_bank_ss.lib", typical = "$bank_views/xbar_bank_tt.lib", fast = "$bank_views/xbar_bank_ff.lib" }
 report = "build/signoff/xbar_bank/report.json"
 
 # -----------------------------------------------------------------------------
