@@ -206,7 +206,8 @@ A transit cell counts as held from the edge at which its last beat is sampled un
 output arbiter chooses it. A dropped or broken transit cell is never held. nack_out is loaded at every edge from the
 held count. The transit buffer holds TRANSIT_DEPTH = 3 cells, and nack_out[i] is high while at most one
 of them is free. An upstream tile that obeys nack_out therefore never overflows the buffer, and a tile that forwards
-every cell at once never raises nack_out.
+every cell at once never raises nack_out. A cell that starts while nack_out is high is still stored in any free slot,
+whichever slot that is. Only a cell that finds every slot held is dropped, and it counts once in BANK_TIN_ERR.
 
 5.4 Output choice
 -----------------

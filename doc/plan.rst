@@ -138,12 +138,16 @@ kind (117 x 58 um) overflowed global routing in the band under its cell SRAMs.
 8 Clocking
 ==========
 
-clk enters on the north edge at the spine and runs down the spine as a trunk that taps each partition row and the
-strip. Each partition has its own tree, whose insertion delay is read from its timing view. The top's tree drives
-every partition clock pin early by that insertion delay, so that partition and top registers share one mean arrival
-and the partition port budgets need no clock offset (design review R10). Inside the partition the SRAM clock pins
-hang on the register tree, not on a macro tree of their own. pclk serves only the APB side of apb_regs and its
-synchronizers.
+clk enters on the north edge at the spine. The partition clock pins hang on a trunk of their own: a root buffer under
+the port, a centre buffer in the spine between the second and third partition rows, a branch buffer for each pair of
+rows, a row buffer for each pair of partitions and a leaf buffer beside each partition pin, so every pin sees the same
+wire and buffer count. The top's register tree starts on the centre buffer's net behind a chain of delay buffers. The
+chain's length is chosen so that the partition pins plus the partition's own insertion delay, measured on its registers,
+equal the mean arrival at the top's registers at SS. Partition and top registers then share one mean arrival and the
+partition port budgets need no clock offset (design review R10). The tree stage balances against the partition's
+globally routed database, and the ECO stage balances again against the routed partition (flow/clock_feed.tcl). Inside
+the partition and at the top the SRAM and register file clock pins hang on the register tree, not on a macro tree of
+their own. pclk serves only the APB side of apb_regs and its synchronizers.
 
 The crossings between clk and pclk are listed below. Each carries a bound of one clk period
 (set_max_delay -ignore_clock_latency with set_false_path -hold).
@@ -172,6 +176,11 @@ The project's own checks are listed below. Each has been seen to fail on a bad i
 ==========================  ====================================================================================
 Check                       Scope
 ==========================  ====================================================================================
+make targets                Partition utilization, top logic utilization, channel widths and SLVT share of the
+                            final databases
+make flat-timing            Both levels flat in OpenSTA with every partition copy's SPEF, func and shift at SS and
+                            FF, with the clock arrival at the port registers of each level
+make ir-split               Static drop of the partition and the top from their sign-off reports, 0.5% and 2.5%
 make fourstate              Whole tile in Icarus from power-up X: every control output known from eight edges
                             after reset through a traffic window
 make scan-flush-bank        A marked pattern shifted through both partition chains of the stitched netlist
@@ -182,7 +191,14 @@ make ci-flow                Partition through global placement; fails on an unco
 make model                  Both Murphi models (outside continuous integration)
 ==========================  ====================================================================================
 
-10 Related documents
+10 RTL freeze
+============
+
+The RTL of both levels is frozen at commit 6e4e408, the last change to rtl/ and model/. From that commit on, an RTL
+change needs a reason from a report, a review finding or a failing test, and the run record that shows the reason
+names the change.
+
+11 Related documents
 ====================
 
 The specification continues in "Pokeweed-XBAR ports and registers" (ports, timing at the pins, registers, resets),

@@ -39,12 +39,21 @@ foreach lib [set LIB_$corner] { read_liberty $lib }
 # write_timing_model adds the driving cell of the clock port to every arc, so
 # the view is written from the SDC with set_driving_cell left out.
 # The routed views carry the partition's own clock tree and extracted wires,
-# so the top sees its insertion delay in every arc.
+# so the top sees its insertion delay in every arc. The early views, from the
+# globally routed partition with placement parasitics, let the top build its
+# tree before the partition is routed; the top's ECO stage balances the levels
+# again against the routed views.
 rename set_driving_cell set_driving_cell_ignored
 proc set_driving_cell {args} {}
 set ::scan_free 1
 if {$source eq "final"} {
   read_spef $db_dir/final.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+} elseif {$source eq "7_grt"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 } else {
@@ -54,6 +63,18 @@ if {$source eq "final"} {
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Mean register arrival of this corner, which the top's trunk is balanced against
+if {$source ne "5_place"} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    lappend values [expr {1e12 * [lindex [dict values $corners] 0]}]
+  }
+  set handle [open $run_dir/xbar_bank_[string tolower $corner].insertion w]
+  puts $handle [format "%s %.1f" [string tolower $corner] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  close $handle
+}
 
 write_timing_model -library_name xbar_bank_[string tolower $corner] -cell_name xbar_bank \
   $run_dir/xbar_bank_[string tolower $corner].lib

@@ -211,8 +211,10 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30
 estimate_parasitics -placement
 
+# No optimize_mirroring here: every later legalization, including those inside
+# repair_design, flips the mirrored cells back, and the incremental router then
+# finds nearly every net changed and stops on congestion (GRT-0232).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

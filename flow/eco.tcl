@@ -44,32 +44,11 @@ foreach text [clock_lines routed] { puts $report $text }
 foreach text [timing_lines routed] { puts $report $text }
 
 # -----------------------------------------------------------------------------
-# Connections before the repair
+# Offset between the levels
 # -----------------------------------------------------------------------------
-proc net_state {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],[[$inst getMaster] getName]"
-  }
-  return [lsort $pins]
-}
-
-set before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  dict set before [$net getName] [net_state $net]
-}
-set placed_before {}
-foreach inst [$block getInsts] { dict set placed_before [$inst getName] 1 }
-
-# -----------------------------------------------------------------------------
-# Partition clock trunk
-# -----------------------------------------------------------------------------
-# The top's register tree delay is set again against the routed partition's
-# insertion, since the tree stage may have been balanced against an earlier one.
-set feed_change ""
+# At the top, the offset left by the tree stage's early views is measured
+# against the routed partition's views and reported.
+set feed_line ""
 if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne "NULL"} {
   source flow/clock_feed.tcl
   set handle [open $::env(BANK_INSERTION)]
@@ -81,99 +60,48 @@ if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne
   }
   set count 0
   while {[$block findInst clkbuf_delay_$count] ne "NULL"} { incr count }
-  set offset [level_offset $bank_pins $bank_insertion]
-
-  # One chain buffer's delay, from the arrivals at its input and output
-  set per_buffer 0.0
-  if {$count > 1} {
-    set in  [sta::find_pin clkbuf_delay_1/A]
-    set out [sta::find_pin clkbuf_delay_1/Y]
-    set time_in  [dict get [::clock_arrival::at_vertex [lindex [$in vertices] 0] rise 1] clk ss]
-    set time_out [dict get [::clock_arrival::at_vertex [lindex [$out vertices] 0] rise 1] clk ss]
-    set per_buffer [expr {1e12 * ($time_out - $time_in)}]
-  }
-  set step 0
-  if {$per_buffer > 0} { set step [expr {int(round($offset / $per_buffer))}] }
-  if {$step != 0 && $count + $step >= 0} {
-    set_register_delay [[$block findBTerm clk] getNet] [expr {$count + $step}]
-  }
-  set feed_change [format "%d delay buffers (%.1f ps each), offset %.1f ps at SS before, %+d buffers" \
-    $count $per_buffer $offset $step]
-  puts "eco: $feed_change"
+  set feed_line [format "%d delay buffers, partition insertion %.1f ps, offset %.1f ps at SS" \
+    $count $bank_insertion [level_offset $bank_pins $bank_insertion]]
+  puts "eco: $feed_line"
 }
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-global_route -start_incremental
-set_max_transition 70 [all_clocks] -clock_path
-set_max_transition 280 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10
-
-# Only new and resized cells move
-set locked {}
+# Setup is repaired by Vt swaps alone. A cell of another Vt has the same size
+# and pins, so placement and wires stay as routed and the extracted parasitics
+# still hold. A repair that needs new cells goes back to the routing stages:
+# the detailed router, given the new nets' guides, routed the whole design
+# again over its old wires.
+set masters {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  lassign [$inst getLocation] x y
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth] $x $y]
+}
+
+repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} { error "eco: $name was added by the repair" }
+  lassign [dict get $masters $name] master width x y
+  lassign [$inst getLocation] now_x now_y
+  if {[[$inst getMaster] getWidth] != $width || $now_x != $x || $now_y != $y} {
+    error "eco: $name changed size or place"
   }
+  if {[[$inst getMaster] getName] ne $master} { incr swapped }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-global_connect
-
-# -----------------------------------------------------------------------------
-# Rerouting
-# -----------------------------------------------------------------------------
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_state $net]} { continue }
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr changed
-}
-global_route -end_incremental -congestion_report_file $run_dir/9_eco_congestion.rpt
-puts "eco: $changed nets to route again"
-
-set drc_report $run_dir/9_eco_drc.rpt
-if {$changed} {
-  detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1
-} else {
-  close [open $drc_report w]
-}
-set markers 0
-set handle [open $drc_report]
-while {[gets $handle text] >= 0} {
-  if {[string match "violation type*" $text]} { incr markers }
-}
-close $handle
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} { incr unrouted }
-}
+if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: the repair removed cells" }
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-# Timing after the repair is read on the router's estimate of the new nets;
-# the final stage extracts the whole layout again.
-estimate_parasitics -global_routing
 puts $report ""
-if {$feed_change ne ""} { puts $report [format "%-26s %s" "register tree delay" $feed_change] }
-puts $report [format "%-26s %s" "nets routed again" $changed]
-puts $report [format "%-26s %s" "DRC markers" $markers]
-puts $report [format "%-26s %s" "unrouted signal nets" $unrouted]
-puts $report [format "%-26s %s" "cells" [llength [$block getInsts]]]
+if {$feed_line ne ""} { puts $report [format "%-26s %s" "clock feed" $feed_line] }
+puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+foreach text [timing_lines eco] { puts $report $text }
 close $report
 
 write_db $run_dir/9_eco.odb
-if {$unrouted} { error "eco: $unrouted signal nets have no wire" }

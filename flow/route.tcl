@@ -75,6 +75,7 @@ if {[info exists ::env(BLOCK_LIBS_SS)]} {
   read_liberty -corner ff $::env(BLOCK_LIBS_FF)
 }
 read_db $run_dir/6_cts.odb
+set block [ord::get_db_block]
 
 set ::scan_free 1
 set ::clock_tree_built 1
@@ -90,13 +91,16 @@ set_dont_use $DONT_USE
 # The SRAM row blocks M1 to M4, so every horizontal route and every net
 # between the two SRAM channels runs in the band south of it. With the
 # platform's 0.25 derate the band could not take those detours (2,597 overflow
-# after 20 iterations, four fifths of it over the SRAMs); 0.10 routes with none.
+# after 20 iterations, four fifths of it over the SRAMs); 0.10 routes with none
+# on a mirrored placement. Without the mirroring (see cts.tcl) 25 edges stay
+# over by one track after 50 iterations, which the detailed router can take,
+# so the route goes on with the overflow reported.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.10
 set start [clock seconds]
 
 utl::teeStringBegin
-global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose
+global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
 set route_log [utl::teeStringEnd]
 estimate_parasitics -global_routing
 
@@ -107,16 +111,23 @@ foreach text [split $route_log "\n"] {
   if {[regexp {^(Layer|---|M\d|Total)} $text]} { puts $report $text }
 }
 puts $report ""
+foreach text [clock_lines route] { puts $report $text }
 foreach text [timing_lines route] { puts $report $text }
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 > $run_dir/7_grt_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 1 >> $run_dir/7_grt_paths.rpt
 
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
-# No repair here. With the router's parasitics, any repair or legalization
-# updates the routes incrementally, and the incremental router, which runs none
-# of the extra iterations that the first route needed, stopped on congestion
-# (GRT-0232). The tree stage repairs on placement parasitics, and the ECO stage
-# repairs what is left on extracted parasitics of the routed database.
+# No repair on the router's parasitics. repair_design legalizes and updates
+# the routes incrementally on its own: with the placement mirrored, the
+# legalizer flipped every mirrored cell back and the incremental router stopped
+# on congestion (GRT-0232); without the mirroring the global route keeps 25
+# edges of overflow and repair_design made no progress in ten minutes. The tree
+# stage repairs on placement parasitics, and the ECO stage swaps Vt on the
+# extracted routed database.
 
 # -----------------------------------------------------------------------------
 # Antennas
@@ -129,18 +140,10 @@ global_connect
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 puts $report ""
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 puts $report [format "%-26s %s" "antenna violations" $antennas]
 puts $report [format "%-26s %s" "cells" [llength [[ord::get_db_block] getInsts]]]
-foreach text [clock_lines antenna] { puts $report $text }
-foreach text [timing_lines antenna] { puts $report $text }
 close $report
-
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 > $run_dir/7_grt_paths.rpt
-report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 >> $run_dir/7_grt_paths.rpt
 
 write_db $run_dir/7_grt.odb

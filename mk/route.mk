@@ -4,14 +4,21 @@
 
 ROUTE_COMMON := flow/libs.tcl flow/stage_timing.tcl
 VIEW_DIR     := $(BANK_DIR)/views
+EARLY_DIR    := $(BANK_DIR)/early_views
 
-# The top is timed against the routed partition's views, and its partition
-# trunk is balanced against the routed partition's insertion delay.
+# The top builds its tree and routes against early views of the partition,
+# written from its globally routed database, so that it need not wait for the
+# partition's detailed route. Its ECO and final stages use the routed views,
+# and the ECO balances the levels again against the routed insertion delay.
 BANK_VIEWS   := $(addprefix $(VIEW_DIR)/xbar_bank_,ss.lib tt.lib ff.lib)
+EARLY_VIEWS  := $(addprefix $(EARLY_DIR)/xbar_bank_,ss.lib ff.lib)
 BANK_ROUTE_ENV = DESIGN=xbar_bank SDC_FILE=$(BANK_SDC) TOP_LAYER=$(BANK_TOP_LAYER)
 TILE_ROUTE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
+                 BLOCK_LIBS_SS=$(EARLY_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(EARLY_DIR)/xbar_bank_ff.lib \
+                 BANK_INSERTION=$(EARLY_DIR)/xbar_bank_ss.insertion
+TILE_FINAL_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
                  BLOCK_LIBS_SS=$(VIEW_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(VIEW_DIR)/xbar_bank_ff.lib \
-                 BANK_INSERTION=$(BANK_DIR)/final.insertion
+                 BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion
 
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank cts-tile route-tile eco-tile final-tile clean-route
 
@@ -28,7 +35,8 @@ final-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds
 # -----------------------------------------------------------------------------
 # Stages of one level
 # -----------------------------------------------------------------------------
-# $(1) folder, $(2) environment, $(3) extra inputs of the tree and route stages
+# $(1) folder; $(2) environment and $(3) extra inputs of the tree and route
+# stages; $(4) and $(5) the same for the ECO and final stages
 define route_stages
 $(1)/6_cts.odb $(1)/6_cts.insertion &: $$(call hashes,$(1)/5_place.odb flow/cts.tcl flow/clock_feed.tcl \
     $$(ROUTE_COMMON) $(3))
@@ -40,16 +48,23 @@ $(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(
 $(1)/8_route.odb: $$(call hashes,$(1)/7_grt.odb flow/route.tcl)
 	$$(call openroad_run,flow/route.tcl,8_route,$(2) ROUTE_STEP=detail)
 
-$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/clock_feed.tcl $$(ROUTE_COMMON) $(3))
-	$$(call openroad_run,flow/eco.tcl,9_eco,$(2))
+$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/clock_feed.tcl $$(ROUTE_COMMON) $(5))
+	$$(call openroad_run,flow/eco.tcl,9_eco,$(4))
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.insertion &: \
-    $$(call hashes,$(1)/9_eco.odb flow/final.tcl $$(ROUTE_COMMON) $(3))
-	$$(call openroad_run,flow/final.tcl,final,$(2))
+    $$(call hashes,$(1)/9_eco.odb flow/final.tcl $$(ROUTE_COMMON) $(5))
+	$$(call openroad_run,flow/final.tcl,final,$(4))
 endef
 
-$(eval $(call route_stages,$(BANK_DIR),$(BANK_ROUTE_ENV),$(BANK_SDC)))
-$(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(BANK_VIEWS) $(BANK_DIR)/final.insertion))
+$(eval $(call route_stages,$(BANK_DIR),$(BANK_ROUTE_ENV),$(BANK_SDC),$(BANK_ROUTE_ENV),$(BANK_SDC)))
+$(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(EARLY_VIEWS),$(TILE_FINAL_ENV),$(TILE_SDC) $(BANK_VIEWS)))
+
+# -----------------------------------------------------------------------------
+# Early views of the partition
+# -----------------------------------------------------------------------------
+$(EARLY_VIEWS): $(EARLY_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/7_grt.odb flow/abstract.tcl $(BANK_SDC))
+	@mkdir -p $(@D)
+	$(call openroad_run,flow/abstract.tcl,early_$*,$(BANK_ENV) VIEW=$* SOURCE=7_grt DB_DIR=$(BANK_DIR))
 
 # -----------------------------------------------------------------------------
 # Views of the routed partition
@@ -82,5 +97,5 @@ $(TILE_DIR)/final.gds: $(call hashes,$(TILE_DIR)/final.def flow/gds.py $(BANK_DI
 	$(call stream_gds,xbar_tile,-rd block_lefs=$(BANK_DIR)/xbar_bank.lef -rd block_gds=$(BANK_DIR)/final.gds)
 
 clean-route:
-	rm -rf $(addprefix $(BANK_DIR)/,6_* 7_* 8_* 9_* final.* views)
+	rm -rf $(addprefix $(BANK_DIR)/,6_* 7_* 8_* 9_* final.* views early_views)
 	rm -rf $(addprefix $(TILE_DIR)/,6_* 7_* 8_* 9_* final.*)

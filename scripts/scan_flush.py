@@ -117,6 +117,191 @@ def top_ports(netlist, design):
 
 
 # -----------------------------------------------------------------------------
+# Chain order in the netlist
+# -----------------------------------------------------------------------------
+# After clock tree and hold repair a scan link can pass through buffers (and
+# in principle inverter pairs). Each chain is followed from its scan_in port
+# through such cells, and its flops must come in the order of the chain table.
+OUTPUT_PINS = {"Y", "QN", "Q", "L", "H", "GCLK", "CON", "SN"}
+
+
+def plain(name):
+    return name.strip().lstrip("\\").replace("\\", "")
+
+
+def read_order(path):
+    order = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "order" and words[1].isdigit():
+            order[int(words[1])] = [plain(word) for word in words[2:]]
+    return order
+
+
+def bus_bits(expression, width):
+    expression = expression.strip()
+    if expression.startswith("{"):
+        return [plain(part) for part in expression.strip("{}").split(",")][::-1]
+    if width == 1:
+        return [plain(expression)]
+    match = re.fullmatch(r"(\\?\S+?)\s*\[(\d+):(\d+)\]", expression)
+    if match:
+        name, msb, lsb = match.group(1), int(match.group(2)), int(match.group(3))
+        step = 1 if msb >= lsb else -1
+        return [f"{plain(name)}[{bit}]" for bit in range(lsb, msb + step, step)]
+    return [f"{plain(expression)}[{bit}]" for bit in range(width)]
+
+
+def read_cells(netlist, block="", block_widths=None):
+    loads = {}
+    cells = {}
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", netlist, flags=re.M | re.S):
+        master, name = match.group(1), plain(match.group(2))
+        if master == "module":
+            continue
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", match.group(3)):
+            if not expression.strip():
+                continue
+            if master == block:
+                for bit, net in enumerate(bus_bits(expression, block_widths.get(pin, 1))):
+                    label = f"{pin}[{bit}]" if block_widths.get(pin, 1) > 1 else pin
+                    pins[label] = net
+            else:
+                pins[pin] = plain(expression)
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin not in OUTPUT_PINS and not (master == block and pin.startswith("scan_out")):
+                loads.setdefault(net, []).append((name, pin))
+    return cells, loads
+
+
+def is_buffer(master):
+    return re.match(r"^(BUF|HB|CKBUF)[^_]*_ASAP7", master) is not None
+
+
+def is_inverter(master):
+    return re.match(r"^(INV|CKINV)[^_]*_ASAP7", master) is not None
+
+
+def next_sinks(net, cells, loads, block, ports):
+    sinks = []
+    pending = [(net, 0, 0)]
+    seen = set()
+    while pending:
+        net, through, inverted = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ports:
+            sinks.append(("port", net, through, inverted))
+        for name, pin in loads.get(net, []):
+            master, pins = cells[name]
+            if pin == "SI" and master.startswith("SDF"):
+                sinks.append(("flop", name, through, inverted))
+            elif pin == "D" and name.startswith("scan_lockup"):
+                sinks.append(("latch", name, through, inverted))
+            elif master == block and pin.startswith("scan_in"):
+                sinks.append(("block", f"{name}/{pin}", through, inverted))
+            elif pin == "A" and (is_buffer(master) or is_inverter(master)) and "Y" in pins:
+                pending.append((pins["Y"], through + is_buffer(master), inverted + is_inverter(master)))
+    return sinks
+
+
+def check_order(netlist, design, report, block="", block_netlist=""):
+    order = read_order(report)
+    if not order:
+        fail(f"no chain order in {report}")
+    widths = {}
+    if block:
+        widths = {name: width for _, name, width in top_ports(Path(block_netlist).read_text(), block)}
+    cells, loads = read_cells(netlist, block, widths)
+    outputs = {f"scan_out[{bit}]" for direction, name, width in top_ports(netlist, design)
+               if name == "scan_out" for bit in range(width)}
+    problems = []
+    for index, names in sorted(order.items()):
+        net = f"scan_in[{index}]"
+        found = []
+        buffers = 0
+        inverters = 0
+        end = ""
+        kind = ""
+        while True:
+            sinks = next_sinks(net, cells, loads, block, outputs)
+            if len(sinks) != 1:
+                last = found[-1] if found else net
+                if sinks:
+                    names_reached = " ".join(sink[1] for sink in sinks[:4])
+                    end = f"{last}, which reaches {len(sinks)} scan inputs ({names_reached})"
+                else:
+                    end = f"{last} after {len(found)} cells, which reaches no scan input"
+                break
+            kind, name, through, inverted = sinks[0]
+            buffers += through
+            inverters += inverted
+            if kind in ("port", "block"):
+                end = name
+                break
+            found.append(name)
+            master, pins = cells[name]
+            net = pins.get("QN" if kind == "flop" else "Q", "")
+        if kind == "block":
+            # The block's own chain leads on to a scan_out port of the top.
+            instance, pin = name.split("/")
+            out_net = cells[instance][1].get(pin.replace("scan_in", "scan_out"), "")
+            sinks = next_sinks(out_net, cells, loads, block, outputs)
+            if len(sinks) != 1 or sinks[0][0] != "port":
+                problems.append(f"chain {index}: {instance} {pin.replace('scan_in', 'scan_out')} reaches "
+                                f"{' '.join(sink[1] for sink in sinks) or 'nothing'}")
+                continue
+            buffers += sinks[0][2]
+            inverters += sinks[0][3]
+            end = f"{name} .. {sinks[0][1]}"
+        elif end != f"scan_out[{index}]":
+            problems.append(f"chain {index}: ends at {end or 'nothing'}")
+            continue
+        if found != names:
+            position = next((place for place, (a, b) in enumerate(zip(found, names)) if a != b),
+                            min(len(found), len(names)))
+            problems.append(f"chain {index}: {len(found)} cells in the netlist, {len(names)} in the table, "
+                            f"first difference at position {position} "
+                            f"({found[position] if position < len(found) else '-'} against "
+                            f"{names[position] if position < len(names) else '-'})")
+            continue
+        if inverters % 2:
+            problems.append(f"chain {index}: {inverters} inverters on its links, which the flush bench "
+                            f"does not expect")
+            continue
+        print(f"chain {index} order: {len(found)} cells as in the table, {buffers} buffers and "
+              f"{inverters} inverters on the links, ends at {end}")
+    for problem in problems:
+        print(f"SCAN FLUSH FAIL {problem}")
+    return problems
+
+
+# -----------------------------------------------------------------------------
+# Simulation copy
+# -----------------------------------------------------------------------------
+# OpenROAD can name a tie cell after the net it drives (scan_tie_lo), which
+# Verilator rejects. The copy for simulation renames such instances.
+def renamed_copy(text, target):
+    nets = set(re.findall(r"^\s*(?:wire|input|output|inout)\s*(?:\[[^\]]*\])?\s*(\\\S+|\w+)\s*;", text, flags=re.M))
+    clashes = []
+
+    def rename(match):
+        master, name, rest = match.groups()
+        if name in nets and master.strip() != "module":
+            clashes.append(name)
+            escape = "\\" if name.startswith("\\") else ""
+            return f"{master} {escape}renamed_{name.lstrip(escape)}{rest}"
+        return match.group(0)
+
+    text = re.sub(r"^(\s*\w+)\s+(\\\S+|\w+)(\s*\()", rename, text, flags=re.M)
+    target.write_text(text)
+    return clashes
+
+
+# -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
 def main():
@@ -164,6 +349,13 @@ def main():
     if total != on_chains:
         fail(f"{total - on_chains} scan flops are on no chain")
 
+    # Chain order against the table
+    # A difference is reported here and fails the run after the flush, so
+    # that the flush still shows which chains shift.
+    order_problems = check_order(netlist, args.design, args.report, args.block, args.block_netlist)
+    if args.block:
+        order_problems += check_order(block_netlist, args.block, args.block_report)
+
     # Bench configuration and DUT
     count = max(chains) + 1
     if sorted(chains) != list(range(count)):
@@ -196,9 +388,14 @@ def main():
 
     # Build
     sources = [str(cells)] + args.models.split()
-    if args.block:
-        sources.append(args.block_netlist)
-    sources += [args.netlist, args.bench]
+    copies = [(args.block, args.block_netlist)] if args.block else []
+    for design, path in copies + [(args.design, args.netlist)]:
+        copy = out / f"{design}.v"
+        clashes = renamed_copy(Path(path).read_text(), copy)
+        if clashes:
+            print(f"{design}: instances named like a net, renamed in the copy: {' '.join(clashes)}")
+        sources.append(str(copy))
+    sources.append(args.bench)
     build = out / "obj"
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads),
                "--timescale", "1ns/1ps", "--top-module", "scan_flush_tb", "-Wno-fatal", "-Wno-lint",
@@ -228,9 +425,11 @@ def main():
         if line.startswith("SCAN FLUSH"):
             print(line)
     missing = set(range(count)) - passed - failed
-    if failed or missing or result.returncode != 0:
+    if failed or missing or result.returncode != 0 or order_problems:
         if missing:
             print(f"SCAN FLUSH FAIL: no result for chains {sorted(missing)}")
+        if order_problems:
+            print(f"SCAN FLUSH FAIL: {len(order_problems)} chains differ from their chain table")
         print(f"SCAN FLUSH FAIL: {len(failed) + len(missing)} of {count} chains, exit code {result.returncode}")
         sys.exit(1)
     print(f"SCAN FLUSH PASS: {count} chains of {args.design}")

@@ -285,6 +285,11 @@ module xbar_tile_tb;
       end
     end
 
+    // beat 0 always carries valid, also in a cell that a reset cuts short
+    if (e >= 8 && (cout_soc & ~cout_valid) !== 8'h00) begin
+      fail($sformatf("cout_soc %b with cout_valid %b", cout_soc, cout_valid));
+    end
+
     // credits
     for (int p = 0; p < 8; p++) begin
       if (active && row_credit[p] === 1'b1) begin
@@ -1554,12 +1559,15 @@ module xbar_tile_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // transit: forwarding at once, nack_in with cells in flight, the backlogged
-  // link under local high cells, and both priorities under random stops
+  // transit: forwarding at once, nack_in with cells in flight, the third slot,
+  // the backlogged link under local high cells, and both priorities under
+  // random stops
   // ---------------------------------------------------------------------------
   task automatic test_transit();
-    longint base;
-    int     late;
+    longint  base;
+    int      late;
+    tx_item  against_nack[8];
+    ref_cell entry;
     tick(16);
 
     // continuous transit on every column, nothing local
@@ -1609,6 +1617,43 @@ module xbar_tile_tb;
     end
     while (!stations_idle() || owed_cells() > 0) begin
       tick(8);
+    end
+
+    // three cells wait behind nack_in and one of them leaves. The tile above
+    // then sends a fourth against nack_out, which the freed slot must take
+    // while the two other slots are still busy.
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+      for (int k = 0; k < 3; k++) begin
+        tin_q[c].push_back(make_tin_cell(0, 12'h000, 2));
+      end
+    end
+    while (!stations_idle()) begin
+      tick(1);
+    end
+    to_phase(7);
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    tick(1);
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 1;
+      against_nack[c] = make_tin_cell(c % 2, 12'h000, 2);
+      against_nack[c].forced = 1;
+      tin_q[c].push_back(against_nack[c]);
+    end
+    tick(8 * 4);
+    for (int c = 0; c < 8; c++) begin
+      nack_level[c] = 0;
+    end
+    for (int k = 0; k < 40 && (!stations_idle() || owed_cells() > 0); k++) begin
+      tick(8);
+    end
+    for (int c = 0; c < 8; c++) begin
+      entry = cell_of(against_nack[c]);
+      if (entry == null || !entry.delivered[c]) begin
+        fail($sformatf("cout[%0d] lost the transit cell sent against nack_out into the free slot", c));
+      end
     end
 
     // upstream backlogged with low cells, one local high cell every fourth cell time
@@ -1760,6 +1805,7 @@ module xbar_tile_tb;
   // transit breaks before and after the output choice, broken cells on both planes
   // ---------------------------------------------------------------------------
   task automatic test_errors();
+    localparam int SEND_OUT = 5;
     tx_item  item;
     tx_item  waited_nack;
     tx_item  waited_local[2];
@@ -1958,10 +2004,44 @@ module xbar_tile_tb;
                      entry.arrive_edge - bad.arrive_edge));
     end
     settle_and_check();
+
+    // a sending bank gets a broken cell on each plane in twelve cell times, so
+    // it frees three cells in each of them, and then fills up with low cells
+    nack_level[SEND_OUT] = 1;
+    for (int k = 0; k < 32; k++) begin
+      void'(queue_row(k % 2, 8'h01 << SEND_OUT, 0));
+    end
+    while (!stations_idle()) begin
+      tick(8);
+    end
+    tick(8 * 4);
+    to_phase(0);
+    base = e_now + 1 + 8 * 3;
+    nack_level[SEND_OUT] = 0;
+    for (int k = 0; k < 12; k++) begin
+      for (int p = 2; p < 4; p++) begin
+        item = make_row_cell(8'h01 << SEND_OUT, k % 2);
+        item.at_edge = base + 8 * k;
+        item.valid_drop = 1;
+        row_q[p].push_back(item);
+      end
+    end
+    while (!stations_idle() || owed_cells() > 0) begin
+      tick(8);
+    end
+    nack_level[SEND_OUT] = 1;
+    for (int p = 4; p < 8; p++) begin
+      for (int k = 0; k < 40; k++) begin
+        void'(queue_row(p, 8'h01 << SEND_OUT, 0));
+      end
+    end
+    tick(8 * 100);
+    settle_and_check();
   endtask
 
   // ---------------------------------------------------------------------------
-  // resets: presetn alone and rst_n alone in mid-traffic, first accesses after
+  // resets: presetn alone and rst_n alone in mid-traffic, first accesses after,
+  // and a two-edge rst_n
   // ---------------------------------------------------------------------------
   task automatic test_resets();
     logic [31:0] data;
@@ -2089,6 +2169,27 @@ module xbar_tile_tb;
     repeat (5) @(posedge pclk);
     apb_expect(A_CFG, 32'h0, "CFG after rst_n");
     tick(8 * 16);
+    check_all_counters();
+
+    // rst_n low for two edges in mid-traffic, the first at phase 0, so that
+    // the banks take it just before beat 0 of a cell is due on cout. Starts on
+    // every beat of the links put transit errors into the same edges. None of
+    // them may count after the reset.
+    start_row_traffic(2, 30, 20, 8'hFF, -1);
+    start_tin_traffic(1, 30, 2, -1);
+    tick(8 * 16);
+    to_phase(0);
+    rst_req = 0;
+    tick(1);
+    for (int c = 0; c < 8; c++) begin
+      item = make_tin_cell(0, 12'h000);
+      item.at_edge = e_now + 1;
+      item.soc_mask = 8'hFF;
+      tin_q[c].push_back(item);
+    end
+    tick(1);
+    rst_req = 1;
+    tick(8 * 4);
     check_all_counters();
 
     // traffic again, then rst_n while an APB read waits for the clk domain
