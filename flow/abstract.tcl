@@ -51,9 +51,13 @@ if {$source eq "final"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 } elseif {$source eq "7_grt"} {
+  # The guides are not kept in the database, so the route is made again with
+  # the route stage's settings to give the clock wires their routed length.
   source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
+  set_routing_layers -signal M2-$::env(TOP_LAYER) -clock M4-$::env(TOP_LAYER)
+  set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0.10
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 } else {

@@ -79,6 +79,10 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth] $x $y]
 }
 
+# The router's incremental mode is opened only because a master swap notifies
+# it (without it the swap crashed in GlobalRouter::addDirtyNet). It is never
+# closed, so no net is routed again.
+global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
 
 set swapped 0

@@ -5,25 +5,34 @@ Pokeweed-XBAR partition routing
 1 Design
 ========
 
-The bank partition (xbar_bank) is taken from its placed database to a routed database, a netlist, a DEF and a GDS
-by four OpenROAD scripts and one KLayout script, driven by mk/route.mk. Each stage reads the database of the stage
-before from build/xbar_bank and writes a new one beside it. Every OpenROAD run, the detailed router included, uses
-the THREADS setting of make, which was 4 for the run recorded in section 6.
+Each level is taken from its placed database to a routed database, a netlist, a DEF and a GDS by five OpenROAD scripts
+and one KLayout script, driven by mk/route.mk. Each stage reads the database of the stage before from the level's
+folder under build/ and writes a new one beside it. Every OpenROAD run, the detailed router included, uses the THREADS
+setting of make, which was 8 for the partition and 6 for the top in runs r06 and r07.
 
 The stages are listed below.
 
 ===============  =====================  ==========================================================================
 Database         Script                 Step
 ===============  =====================  ==========================================================================
-6_cts.odb        cts.tcl                clock tree, SRAM clocks on the register tree, setup and hold repair at SS
-                                        and FF, detailed placement
-7_grt.odb        route.tcl (global)     global route on M2 to M5, repair on global-route parasitics, antennas
-8_route.odb      route.tcl (detail)     detailed route on M2 to M5
+6_cts.odb        cts.tcl                clock tree, SRAM clocks on the register tree, at the top the partition
+                                        clock trunk and the register tree delay, setup and hold repair at SS and
+                                        FF, detailed placement
+7_grt.odb        route.tcl (global)     global route, timing on global-route parasitics, antennas
+8_route.odb      route.tcl (detail)     detailed route
+9_eco.odb        eco.tcl                extraction, Vt swaps for setup, the offset between the levels measured
 final.odb        final.tcl              fill, supply connections, final.def, final.v, extraction and timing
-final.gds        gds.py                 KLayout stream with the platform's layer map and cell GDS
+final.gds        gds.py                 KLayout stream with the platform's layer map and cell GDS, and at the top
+                                        the partition's GDS
 ===============  =====================  ==========================================================================
 
-flow/stage_timing.tcl holds the two report procedures that the stages share: worst slack, TNS and failing endpoints of
+The partition's views for the top come from flow/abstract.tcl in one session a corner: early views from the globally
+routed partition (build/xbar_bank/early_views), which the top's tree and route stages read, and routed views from the
+final database and its SPEF (build/xbar_bank/views), which the top's ECO and final stages and sign-off read. Each view
+session also writes the partition's mean register arrival from its clock pin, against which the top's trunk is
+balanced.
+
+flow/stage_timing.tcl holds the report procedures that the stages share: worst slack, TNS and failing endpoints of
 setup and hold at each corner, and the register clock arrivals as sign-off counts them (macros left out).
 
 2 Clock tree
@@ -44,15 +53,32 @@ registers' mean arrival. repair_design, repair_timing -setup (10 ps margin) and 
 run with both corners loaded, followed by detailed placement. The hold margin covers the partition's hold that
 flat timing at the top reads a few ps worse, and the SRAM inputs need about 50 ps of hold at every corner.
 
-The trunk is built without the builder's double-spacing rule (-apply_ndr none), see section 3.
+The trunk is built without the builder's double-spacing rule (-apply_ndr none), see section 3. The tree is built
+and repaired against a clock-path slew of 70 ps at SS, which is about the 60 ps that sign-off allows at TT, with leaf
+clusters of at most 16 sinks within 30 um. Data slew is repaired to 280 ps at SS, 40 ps inside the Liberty limit. The
+stage no longer mirrors cells (optimize_mirroring), for the reason given in section 3.
+
+At the top the partition clock pins come off the clock net with the SRAM clock pins, and after the tree they hang on
+a trunk of their own from the clk port (flow/clock_feed.tcl), as the design specification describes under Clocking.
+The register tree's root moves behind a chain of BUFx4 delay buffers on the trunk's centre net, and the chain's
+length is set so that the partition pins plus the partition's insertion delay meet the top's mean register arrival
+at SS.
 
 3 Routing
 =========
 
-Global routing uses M2 to M5 for signals and M4 to M5 for clocks, as the platform does, with a layer adjustment of
-0.10. Repair on global-route parasitics (repair_design, setup and hold) follows, each with an incremental global
-route. ASAP7's technology LEF has no antenna rules and the kit no diode cell, so repair_antennas and check_antennas
-find nothing. Detailed routing runs 20 iterations on the same layers (section 3.2).
+Global routing uses M2 to the level's top layer for signals (M5 in the partition, M7 at the top) and M4 up for
+clocks, with a layer adjustment of 0.10, and goes on with any overflow that is left, which is reported. No timing
+repair follows on global-route parasitics. repair_design legalizes and updates the routes incrementally on its own;
+with the placement mirrored the legalizer flipped every mirrored cell back and the incremental router stopped on
+congestion, and without the mirroring repair_design made no progress in ten minutes (run r06). ASAP7's technology LEF
+has no antenna rules and the kit no diode cell, so repair_antennas and check_antennas find nothing. Detailed routing
+runs 20 iterations on the same layers (section 3.2).
+
+The ECO stage extracts the routed database and repairs setup by Vt swaps alone, which keep every cell's size, place
+and pins, so the wires and the extraction stay valid. Hold left after routing is not repaired there. On a scratch
+copy, hold buffers inserted into the routed database, with an incremental global route, made the detailed router take
+every net with a guide as new and route it again over its old wires (175,911 violations at 30% of its first pass).
 
 3.1 Global-route overflow
 -------------------------
@@ -112,22 +138,26 @@ read that gave no via cell.
 5 Make targets
 ==============
 
-The make targets of this part of the flow are listed below.
+The make targets of this part of the flow are listed below. Each target of the partition has a twin for the top
+(cts-tile, route-tile, eco-tile, final-tile).
 
 ==============  ===================================================================================
 Target          Result
 ==============  ===================================================================================
 cts-bank        build/xbar_bank/6_cts.odb, 6_cts.rpt, 6_cts_skew.rpt, 6_cts_paths.rpt
 route-bank      build/xbar_bank/7_grt.odb, 7_grt.rpt, 8_route.odb, 8_route.rpt, 8_route_drc.rpt
+eco-bank        build/xbar_bank/9_eco.odb, 9_eco.rpt
 final-bank      build/xbar_bank/final.odb, final.def, final.v, final.spef, final.rpt, final.gds
-clean-route     removes the files above
+views-bank      build/xbar_bank/views/xbar_bank_{ss,tt,ff}.lib with their insertion figures
+clean-route     removes the files above at both levels
 ==============  ===================================================================================
 
 6 Run record
 ============
 
-The run recorded here took the placed database of 15:46 (98.280 x 68.040 um die, 11,508 instances) through every
-stage at 4 threads. The placement has been redone since, so the stages must run again from cts-bank.
+The run recorded here (r05) took an earlier placed database of the final outline (98.280 x 68.040 um die, 11,508
+instances) through every stage at 4 threads, with repair on global-route parasitics, which the flow no longer makes.
+Runs r06 and r07 in runs/ record the present flow.
 
 6.1 Figures by stage
 --------------------
