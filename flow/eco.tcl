@@ -79,13 +79,15 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth] $x $y]
 }
 
-# The router's incremental mode is opened only because a master swap notifies
-# it (without it the swap crashed in GlobalRouter::addDirtyNet). It is never
-# closed, so no net is routed again.
+# The swaps are found here and applied by eco_apply.tcl in a session of its
+# own. In this one the router is notified of every master swap: without its
+# incremental mode a swap crashed in GlobalRouter::addDirtyNet, and with it the
+# swapped cells' nets lost their wires.
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
 
 set swapped 0
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name]} { error "eco: $name was added by the repair" }
@@ -94,7 +96,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getWidth] != $width || $now_x != $x || $now_y != $y} {
     error "eco: $name changed size or place"
   }
-  if {[[$inst getMaster] getName] ne $master} { incr swapped }
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend swaps $name [[$inst getMaster] getName]
+    incr swapped
+  }
 }
 if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: the repair removed cells" }
 
@@ -108,4 +113,6 @@ puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]
 foreach text [timing_lines eco] { puts $report $text }
 close $report
 
-write_db $run_dir/9_eco.odb
+set handle [open $run_dir/9_eco.swaps w]
+foreach {name master} $swaps { puts $handle "$name $master" }
+close $handle

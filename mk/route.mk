@@ -48,8 +48,10 @@ $(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(
 $(1)/8_route.odb: $$(call hashes,$(1)/7_grt.odb flow/route.tcl)
 	$$(call openroad_run,flow/route.tcl,8_route,$(2) ROUTE_STEP=detail)
 
-$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/clock_feed.tcl $$(ROUTE_COMMON) $(5))
+$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/clock_feed.tcl \
+    $$(ROUTE_COMMON) $(5))
 	$$(call openroad_run,flow/eco.tcl,9_eco,$(4))
+	$$(call openroad_run,flow/eco_apply.tcl,9_eco_apply,$(4))
 
 $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.insertion &: \
     $$(call hashes,$(1)/9_eco.odb flow/final.tcl $$(ROUTE_COMMON) $(5))

@@ -104,3 +104,10 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# The partition has no clock multiplexer and no reset bypass, so its test_mode
+# input, declared for the scan port set that both levels share, is read by nothing.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no clock multiplexer or reset bypass in the partition reads test_mode; the port keeps the scan port set of both levels"
