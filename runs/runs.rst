@@ -3,7 +3,8 @@ Pokeweed-XBAR runs
 ==================
 
 Every run that decided something is listed below, with the stage it reached and its main figures. Slack is in ps at
-SS; placement figures use ideal clocks and placement parasitics. A dash marks a figure that the run did not measure.
+SS unless a corner is named; placement figures use ideal clocks and placement parasitics, final figures extracted
+parasitics. DRC counts the router's markers left at sign-off. A dash marks a figure that the run did not measure.
 Each run has a record of its own in this folder.
 
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
@@ -18,6 +19,8 @@ r03    4e2c98a  tile       placement   +16.2       0           -          0     
 r04    5a27084  bank       placement   +109.8      0           -          -         -      1,660 cells
 r04    5a27084  tile       placement   +17.8       0           -          -         -      5,710 cells
 r05    759bdaf  bank       route       -19.5       -253.5      -5.9       0         10     earlier outline
+r06    1f9d4fa  bank       final       +0.6        0           -85.2      25        288    1,948 cells
+r07    1f9d4fa  tile       final       +4.0        0           -6.4 (FF)  0         0      6,380 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.

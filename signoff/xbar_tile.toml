@@ -73,8 +73,19 @@ report = "build/signoff/xbar_bank/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["presetn", "rst_n"]
-reason = "reset state of each domain shown to the other through two-flop synchronizers"
+from   = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_rst_dist.clk_in_reset"]
+reason = "APB request and acknowledge toggles and the clk domain's reset state, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.read_hold"]
+to     = ["u_apb_regs.prdata"]
+reason = "read data and error held stable from the acknowledge to the next request; prdata loads them after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.hold_wdata", "u_apb_regs.hold_bank", "u_apb_regs.hold_port", "u_apb_regs.hold_reg", "u_apb_regs.hold_cfg", "u_apb_regs.hold_write"]
+reason = "address, write data and write flag held stable from the request to the acknowledge; clk registers load them after the synchronized request"
 
 # -----------------------------------------------------------------------------
 # Scan
@@ -85,3 +96,19 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
+
+# -----------------------------------------------------------------------------
+# Allowed structures
+# -----------------------------------------------------------------------------
+
+# Lockup latches where a scan chain passes between the two clocks' registers
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15_1"]
+reason = "scan lockup latch, inserted by the chain stitching where a chain passes from one clock's registers to the other's"
+
+# Word-aligned APB map with 16-bit registers
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "the APB map is word aligned, so paddr[1:0] is ignored, and every register holds 16 bits, so pwdata[31:16] is not stored"

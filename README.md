@@ -6,58 +6,57 @@ head cells over two crossbar planes into eight output banks, and each bank, a ha
 128 cells, forwards cells from the tile above and sends the oldest head cell to the tile below. The top level is
 xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
-![Placed top level](doc/img/xbar_tile_placed.png)
+![Routed top level](doc/img/xbar_tile_routed.png)
 
 ## Status
 
-The RTL of both levels, the specification, the protocol models, the reference model and the self-checking bench
-are complete at full size, and both levels are placed on the designed floorplan with timing met at SS with ideal
-clocks. Clock trees, routing and GDS of the top, and every sign-off check beyond the function group and the early
-constraint run, are open. **The design is not signed off.** Open items with their figures stand in signoff/pending
-and tb/pending, and the run records in runs/ give the causes.
+Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
+supply mesh, and the partition with its six SRAMs. `signoff` has run every group at both levels; **the design is not
+signed off.** The partition misses routing, DRC and hold after routing, and the misses of both levels stand in
+signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design specification, RTL
+freeze).
 
 What is closed:
 
-- RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), with the interface, top-level, partition, model and floorplan
-  documents.
-- All eleven bench runs pass on the RTL; coverage is above 99% of lines and branches at both levels; the top's
-  mutants pass.
-- Synthesis, scan replacement, scan stitching by location, floorplan, power grid and placement of both levels.
-- Four-state reset simulation, scan flush through every chain, Murphi models of the transit link and queue pipeline.
+- RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), the specification documents, the protocol models, the reference
+  model and the self-checking bench (eleven runs), with coverage and mutants of both levels in continuous integration.
+- Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees, routing,
+  ECO, fill and GDS of both levels, driven by make from committed files.
+- At the partition: setup at every corner after routing, logic equivalence, crossings, power and the bench at gate
+  level. At the top: detailed routing with no marker.
+- Scan flush through every chain of both final netlists, four-state reset simulation, Murphi models.
 
 What is open:
 
-- Partition mutants: 25 of 30 caught, 26 needed (listed in signoff/pending).
-- Clock tree, routing, fill and GDS: the partition has been routed once on an earlier floorplan, the top not at all.
-- signoff timing, layout, decks and logic groups at both levels; flat timing across the levels; static IR drop
-  with the partitions' power; hold at FF; the top's spine, which the outline leaves 140 um wide.
-- RTL freeze is not declared.
+- Partition routing: 315 router markers and 39 shorts are left, and hold after routing misses by 85 ps at SS, mostly
+  on scan shift paths into a gated branch whose ICGx1 clock gate arrives late (run r06).
+- Partition IR drop 0.81% against 0.5%, and clock-pin and data slew (run r06).
+- The channel under the first partition row is 12.96 um against 12 um.
+- The top-level figures in the table below that name no result, and the rows of signoff/pending.
 
 ## Targets and results
 
 The targets of the statement of work are listed below against the measured results. Each figure names the run
-(records in runs/) and the commit that gave it. Figures resting on the SRAMs' typical-only models are estimates.
+(records in runs/) and the commit of the flow that gave it. Figures resting on the SRAMs' typical-only models are
+estimates.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Setup at SS, partition | WNS >= 0 at sign-off; -48 ps placed | +109.8 ps placed, ideal clocks | r04, 5a27084 |
-| Setup at SS, top | WNS >= 0 at sign-off; -48 ps placed | +17.8 ps placed, ideal clocks | r04, 5a27084 |
-| Hold at SS and FF | >= 0 | not measured on the current floorplan | open |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s | signoff bench, 6e4e408 |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles | signoff bench, 6e4e408 |
-| Write latency spread over banks | 0 | 0 | signoff bench, 6e4e408 |
-| Partition utilization | 52% starting | 51.9% | r04, 5a27084 |
-| Top logic utilization | 55% starting | 50.2% where logic stands | r04, 5a27084 |
-| Channels between partitions | <= 12 um | 11.88 um | r03, 4e2c98a |
-| SLVT share | <= 35% of cells | 0.0% (both levels) | r04, 5a27084 |
-| Static IR drop | 0.5% partition, 2.5% top | not measured by signoff | open |
-| Partition cells | 20,000 planned | 10,642 synthesized, 11,465 placed | r01 b52bde2, r04 5a27084 |
-| Top cells (own logic) | 16,000 planned | 32,926 synthesized, 47,786 placed with taps | r01 8b91ca2, r04 5a27084 |
-| Coverage of the RTL by the bench | 90% of lines and branches | top 99.8% and 99.2%, partition 100% and 99.6% | signoff coverage, 6e4e408 |
-| Mutants caught | 26 of 30, 14 of 20 in control | top 29 and 20, partition 25 and 17 | signoff mutants, 6e4e408 |
-| Flat timing across both levels | met at SS and FF | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
-
+| Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
+|---|---|---|---|---|
+| Setup at SS, routed and extracted | WNS >= 0 | +8.9 ps (sign-off) | TOP_SETUP | r06, r07; 1f9d4fa |
+| Hold at SS, TT and FF | >= 0 | -85 ps SS, -61 ps FF (sign-off) | TOP_HOLD | r06, r07; 1f9d4fa |
+| Flat timing across both levels | met at SS and FF | - | FLAT | r07; 1f9d4fa |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, 1f9d4fa |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | GATE_LAT | sign-off bench; make gate-latency |
+| Write latency spread over banks | 0 | 0 | GATE_SPREAD | as above |
+| Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04, r07 (make targets) |
+| Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets) |
+| SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets) |
+| Static IR drop | 0.5% partition, 2.5% top | 0.81% VDD, 0.82% VSS | TOP_IR | r06, r07 (sign-off ir) |
+| DRC and LVS | clean | 315 router markers, 39 shorts, no open | TOP_DRC | r06, r07 |
+| Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01, r06, r07 |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, 0a650d8 |
+| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-*-final, 1f9d4fa |
 
 ## Tools
 
