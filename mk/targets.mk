@@ -54,7 +54,7 @@ $(FLAT_DIR)/%/status: $(call hashes,$(FLAT_INPUTS))
 	@CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) OUT=$(@D) \
 	  TOP_V=$(FLAT_TOP_V) TOP_SPEF=$(FLAT_TOP_SPEF) BANK_V=$(FLAT_BANK_V) BANK_SPEF=$(FLAT_BANK_SPEF) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) /usr/bin/time -f "%e s, %M kB" -o $(@D)/run.time \
-	  $(FLAT_STA) > $(@D)/run.log 2>&1; echo $$? > $@
+	  $(FLAT_STA) > $(@D)/run.log 2>&1 && echo 0 > $@ || echo 1 > $@
 	@echo "flat $*: $$(cat $(@D)/run.time), exit $$(cat $@)"
 
 flat-timing: $(addsuffix /status,$(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)))
