@@ -181,6 +181,9 @@ make targets                Partition utilization, top logic utilization, channe
 make flat-timing            Both levels flat in OpenSTA with every partition copy's SPEF, func and shift at SS and
                             FF, with the clock arrival at the port registers of each level
 make ir-split               Static drop of the partition and the top from their sign-off reports, 0.5% and 2.5%
+make gate-latency           Plane-0 write latency of every bank in a gate-level run of both final netlists
+make scan-flush-bank-final  A marked pattern through both chains of the partition's final netlist
+make scan-flush-tile-final  The same through all sixteen chains of the top's final netlist, partitions included
 make fourstate              Whole tile in Icarus from power-up X: every control output known from eight edges
                             after reset through a traffic window
 make scan-flush-bank        A marked pattern shifted through both partition chains of the stitched netlist
@@ -192,7 +195,7 @@ make model                  Both Murphi models (outside continuous integration)
 ==========================  ====================================================================================
 
 10 RTL freeze
-============
+=============
 
 The RTL of both levels is frozen at commit 6e4e408, the last change to rtl/ and model/. From that commit on, an RTL
 change needs a reason from a report, a review finding or a failing test, and the run record that shows the reason

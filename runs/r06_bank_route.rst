@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run r06: partition clock tree and route, final outline
-=====================================================
+======================================================
 
 1 Purpose
 =========

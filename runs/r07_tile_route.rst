@@ -53,3 +53,37 @@ The tree used 1,167 clock buffers and 180 dummy loads, and hold repair added 3,6
 the resources on M2 to M7 (M6 1.7%, M7 0.5%) in 67 s. Detailed routing reached zero markers in its eighth iteration
 (17,775, 3,924, 2,998, 144, 13, 2, 2, 0) in 33 minutes at 6 threads and 12.6 GB. The routed column is the ECO stage's
 extraction with the early views.
+
+4 ECO and final
+===============
+
+The ECO stage read the routed views of the partition (run r06), measured the offset between the levels at +8.0 ps
+at SS (partitions late), left the chain at two buffers, and met setup with 17 Vt swaps, applied without touching a
+wire. The final database holds 53,437 cells with 14,166 taps, 16 macros and 2,455,328 fill cells. On the flow's own
+extraction, setup is +4.0 ps at SS and +233.9 ps at FF, and hold +8.8 ps at SS and -6.4 ps at FF (12 endpoints).
+
+5 Own checks on the final netlists
+==================================
+
+The own checks that signoff does not make were run on the final databases and netlists of commit 1f9d4fa. Their
+results are listed below.
+
+==========================  ===================================================================================
+Check                       Result
+==========================  ===================================================================================
+make targets                partition 61.9% utilization, top 54.0% logic utilization, SLVT 0.8% and 0.1%;
+                            FAIL on the channel under the first row, 12.96 um against 12 um
+make gate-latency           8 cycles in every bank, spread 0 (232 s, Verilator at 4 jobs)
+make scan-flush-bank-final  2 chains pass (1,196 and 1,195 flops)
+make scan-flush-tile-final  16 chains pass, each through its partition chain (181 s)
+make flat-timing            SS func: setup -30.6 ps (1 endpoint), hold -81.7 ps (1,469); FF func: setup
+                            +243.6 ps, hold -57.5 ps (1,725); SS shift: hold -259.2 ps (2,774)
+==========================  ===================================================================================
+
+Flat timing reads the top's final netlist with the partition's in all eight copies and each copy's SPEF by path. The
+mean register arrival at SS is 530.8 ps at the top and 537.5 to 550.3 ps in the eight partitions; at the port
+registers of both levels it is 530.5 ps with 47.6 ps of skew. The one setup miss is the reset path from
+u_rst_dist.core_rst_n to u_bank6's bank_rst_n register (-30.6 ps). The hold misses of the functional mode are the partition's own (run r06). In shift mode the pclk
+registers are clocked about 400 ps before the clk registers (183 ps against 583 ps at SS in the worst path), and
+the shift constraints time both clocks from one tester source, so pclk to clk paths miss hold by up to 259 ps. The
+pclk tree needs a delay chain of its own, as the clk register tree has.

@@ -361,3 +361,25 @@ again against the 2.5% share once the partitions' power is known.
 
 The figures rest on placement parasitics, ideal clocks and the SRAMs' typical-only views, so they are estimates. Not
 run at this stage: clock tree, routing, hold, the FF and TT corners, and sign-off's drop analysis.
+
+7 Results after routing
+=======================
+
+Both levels were routed on this floorplan in runs r06 (partition) and r07 (top), and the final netlists of both levels
+were simulated together at gate level for the plane-0 write latency of every bank (`make gate-latency`, Verilator,
+commit 1f9d4fa). The latency is the same in every bank, because each bank's write bus has the same two spine stages
+whatever the bank's row, so the floorplan adds no cycle to the far rows. The results are listed below.
+
+=====================================  ==================  ==================
+Figure                                 xbar_bank           xbar_tile
+=====================================  ==================  ==================
+Utilization at the final database      61.9% (rows)        54.0% (logic)
+SLVT share                             0.8%                0.1%
+Widest channel                         -                   12.96 um (under the first row)
+Write latency, plane 0, every bank     -                   8 cycles (limit 10)
+Write latency spread over the banks    -                   0 (limit 0)
+=====================================  ==================  ==================
+
+The channel between the notch's top edge and the first partition row is 12.96 um, over the 12 um limit: the first
+row's origin is rounded up to the 2.16 um step from the notch height plus the channel. A row origin one step lower
+gives 10.80 um, which the next floorplan should take.

@@ -28,9 +28,11 @@ What is closed:
 
 What is open:
 
-- Partition routing: 315 router markers and 39 shorts are left, and hold after routing misses by 85 ps at SS, mostly
+- Partition routing: 288 router markers and 39 shorts are left, and hold after routing misses by 85 ps at SS, worst
   on scan shift paths into a gated branch whose ICGx1 clock gate arrives late (run r06).
-- Partition IR drop 0.81% against 0.5%, and clock-pin and data slew (run r06).
+- Partition IR drop 0.88% against 0.5%, and clock-pin and data slew (run r06).
+- Hold in shift mode at the top: the pclk tree reaches its registers about 400 ps before the clk tree, which matters
+  when the tester drives both clocks from one source (flat timing, run r07).
 - The channel under the first partition row is 12.96 um against 12 um.
 - The top-level figures in the table below that name no result, and the rows of signoff/pending.
 
@@ -42,17 +44,17 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +8.9 ps (sign-off) | TOP_SETUP | r06, r07; 1f9d4fa |
-| Hold at SS, TT and FF | >= 0 | -85 ps SS, -61 ps FF (sign-off) | TOP_HOLD | r06, r07; 1f9d4fa |
-| Flat timing across both levels | met at SS and FF | - | FLAT | r07; 1f9d4fa |
+| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | TOP_SETUP | r06, r07; 1f9d4fa |
+| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | TOP_HOLD | r06, r07; 1f9d4fa |
+| Flat timing across both levels | met at SS and FF | - | setup -30.6 ps at SS (1 endpoint); hold -81.7 ps at SS, -57.5 ps at FF (partition paths), -259.2 ps in shift at SS | r07 (make flat-timing), 1f9d4fa |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, 1f9d4fa |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | GATE_LAT | sign-off bench; make gate-latency |
-| Write latency spread over banks | 0 | 0 | GATE_SPREAD | as above |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench; make gate-latency, 1f9d4fa |
+| Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
 | Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04, r07 (make targets) |
 | Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets) |
 | SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets) |
-| Static IR drop | 0.5% partition, 2.5% top | 0.81% VDD, 0.82% VSS | TOP_IR | r06, r07 (sign-off ir) |
-| DRC and LVS | clean | 315 router markers, 39 shorts, no open | TOP_DRC | r06, r07 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | TOP_IR | r06, r07 (sign-off ir) |
+| DRC and LVS | clean | 288 router markers, 39 shorts, no open | TOP_DRC | r06, r07 |
 | Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01, r06, r07 |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, 0a650d8 |
@@ -82,7 +84,14 @@ Other targets:
 | `make place-bank`, `make place-tile` | Placed databases, reports and pictures |
 | `make model` | Murphi models of the transit link and the bank queue pipeline (outside CI) |
 | `make fourstate` | Four-state reset simulation in Icarus |
-| `make scan-flush-bank`, `make scan-flush-tile` | Shift a pattern through every scan chain of the stitched netlists |
+| `make scan-flush-bank`, `make scan-flush-tile` | Shift a pattern through every scan chain of the placed netlists |
+| `make cts-bank route-bank eco-bank final-bank` | Clock tree, routing, ECO, final database and GDS of the partition (and `-tile` for the top) |
+| `make views-bank` | Timing views of the routed partition, one corner a session |
+| `make signoff` | Whole `signoff` runs of the partition, then the top (outside CI; run with `make -k`) |
+| `make targets`, `make flat-timing`, `make ir-split` | Utilization, channels and SLVT; flat timing across both levels; IR split of the two levels |
+| `make gate-latency` | Each bank's write latency on the final netlists of both levels |
+| `make scan-flush-bank-final`, `make scan-flush-tile-final` | Shift a pattern through every chain of the final netlists |
+| `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
 On a clean checkout with an empty HOME, `.ci/run` took 12.5 minutes at commit 6e4e408 (function group about 10
