@@ -44,8 +44,8 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | TOP_SETUP | r06, r07; 1f9d4fa |
-| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | TOP_HOLD | r06, r07; 1f9d4fa |
+| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | +4.0 ps (flow's final extraction) | r06, r07; 1f9d4fa |
+| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | +8.8 ps SS, -6.4 ps FF, 12 endpoints (flow's final extraction) | r06, r07; 1f9d4fa |
 | Flat timing across both levels | met at SS and FF | - | setup -30.6 ps at SS (1 endpoint); hold -81.7 ps at SS, -57.5 ps at FF (partition paths), -259.2 ps in shift at SS | r07 (make flat-timing), 1f9d4fa |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, 1f9d4fa |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench; make gate-latency, 1f9d4fa |
@@ -53,8 +53,8 @@ estimates.
 | Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04, r07 (make targets) |
 | Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets) |
 | SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets) |
-| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | TOP_IR | r06, r07 (sign-off ir) |
-| DRC and LVS | clean | 288 router markers, 39 shorts, no open | TOP_DRC | r06, r07 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | sign-off run not finished | r06, r07 (sign-off ir) |
+| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean | r06, r07 |
 | Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01, r06, r07 |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, 0a650d8 |
