@@ -87,3 +87,40 @@ u_rst_dist.core_rst_n to u_bank6's bank_rst_n register (-30.6 ps). The hold miss
 registers are clocked about 400 ps before the clk registers (183 ps against 583 ps at SS in the worst path), and
 the shift constraints time both clocks from one tester source, so pclk to clk paths miss hold by up to 259 ps. The
 pclk tree needs a delay chain of its own, as the clk register tree has.
+
+6 Sign-off
+==========
+
+`signoff run signoff/xbar_tile.toml -j 8 --record` was started on the final database of commit 1f9d4fa, with the
+configuration of commit 13880c1. The groups that reported are listed below with their figures.
+
+============  ==========================================================================================
+Group         Result
+============  ==========================================================================================
+passed        lock, design, size, bench, coverage, mutants, placement, grid, lvs (trace), power,
+              parasitics, corners; structure and crossings after the entries added in commit af28676
+slack         setup met in every mode and corner; hold in func at FF -6.4 ps on 12 register file
+              write-data pins; hold in shift -259.2 ps at SS on 1,305 pclk to clk paths
+electrical    12 D pins of u_alloc.from_ptr0 at 5.1 ns of slew, on one TIEHI net shared with a
+              register file's 64 mask pins
+drc           M6.W.2 on 1,899 and V7.M7.EN.1 on 306 at the M5-to-M8 via stacks of the power grid; the
+              partition's own M4 and V3 faults inside u_bank1 (294 of 1,470 windows)
+gatesim       every run stops at time 0 on the partition RTL's queue assertion, before reset
+rtl           12 registers of u_alloc differ from the RTL, 991 unmatched, not analysed
+equiv         the 16 partition scan inputs, threaded after synthesis
+============  ==========================================================================================
+
+The run was still in its later groups (macros, routing, clocks, the VSS half of the IR drop and the project groups)
+when the session's time ran out, and it was stopped; those groups have no verdict from this run. Its VDD analysis had
+finished: the static drop is 1.18% (8.26 mV at 0.7 V, limit 2.5%) with 72.6 mW in the top's own cells and macros,
+fed at the bumps' M9 feed points. The own IR split check (make ir-split) needs both reports whole and was not run.
+
+The drop maps below were drawn by scripts/ir_map.py from the voltage tables of the two runs, each square of 2 um taking
+the worst drop of its pins, from blue (none) to red (the net's worst). At the top, the partitions are black because
+their cells are not in the top's table, and the drop gathers at the foot of the spine and at the input buffers' supply
+pins. In the partition (0.88%, run r06) sign-off puts the worst VDD point at (67.4, 25.1) um and the worst VSS point at
+the descriptor SRAM u_qmgr.g_desc[0] on the south edge.
+
+.. image:: img/r07_xbar_tile_ir_vdd.png
+
+.. image:: img/r06_xbar_bank_ir_vdd.png

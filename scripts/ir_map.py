@@ -58,8 +58,8 @@ def main():
     if len(rows) < 2:
         sys.exit(f"ir_map: {sys.argv[1]} holds no points")
     header, rows = rows[0], rows[1:]
-    x_col = column(header, "x_um", "x")
-    y_col = column(header, "y_um", "y")
+    x_col = column(header, "x_um", "x", "x location")
+    y_col = column(header, "y_um", "y", "y location")
     v_col = column(header, "voltage", "v", "volts", "voltage_v")
 
     points = [(float(row[x_col]), float(row[y_col]), float(row[v_col])) for row in rows]

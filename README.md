@@ -23,7 +23,9 @@ What is closed:
 - Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees, routing,
   ECO, fill and GDS of both levels, driven by make from committed files.
 - At the partition: setup at every corner after routing, logic equivalence, crossings, power and the bench at gate
-  level. At the top: detailed routing with no marker.
+  level. At the top: detailed routing with no marker, the LVS trace, setup in every mode and corner, crossings and
+  power.
+- Gate-level write latency of 8 cycles in every bank on the final netlists of both levels.
 - Scan flush through every chain of both final netlists, four-state reset simulation, Murphi models.
 
 What is open:
@@ -33,8 +35,11 @@ What is open:
 - Partition IR drop 0.88% against 0.5%, and clock-pin and data slew (run r06).
 - Hold in shift mode at the top: the pclk tree reaches its registers about 400 ps before the clk tree, which matters
   when the tester drives both clocks from one source (flat timing, run r07).
+- At the top: DRC at the M5-to-M8 via stacks of the power grid, gate-level runs stopped by a partition assertion before
+  reset, 12 allocator registers that the RTL comparison finds different (not analysed), slew on one shared tie net,
+  and the sign-off groups that the first whole run did not reach (macros, routing, IR drop, clocks) (run r07).
 - The channel under the first partition row is 12.96 um against 12 um.
-- The top-level figures in the table below that name no result, and the rows of signoff/pending.
+- Every row of signoff/pending.
 
 ## Targets and results
 
@@ -44,8 +49,8 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | +4.0 ps (flow's final extraction) | r06, r07; 1f9d4fa |
-| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | +8.8 ps SS, -6.4 ps FF, 12 endpoints (flow's final extraction) | r06, r07; 1f9d4fa |
+| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | met in every mode and corner (sign-off) | r06, r07; 1f9d4fa |
+| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | func: met at SS and TT, -6.4 ps at FF (12 endpoints); shift: -259.2 ps at SS (sign-off) | r06, r07; 1f9d4fa |
 | Flat timing across both levels | met at SS and FF | - | setup -30.6 ps at SS (1 endpoint); hold -81.7 ps at SS, -57.5 ps at FF (partition paths), -259.2 ps in shift at SS | r07 (make flat-timing), 1f9d4fa |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, 1f9d4fa |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench; make gate-latency, 1f9d4fa |
@@ -53,8 +58,8 @@ estimates.
 | Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04, r07 (make targets) |
 | Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets) |
 | SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets) |
-| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | sign-off run not finished | r06, r07 (sign-off ir) |
-| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean | r06, r07 |
+| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | 1.18% on VDD; VSS not reached, the run was stopped | r06, r07 (sign-off ir) |
+| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean; DRC 1,899 M6.W.2 and 306 V7.M7.EN.1 at the grid's via stacks | r06, r07 |
 | Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01, r06, r07 |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, 0a650d8 |
@@ -94,8 +99,8 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 12.5 minutes at commit 6e4e408 (function group about 10
-minutes, partition flow and both early runs about 3 minutes).
+On a clean checkout with an empty HOME, `.ci/run` took 15.8 minutes at commit af28676, on a machine that was running
+a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes.
