@@ -11,8 +11,9 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 ## Status
 
 Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
-supply mesh, and the partition with its six SRAMs. `signoff` has run every group at both levels; **the design is not
-signed off.** The partition misses routing, DRC and hold after routing, and the misses of both levels stand in
+supply mesh, and the partition with its six SRAMs. `signoff` has run every group at the partition, and at the top
+every group but macros, routing, clocks and the VSS half of the IR drop, which the stopped run did not reach; **the
+design is not signed off.** The partition misses routing, DRC and hold after routing, and the misses of both levels stand in
 signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design specification, RTL
 freeze).
 
