@@ -7,7 +7,7 @@ Run r06: partition clock tree and route, final outline
 
 The partition was taken from its placement on the final outline (98.28 x 68.04 um, run r04) through the clock tree,
 global and detailed routing, the ECO stage and the final views, at 8 threads with SS and FF loaded. The run settled how
-the routing stages repair timing.
+the routing stages repair timing. Excerpts of the stage reports and of the sign-off run are in runs/excerpts/.
 
 2 What failed on the way
 ========================

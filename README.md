@@ -53,17 +53,17 @@ estimates.
 | Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | met in every mode and corner (sign-off) | r06, r07; 1f9d4fa |
 | Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | func: met at SS and TT, -6.4 ps at FF (12 endpoints); shift: -259.2 ps at SS (sign-off) | r06, r07; 1f9d4fa |
 | Flat timing across both levels | met at SS and FF | - | setup -30.6 ps at SS (1 endpoint); hold -81.7 ps at SS, -57.5 ps at FF (partition paths), -259.2 ps in shift at SS | r07 (make flat-timing), 1f9d4fa |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, 1f9d4fa |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench; make gate-latency, 1f9d4fa |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r06 and r07, 1f9d4fa |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r06 and r07; make gate-latency; 1f9d4fa |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04, r07 (make targets) |
-| Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets) |
-| SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets) |
-| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | 1.18% on VDD; VSS not reached, the run was stopped | r06, r07 (sign-off ir) |
-| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean; DRC 1,899 M6.W.2 and 306 V7.M7.EN.1 at the grid's via stacks | r06, r07 |
-| Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01, r06, r07 |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, 0a650d8 |
+| Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04 5a27084; r07 (make targets) 1f9d4fa |
+| Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets), 1f9d4fa |
+| SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets), 1f9d4fa |
+| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | 1.18% on VDD; VSS not reached, the run was stopped | r06, r07 (sign-off ir), 1f9d4fa |
+| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean; DRC 1,899 M6.W.2 and 306 V7.M7.EN.1 at the grid's via stacks | r06, r07 (sign-off routing, drc, lvs), 1f9d4fa |
+| Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01 b52bde2 and 8b91ca2; r06, r07 1f9d4fa |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r06 and r07, 1f9d4fa |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, r06 and r07, 1f9d4fa |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-*-final, 1f9d4fa |
 
 ## Tools
