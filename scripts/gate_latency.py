@@ -59,6 +59,14 @@ def modules_defined(paths):
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+def run_logged(command, log_path, timeout, what):
+    try:
+        with open(log_path, "w") as log:
+            return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        fail(f"{what} stopped after {timeout} s")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile", required=True, help="top netlist")
@@ -136,11 +144,7 @@ def main():
                "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
                "--Mdir", str(build), "-o", "gate_latency"] + sources
     (out / "build.cmd").write_text(" ".join(command) + "\n")
-    try:
-        with open(out / "build.log", "w") as log:
-            result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"Verilator build stopped after {args.timeout} s")
+    result = run_logged(command, out / "build.log", args.timeout, "Verilator build")
     built = time.time()
     if result.returncode != 0:
         print((out / "build.log").read_text()[-3000:])
@@ -151,11 +155,7 @@ def main():
     run = [str(build / "gate_latency"), "+test=latency", "+verilator+rand+reset+2",
            f"+verilator+seed+{args.seed}"]
     (out / "run.cmd").write_text(" ".join(run) + "\n")
-    try:
-        with open(out / "run.log", "w") as log:
-            result = subprocess.run(run, stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout)
-    except subprocess.TimeoutExpired:
-        fail(f"latency run stopped after {args.timeout} s")
+    result = run_logged(run, out / "run.log", args.timeout, "latency run")
     log = (out / "run.log").read_text()
     print(f"simulated in {time.time() - built:.0f} s, log {out / 'run.log'}")
 
