@@ -257,8 +257,18 @@ module bank_wr (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Simulation starts this flag at zero, so that the checks below wait for the
+  // first reset and are not judged on the random state before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(a_req && !a_grant))
         else $error("bank_wr: plane 0 cell arrived with no cell to store it");
       assert (!(b_req && !b_grant))

@@ -4,6 +4,7 @@
 
 module cellbuf (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        p0_we,
   input  logic [6:0]  p0_cell,
@@ -93,10 +94,22 @@ module cellbuf (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Simulation starts this flag at zero, so that the checks below wait for the
+  // first reset and are not judged on the random state before it.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
-      assert (32'(hit0[s]) + 32'(hit1[s]) + 32'(hitr[s]) <= 1)
-        else $error("cellbuf: two streams on cell SRAM %0d", s);
+      if (rst_n && reset_seen) begin
+        assert (32'(hit0[s]) + 32'(hit1[s]) + 32'(hitr[s]) <= 1)
+          else $error("cellbuf: two streams on cell SRAM %0d", s);
+      end
     end
   end
 

@@ -517,8 +517,18 @@ module qmgr (
   // ---------------------------------------------------------------------------
   // Checks
   // ---------------------------------------------------------------------------
+  // Simulation starts this flag at zero, so that the checks below wait for the
+  // first reset and are not judged on the random state before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       if (at_e[0] || at_e[1]) begin
         assert (ready_v[0] == (free_count != 8'd0))
           else $error("qmgr: ready registers disagree with the free count");

@@ -93,8 +93,18 @@ module xbar_bank #(
     end
   end
 
+  // Simulation starts this flag at zero, so that the checks below wait for the
+  // first reset and are not judged on the random state before it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (bank_rst_n && tick_q) begin
+    if (!bank_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bank_rst_n && reset_seen && tick_q) begin
       assert (phase == 3'd7)
         else $error("xbar_bank: wr_tick out of phase");
     end
@@ -238,6 +248,7 @@ module xbar_bank #(
 
   cellbuf u_cellbuf (
     .clk       (clk),
+    .rst_n     (bank_rst_n),
     .p0_we     (p0_we),
     .p0_cell   (p0_cell),
     .p0_beat   (p0_beat),
