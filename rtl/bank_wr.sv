@@ -258,7 +258,9 @@ module bank_wr (
   // Checks
   // ---------------------------------------------------------------------------
   // Simulation starts this flag at zero, so that the checks below wait for the
-  // first reset and are not judged on the random state before it.
+  // first reset and are not judged on the random state before it. A random
+  // start can also hold this reset low for up to three edges before the top's
+  // own reset arrives, so each check starts four edges after the flag.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -269,9 +271,9 @@ module bank_wr (
 
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(a_req && !a_grant))
+      assert (!$past(reset_seen, 4) || !(a_req && !a_grant))
         else $error("bank_wr: plane 0 cell arrived with no cell to store it");
-      assert (!(b_req && !b_grant))
+      assert (!$past(reset_seen, 4) || !(b_req && !b_grant))
         else $error("bank_wr: plane 1 cell arrived with no cell to store it");
     end
   end

@@ -95,7 +95,9 @@ module cellbuf (
   // Checks
   // ---------------------------------------------------------------------------
   // Simulation starts this flag at zero, so that the checks below wait for the
-  // first reset and are not judged on the random state before it.
+  // first reset and are not judged on the random state before it. A random
+  // start can also hold this reset low for up to three edges before the top's
+  // own reset arrives, so each check starts four edges after the flag.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -107,7 +109,7 @@ module cellbuf (
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (rst_n && reset_seen) begin
-        assert (32'(hit0[s]) + 32'(hit1[s]) + 32'(hitr[s]) <= 1)
+        assert (!$past(reset_seen, 4) || 32'(hit0[s]) + 32'(hit1[s]) + 32'(hitr[s]) <= 1)
           else $error("cellbuf: two streams on cell SRAM %0d", s);
       end
     end

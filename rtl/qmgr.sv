@@ -518,7 +518,9 @@ module qmgr (
   // Checks
   // ---------------------------------------------------------------------------
   // Simulation starts this flag at zero, so that the checks below wait for the
-  // first reset and are not judged on the random state before it.
+  // first reset and are not judged on the random state before it. A random
+  // start can also hold this reset low for up to three edges before the top's
+  // own reset arrives, so each check starts four edges after the flag.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -530,18 +532,18 @@ module qmgr (
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen) begin
       if (at_e[0] || at_e[1]) begin
-        assert (ready_v[0] == (free_count != 8'd0))
+        assert (!$past(reset_seen, 4) || ready_v[0] == (free_count != 8'd0))
           else $error("qmgr: ready registers disagree with the free count");
       end
       if (rd_kind == RD_TAIL || rd_kind == RD_HEAD) begin
-        assert (rd_word.queued)
+        assert (!$past(reset_seen, 4) || rd_word.queued)
           else $error("qmgr: queue read returned a cell that is not queued");
       end
       if (rd_kind == RD_POP) begin
-        assert (!rd_word.queued)
+        assert (!$past(reset_seen, 4) || !rd_word.queued)
           else $error("qmgr: free-stack read returned a queued cell");
       end
-      assert ((9'(free_count) + 9'(count[LO]) + 9'(count[HI])) <= 9'd128)
+      assert (!$past(reset_seen, 4) || (9'(free_count) + 9'(count[LO]) + 9'(count[HI])) <= 9'd128)
         else $error("qmgr: more than 128 cells counted");
     end
   end

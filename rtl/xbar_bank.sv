@@ -94,7 +94,9 @@ module xbar_bank #(
   end
 
   // Simulation starts this flag at zero, so that the checks below wait for the
-  // first reset and are not judged on the random state before it.
+  // first reset and are not judged on the random state before it. A random
+  // start can also hold this reset low for up to three edges before the top's
+  // own reset arrives, so each check starts four edges after the flag.
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
@@ -105,7 +107,7 @@ module xbar_bank #(
 
   always_ff @(posedge clk) begin
     if (bank_rst_n && reset_seen && tick_q) begin
-      assert (phase == 3'd7)
+      assert (!$past(reset_seen, 4) || phase == 3'd7)
         else $error("xbar_bank: wr_tick out of phase");
     end
   end

@@ -97,6 +97,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# The chain stitching threads each partition's scan inputs into the top's
+# chains, so both designs are compared with those pins at 0. With scan_en low
+# the partition's flops do not read them.
+[[inserted]]
+hold   = { "u_bank*/scan_in*" = 0 }
+stage  = "layout"
+reason = "partition scan inputs are rewired into the top's chains after synthesis, and read only in shift mode"
+
 # -----------------------------------------------------------------------------
 # Allowed structures
 # -----------------------------------------------------------------------------

@@ -29,9 +29,10 @@ module fakeram_256x64 (
   // Write-latency probe
   // ---------------------------------------------------------------------------
   // Bank number and SRAM index come from this instance's own path, which holds
-  // ".u_bank<i>." and "u_cell_sram<k>." when it is a bank's cell SRAM. The
-  // time is divided by a 1ps literal so that it is in ps whatever the time
-  // unit in force.
+  // "bank<i>." and "u_cell_sram<k>." when it is a bank's cell SRAM. The bank
+  // is found without its "u_" prefix, which a flattened gate-level netlist
+  // doubles (u_u_bank3). The time is divided by a 1ps literal so that it is
+  // in ps whatever the time unit in force.
   int bank_index;
   int sram_index;
 
@@ -53,7 +54,7 @@ module fakeram_256x64 (
   initial begin
     string path;
     path       = $sformatf("%m");
-    bank_index = digit_after(path, "u_bank", 1'b1);
+    bank_index = digit_after(path, "bank", 1'b0);
     sram_index = digit_after(path, "u_cell_sram", 1'b0);
   end
 
