@@ -202,3 +202,105 @@ proc balance_levels {port_net bank_pins insertion} {
     $bare $count $offset]
   return [list $count $bare $offset]
 }
+
+# -----------------------------------------------------------------------------
+# APB clock delay
+# -----------------------------------------------------------------------------
+# In shift mode the tester drives clk and pclk from one source, so pclk to clk
+# paths are timed for hold. The pclk tree is far shorter than the clk register
+# tree (about 180 ps against 580 at SS), so its registers get a delay chain at
+# the port that brings their mean arrival to that of the clk registers.
+proc clock_mean_ps {clock scene} {
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    lappend values [expr {1e12 * [dict get $corners $scene]}]
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pclk_lag {} {
+  sta::worst_slack_cmd max
+  return [expr {[clock_mean_ps clk ss] - [clock_mean_ps pclk ss]}]
+}
+
+# A rebuilt chain takes new instance and net names: with the old names reused
+# in one session, the timer kept stale arrivals and the delay alternated with
+# the chain's parity.
+set pclk_chain {}
+set pclk_build 0
+
+proc set_pclk_delay {port_net count} {
+  global delay_master pclk_chain pclk_build
+  set block [ord::get_db_block]
+  set tail [expr {[llength $pclk_chain] ? [[[lindex $pclk_chain end] findITerm Y] getNet] : $port_net}]
+  set roots [lmap iterm [$tail getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {![llength $roots]} { error "clock_feed: the pclk tree has no root" }
+  foreach iterm $roots { $iterm disconnect }
+  foreach inst $pclk_chain {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+
+  # The chain stands beside the root nearest the port
+  lassign [[lindex [$port_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+  set best 1e30
+  foreach iterm $roots {
+    lassign [[$iterm getInst] getLocation] root_x root_y
+    set distance [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set x $root_x
+      set y $root_y
+    }
+  }
+
+  incr pclk_build
+  set pclk_chain {}
+  set feed $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set net [feed_net pclk_delay_${pclk_build}_$index]
+    lappend pclk_chain [feed_buffer pclkbuf_delay_${pclk_build}_$index $delay_master $feed $net \
+      [feed_um $x] [expr {[feed_um $y] + 0.27 * ($index + 1)}]]
+    set feed $net
+  }
+  foreach iterm $roots { $iterm connect $feed }
+}
+
+proc balance_pclk {port_net} {
+  estimate_parasitics -placement
+  set bare [pclk_lag]
+  set count 0
+  if {$bare > 0} {
+    set_pclk_delay $port_net 4
+    estimate_parasitics -placement
+    set lag_four [pclk_lag]
+    set per_buffer [expr {($bare - $lag_four) / 4.0}]
+    if {$per_buffer <= 0} { error "clock_feed: delay buffers do not delay the pclk tree" }
+    set count [expr {int(round($bare / $per_buffer))}]
+    set_pclk_delay $port_net $count
+    estimate_parasitics -placement
+
+    # The first buffers also free the port from the tree's load, so the slope
+    # is taken again from the last two lengths until the count settles.
+    set last_count 4
+    set last_lag $lag_four
+    for {set round 0} {$round < 3} {incr round} {
+      set lag [pclk_lag]
+      if {$count == $last_count} { break }
+      set per_buffer [expr {($last_lag - $lag) / double($count - $last_count)}]
+      if {$per_buffer <= 0} { break }
+      set next [expr {max(0, $count + int(round($lag / $per_buffer)))}]
+      if {$next == $count} { break }
+      set last_count $count
+      set last_lag $lag
+      set count $next
+      set_pclk_delay $port_net $count
+      estimate_parasitics -placement
+    }
+  }
+  set lag [pclk_lag]
+  puts [format "clock_feed: pclk %.1f ps ahead of clk with no delay, %d delay buffers, %.1f ps left at SS" \
+    $bare $count $lag]
+  return [list $count $bare $lag]
+}

@@ -59,6 +59,24 @@ puts "SRAM clock pins taken off the tree: [expr {[llength $sram_clocks] / 2}]"
 puts "partition clock pins taken off the tree: [llength $bank_pins]"
 
 # -----------------------------------------------------------------------------
+# Clock gates
+# -----------------------------------------------------------------------------
+# Synthesis maps every gate to ICGx1, which cannot drive the root of its gated
+# tree: on routed wires its output slew reached 117 ps and its branch came up
+# to 90 ps late. Each gate that feeds more than a few registers is resized
+# before the tree is built, so that the tree sees the final driver.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set resized_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} { continue }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL" || [$gated getITermCount] <= 8} { continue }
+  $inst swapMaster $gate_master
+  incr resized_gates
+}
+puts "clock gates resized to ICGx4: $resized_gates"
+
+# -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
 # No double-spacing rule on the trunk: in the band south of the SRAM row the
@@ -166,6 +184,7 @@ if {[llength $bank_pins]} {
   set bank_insertion [dict get [read $handle] ss]
   close $handle
   set feed [balance_levels $port_net $bank_pins $bank_insertion]
+  set apb_feed [balance_pclk [[$block findBTerm pclk] getNet]]
 }
 
 set_placement_padding -global -left 0 -right 0
@@ -193,28 +212,45 @@ if {[llength $feed]} {
   puts $report [format "%-26s %s" "partition insertion (ps)" $bank_insertion]
   puts $report [format "%-26s %.1f ps with no delay, %d delay buffers, %.1f ps left" \
     "level offset at SS" $bare $count $offset]
+  lassign $apb_feed count bare lag
+  puts $report [format "%-26s %.1f ps with no delay, %d delay buffers, %.1f ps left" \
+    "pclk lead on clk at SS" $bare $count $lag]
 }
 
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# The SRAM inputs need about 50 ps of hold at every corner. The 15 ps margin
-# covers the partition's hold seen worse in flat timing at the top.
 # Data slew is repaired 40 ps inside the Liberty limit of 320 ps at SS, since
-# detailed routing adds to what placement parasitics show.
+# detailed routing adds to what placement parasitics show. Wires are split at
+# 80 um: the router takes the nets to the far SRAM pins round the channel
+# mouths, and a 200 um wire reached 380 ps of slew on its parasitics.
 set_max_transition 280 [current_design]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 80
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+
+# The setup margin covers the change from placement to router parasitics: on
+# the partition, the long wires to the SRAM data pins lost 70 ps between the
+# two. Hold keeps a smaller margin, since the route stage repairs hold again
+# on its own parasitics, and at 25 ps nearly every scan link took a delay cell.
+repair_timing -setup -setup_margin 25 -repair_tns 100 -max_passes 10
 estimate_parasitics -placement
 
-# No optimize_mirroring here: every later legalization, including those inside
-# repair_design, flips the mirrored cells back, and the incremental router then
-# finds nearly every net changed and stops on congestion (GRT-0232).
+# The SRAM inputs need about 50 ps of hold at every corner. The HB delay cells
+# are allowed for hold repair alone, since one of them replaces a string of
+# BUFx2 at the crowded SRAM pin edges. Hold repair keeps the setup margin, or
+# it puts its delay cells on the start of the paths to the SRAM data pins.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+  */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 15 -setup_margin 25 -max_buffer_percent 30
+set_dont_use $delay_cells
+estimate_parasitics -placement
+
+# Mirroring comes after the last legalization, since every detailed_placement
+# flips mirrored cells back. No later stage legalizes again.
 detailed_placement
+optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

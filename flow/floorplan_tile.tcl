@@ -96,7 +96,7 @@ set tile_w  [snap_up $tile_w $x_step $width_offset]
 set tile_h  [snap_up $tile_h $y_step]
 set notch_w [snap_near [expr {$tile_w / 5.0}] $x_step]
 set notch_h [snap_near [expr {$tile_h / 5.0}] $y_step]
-set row_y0  [snap_up [expr {$notch_h + $channel}] $y_step]
+set row_y0  [snap_down [expr {$notch_h + $channel}] $y_step]
 if {$row_y0 + 3 * $pitch + $bank_h > $tile_h - $channel + 1e-6} {
   set tile_h [snap_up [expr {$row_y0 + 3 * $pitch + $bank_h + $channel}] $y_step]
 }

@@ -23,7 +23,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 1.2
+# The M5 straps repeat every 2.7 um. At 5.4 um the rails between them dropped
+# 0.88% of VDD against the partition's 0.5%.
+add_pdn_stripe  -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

@@ -43,7 +43,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # pdngen's default via arrays on V6 and V8 break the deck's cut spacing, so
 # those connections take an explicit cut pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# A stack from M5 to M8 keeps to eight rows of cuts (0.6 um), because the deck
+# allows no M6 taller than 0.64 um (M6.W.2), and a stack as tall as the 1.6 um
+# strap also left its end cuts on V7 without M7 enclosure (V7.M7.EN.1).
+set stack_rows 8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
@@ -53,7 +57,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # and drop via stacks through M6 and M7.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells xbar_bank \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 # -----------------------------------------------------------------------------
 # Input buffers
@@ -64,7 +68,7 @@ define_pdn_grid -name buffer -voltage_domains CORE -macro -cells fakeregfile_64x
   -halo {1.08 1.08 1.08 1.08}
 add_pdn_stripe  -grid buffer -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
 add_pdn_connect -grid buffer -layers {M4 M5}
-add_pdn_connect -grid buffer -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid buffer -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen
 check_power_grid -net VDD

@@ -99,6 +99,10 @@ if {$step eq "global"} {
 # -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
+# Synthesis shares one tie cell among every constant pin of a module, which at
+# the top left one TIEHI driving 76 pins at 5 ns of slew.
+repair_tie_fanout -separation 1.0 [lindex $TIE_HI 0]/[lindex $TIE_HI 1]
+repair_tie_fanout -separation 1.0 [lindex $TIE_LO 0]/[lindex $TIE_LO 1]
 estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement

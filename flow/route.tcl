@@ -92,12 +92,37 @@ set_dont_use $DONT_USE
 # between the two SRAM channels runs in the band south of it. With the
 # platform's 0.25 derate the band could not take those detours (2,597 overflow
 # after 20 iterations, four fifths of it over the SRAMs); 0.10 routes with none
-# on a mirrored placement. Without the mirroring (see cts.tcl) 25 edges stay
-# over by one track after 50 iterations, which the detailed router can take,
-# so the route goes on with the overflow reported.
+# on a mirrored placement.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.10
 set start [clock seconds]
+
+global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+set first_lines [concat [clock_lines first] [timing_lines first]]
+
+# -----------------------------------------------------------------------------
+# Repair on the router's parasitics
+# -----------------------------------------------------------------------------
+# The placement parasitics cannot see the detours round the SRAM row: a flop
+# that drove six pins across it had 530 ps of slew on the routed estimate and
+# its path missed setup by 330 ps. Slew, setup and hold are repaired here on
+# the global routes. The legalizer flips mirrored cells back, so the cells are
+# mirrored again and the whole design is routed afresh, which is quicker and
+# safer than an incremental route over every flipped net (GRT-0232).
+repair_design -slew_margin 10 -cap_margin 10
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+estimate_parasitics -global_routing
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+  */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 10
+set_dont_use $delay_cells
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
 
 utl::teeStringBegin
 global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
@@ -111,23 +136,16 @@ foreach text [split $route_log "\n"] {
   if {[regexp {^(Layer|---|M\d|Total)} $text]} { puts $report $text }
 }
 puts $report ""
+puts $report "Before repair on the global routes"
+foreach text $first_lines { puts $report $text }
+puts $report ""
+puts $report "After repair, routed again"
 foreach text [clock_lines route] { puts $report $text }
 foreach text [timing_lines route] { puts $report $text }
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 > $run_dir/7_grt_paths.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 1 >> $run_dir/7_grt_paths.rpt
-
-# -----------------------------------------------------------------------------
-# Repair
-# -----------------------------------------------------------------------------
-# No repair on the router's parasitics. repair_design legalizes and updates
-# the routes incrementally on its own: with the placement mirrored, the
-# legalizer flipped every mirrored cell back and the incremental router stopped
-# on congestion (GRT-0232); without the mirroring the global route keeps 25
-# edges of overflow and repair_design made no progress in ten minutes. The tree
-# stage repairs on placement parasitics, and the ECO stage swaps Vt on the
-# extracted routed database.
 
 # -----------------------------------------------------------------------------
 # Antennas

@@ -66,6 +66,11 @@ foreach module $blackboxes {
   }
 }
 
+# Register arrays become flops here, each under its RTL name. opt_mem_widen
+# and memory_dff would otherwise merge and rename them.
+memory_collect
+memory_map
+
 # -----------------------------------------------------------------------------
 # Generic synthesis, flat within the level
 # -----------------------------------------------------------------------------

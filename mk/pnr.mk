@@ -9,7 +9,10 @@ TILE_DIR := $(BUILD)/xbar_tile
 # Settings
 # -----------------------------------------------------------------------------
 BANK_UTILIZATION  ?= 0.52
-BANK_DENSITY      ?= 0.62
+# Below the utilization that repair and hold cells reach, so that the placer
+# spreads the band under the SRAM row into the channels: at 0.62 the band's
+# middle reached 66% and held nine in ten of the router's markers.
+BANK_DENSITY      ?= 0.56
 BANK_TOP_LAYER    ?= M5
 BANK_SUPPLY_LAYER ?= M5
 BANK_SDC          ?= constraints/xbar_bank_func.sdc

@@ -60,10 +60,9 @@ name   = "xbar_bank"
 lef    = "build/xbar_bank/xbar_bank.lef"
 gds    = "build/xbar_bank/final.gds"
 lib    = { slow = "$bank_views/xbar_bank_ss.lib", typical = "$bank_views/xbar_bank_tt.lib", fast = "$bank_views/xbar_bank_ff.lib" }
-# Gate-level runs of the top use the partition's final netlist, the layout that
-# is signed off. With the partition's RTL in its place, the queue manager's
-# assertions fired on random start values in the cycles before the top's reset
-# pipeline reached the partition.
+# The partition's final netlist. The top's gate-level runs compile the
+# partition from its RTL (build.log.cmd of the gatesim check), so its
+# assertions run there and wait for a reset of four edges.
 netlist = "build/xbar_bank/final.v"
 report = "build/signoff/xbar_bank/report.json"
 
