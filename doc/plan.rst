@@ -201,6 +201,9 @@ The RTL of both levels is frozen at commit 6e4e408, the last change to rtl/ and 
 change needs a reason from a report, a review finding or a failing test, and the run record that shows the reason
 names the change.
 
+Since the freeze, the partition's checks and the SRAM model's write-latency probe were changed for the gate-level runs
+of sign-off (run r08, commits 837f549 and 9a8b1ee). Neither change reaches the synthesized netlists.
+
 11 Related documents
 ====================
 

@@ -21,6 +21,8 @@ r04    5a27084  tile       placement   +17.8       0           -          -     
 r05    759bdaf  bank       route       -19.5       -253.5      -5.9       0         10     earlier outline
 r06    1f9d4fa  bank       final       +0.6        0           -85.2      25        288    1,948 cells
 r07    1f9d4fa  tile       final       +4.0        0           -6.4 (FF)  0         0      6,380 cells
+r08    bd8d696  bank       final       +2.0        0           +4.5 (FF)  0         81     1,973 cells
+r09    bd8d696  tile       final       +3.5        0           +2.2 (FF)  0         0      6,527 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.

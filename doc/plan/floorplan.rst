@@ -365,21 +365,41 @@ run at this stage: clock tree, routing, hold, the FF and TT corners, and sign-of
 7 Results after routing
 =======================
 
-Both levels were routed on this floorplan in runs r06 (partition) and r07 (top), and the final netlists of both levels
-were simulated together at gate level for the plane-0 write latency of every bank (`make gate-latency`, Verilator,
-commit 1f9d4fa). The latency is the same in every bank, because each bank's write bus has the same two spine stages
-whatever the bank's row, so the floorplan adds no cycle to the far rows. The results are listed below.
+Both levels were routed on this floorplan in runs r06 (partition) and r07 (top), and again in runs r08 and r09 on
+commit bd8d696. In runs r08 and r09 the synthesized cell area of the partition fell by 0.27 um of core height, so the
+scripts derived a partition one row lower and a smaller tile from the same rules. That outline is listed below.
+
+=======================================  ==========================================
+Item                                     Value (runs r08 and r09)
+=======================================  ==========================================
+Partition cell area after scan           1,651.8 um2
+Partition row area and utilization       3,169.2 um2, 0.521
+Partition die                            98.280 x 67.770
+Tile                                     334.584 x 401.760 (height 1.201 x width)
+Notch (southwest)                        66.960 x 79.920
+Partition rows (lower edge)              88.56, 166.32, 244.08, 321.84
+Row pitch and channel between rows       77.76, channel 9.99
+Notch top to first row                   8.64
+North margin over the last row           12.15
+Spine                                    129.384 wide, x 102.600 to 231.984
+=======================================  ==========================================
+
+The final netlists of both levels were simulated together at gate level for the plane-0 write latency of every bank
+(`make gate-latency`, Verilator). The latency is the same in every bank, because each bank's write bus has the same
+two spine stages whatever the bank's row, so the floorplan adds no cycle to the far rows. The results of runs r08 and
+r09 are listed below.
 
 =====================================  ==================  ==================
 Figure                                 xbar_bank           xbar_tile
 =====================================  ==================  ==================
-Utilization at the final database      61.9% (rows)        54.0% (logic)
-SLVT share                             0.8%                0.1%
-Widest channel                         -                   12.96 um (under the first row)
+Utilization at the final database      62.2% (rows)        54.8% (logic)
+SLVT share                             0.5%                0.1%
+Widest channel                         -                   12.15 um (over the last row)
 Write latency, plane 0, every bank     -                   8 cycles (limit 10)
 Write latency spread over the banks    -                   0 (limit 0)
 =====================================  ==================  ==================
 
-The channel between the notch's top edge and the first partition row is 12.96 um, over the 12 um limit: the first
-row's origin is rounded up to the 2.16 um step from the notch height plus the channel. A row origin one step lower
-gives 10.80 um, which the next floorplan should take.
+In run r07 the channel under the first row was 12.96 um. The first row's origin is now rounded down from the notch
+height plus the channel, which gives 8.64 um under the first row but leaves 12.15 um over the last, since the free
+height of 20.79 um is split unevenly. Centring the rows in that height on the 2.16 um step (10.80 and 9.99 um) meets
+the 12 um limit on both sides and is the next floorplan's.
