@@ -31,8 +31,13 @@ set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 if {[llength [get_pins -quiet */SI]]} {
   # Scan chains pass from clk into pclk registers only through their SI pins,
   # which a register samples in shift alone, where both clocks come from one
-  # source and the shift constraints time the chain.
-  set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+  # source and the shift constraints time the chain. In the flow only setup
+  # is false, so that the hold check below reaches the repair.
+  if {[info exists ::scan_free] && $::scan_free} {
+    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks pclk]
+  } else {
+    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
+  }
 }
 
 # -----------------------------------------------------------------------------
@@ -120,3 +125,15 @@ set_input_delay  {*}$apb_outside -max $apb_budget $apb_inputs
 set_input_delay  {*}$apb_outside -min 0           $apb_inputs
 set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0           $apb_outputs
+
+# Flow only: a chain may start on a pclk register, whose SI the shift mode
+# times against the tester's common clock at the registers' mean arrival. The
+# func clocks are asynchronous, so the flow would see no hold check on that
+# input. A second, hold-only input delay against pclk gives the flow's hold
+# repair the check that the shift mode makes (scan_in[15] to a pclk register
+# missed hold by 89 ps at SS in shift, run r09). pclk launches no setup check
+# here (minimum delay only), and its paths into clk registers stay false for
+# hold as every pclk to clk path is.
+if {[info exists ::scan_free] && $::scan_free && [llength [get_pins -quiet */SI]]} {
+  set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_in*]
+}

@@ -171,6 +171,12 @@ foreach {iterm net_name} $sram_clocks {
 }
 
 # -----------------------------------------------------------------------------
+# Wide leaves
+# -----------------------------------------------------------------------------
+source flow/clock_split.tcl
+set split_lines [clock_split::split 50]
+
+# -----------------------------------------------------------------------------
 # Partition clock trunk
 # -----------------------------------------------------------------------------
 set feed {}
@@ -205,6 +211,8 @@ set report [open $run_dir/6_cts.rpt w]
 puts $report "$design clock tree, SS and FF, propagated clocks, placement parasitics"
 puts $report ""
 puts $report [format "%-26s %s" "tree build (s)" $tree_time]
+puts $report [format "%-26s %s" "wide leaves split" [llength $split_lines]]
+foreach text $split_lines { puts $report "  $text" }
 foreach text [clock_lines tree] { puts $report $text }
 foreach text [timing_lines tree] { puts $report $text }
 if {[llength $feed]} {

@@ -100,6 +100,18 @@ set row_y0  [snap_down [expr {$notch_h + $channel}] $y_step]
 if {$row_y0 + 3 * $pitch + $bank_h > $tile_h - $channel + 1e-6} {
   set tile_h [snap_up [expr {$row_y0 + 3 * $pitch + $bank_h + $channel}] $y_step]
 }
+# The rows stand in the middle of the height that the outline leaves them, so
+# that the channels under the first row and over the last share the rest and
+# neither exceeds the channel limit (at the bottom the notch's snapped height
+# alone had left 12.15 um over the last row, run r09).
+set free_h  [expr {$tile_h - $notch_h - 3 * $pitch - $bank_h}]
+set row_y0  [expr {$notch_h + [snap_near [expr {$free_h / 2.0}] $y_step]}]
+foreach {name gap} [list "under the first row" [expr {$row_y0 - $notch_h}] \
+                         "over the last row" [expr {$tile_h - $row_y0 - 3 * $pitch - $bank_h}]] {
+  if {$gap > $channel_max + 1e-6} {
+    error [format "floorplan_tile: channel %s %.2f um exceeds %.2f um" $name $gap $channel_max]
+  }
+}
 set left_x  $edge_gap
 set right_x [expr {$tile_w - $edge_gap - $bank_w}]
 set spine_x0 [expr {$left_x + $bank_w}]

@@ -95,6 +95,11 @@ set_dont_use $DONT_USE
 # on a mirrored placement.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.10
+# Clock leaves are split, or their drivers resized, where a sink's slew at SS
+# exceeds 55 ps on the global routes. A leaf's slew comes from its wire, which
+# is the same at every corner: a branch at 124 to 138 ps here measured 128 ps at
+# TT after routing, against sign-off's limit of 60 ps (run r08).
+set clock_slew_ps 55
 set start [clock seconds]
 
 global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
@@ -124,6 +129,25 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 
+global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
+estimate_parasitics -global_routing
+
+# The fresh route takes some nets on other ways than the first: in run r08,
+# 17 pins ended with 447 ps of slew at sign-off on nets that it had taken
+# round the SRAM row. Slew, load and clock drivers are repaired once more on
+# these routes, and the design is routed afresh for the last time.
+# The clock drivers are resized last, since the repair commands stop on a
+# database whose cells were swapped outside them (EST-0104).
+set second_lines [concat [clock_lines second] [timing_lines second]]
+repair_design -slew_margin 10 -cap_margin 10
+source flow/clock_split.tcl
+source flow/clock_slew.tcl
+set clock_changes [clock_slew::repair $clock_slew_ps]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
 utl::teeStringBegin
 global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
 set route_log [utl::teeStringEnd]
@@ -140,6 +164,9 @@ puts $report "Before repair on the global routes"
 foreach text $first_lines { puts $report $text }
 puts $report ""
 puts $report "After repair, routed again"
+foreach text $second_lines { puts $report $text }
+puts $report ""
+puts $report "After the second repair of slew and load, routed for the last time"
 foreach text [clock_lines route] { puts $report $text }
 foreach text [timing_lines route] { puts $report $text }
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
@@ -162,6 +189,17 @@ puts $report ""
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 puts $report [format "%-26s %s" "antenna violations" $antennas]
 puts $report [format "%-26s %s" "cells" [llength [[ord::get_db_block] getInsts]]]
+puts $report [format "%-26s %s" "clock nets repaired" [llength $clock_changes]]
+lassign [clock_slew::worst] worst_slew worst_net
+puts $report [format "%-26s %.1f ps at SS on %s" "worst clock sink slew" $worst_slew $worst_net]
+foreach change $clock_changes {
+  lassign $change net inst old new worst
+  if {$old eq "split"} {
+    puts $report [format "  split %s (sink slew %s ps at SS)" $new $worst]
+  } else {
+    puts $report [format "  %-40s %s -> %s (sink slew %s ps at SS)" $inst $old $new $worst]
+  }
+}
 close $report
 
 write_db $run_dir/7_grt.odb

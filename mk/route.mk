@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, final views and GDS of both levels
 # -----------------------------------------------------------------------------
 
-ROUTE_COMMON := flow/libs.tcl flow/stage_timing.tcl
+ROUTE_COMMON := flow/libs.tcl flow/stage_timing.tcl flow/clock_split.tcl flow/clock_slew.tcl
 VIEW_DIR     := $(BANK_DIR)/views
 EARLY_DIR    := $(BANK_DIR)/early_views
 
