@@ -142,9 +142,11 @@ foreach {iterm net_name} $sram_clocks {
   }
   lassign $nearest leaf_inst feed_net
 
-  # New buffer just outside the macro edge that holds the pin. A pin far from
-  # every leaf gets a strong buffer beside the leaf instead, so that the long
-  # wire loads only the macro's own net and not the leaves' shared feed.
+  # New buffer just outside the macro edge that holds the pin, fed from the
+  # leaf's own feed net. A pin over 50 um from every leaf is reached by a chain
+  # of repeaters from beside the leaf, at most 40 um apart: a single strong buffer
+  # beside the leaf, driving the whole way, gave input-buffer SRAMs 110 um away
+  # 295 ps of clock slew at SS on the global routes (run r11).
   set box [$sram getBBox]
   set gap [expr {2 * [$block getDbUnitsPerMicron]}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
@@ -153,20 +155,35 @@ foreach {iterm net_name} $sram_clocks {
     set x [expr {[$box xMax] + $gap}]
   }
   set master [$leaf_inst getMaster]
-  if {[ord::dbu_to_microns $best] > 50.0} {
+  set source $feed_net
+  set distance [ord::dbu_to_microns $best]
+  set repeaters [expr {$distance > 50.0 ? int(ceil($distance / 40.0)) - 1 : 0}]
+  if {$repeaters > 0} {
     set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-    lassign [$leaf_inst getLocation] x pin_y
+    lassign [$leaf_inst getLocation] leaf_x leaf_y
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      set f [expr {double($k) / ($repeaters + 1)}]
+      set repeater [odb::dbInst_create $block $master clkbuf_sram_${index}_r$k]
+      set hop      [odb::dbNet_create $block clknet_sram_${index}_r$k]
+      $hop setSigType CLOCK
+      [$repeater findITerm A] connect $source
+      [$repeater findITerm Y] connect $hop
+      $repeater setLocation [expr {round($leaf_x + $f * ($x - $leaf_x))}] \
+        [expr {round($leaf_y + $f * ($pin_y - $leaf_y))}]
+      $repeater setPlacementStatus PLACED
+      set source $hop
+    }
   }
   set buffer [odb::dbInst_create $block $master clkbuf_sram_$index]
   set net    [odb::dbNet_create $block clknet_sram_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  puts [format "%s/clk on %s beside %s (%s), %.1f um away" [$sram getName] [$net getName] \
-    [$leaf_inst getName] [$feed_net getName] [ord::dbu_to_microns $best]]
+  puts [format "%s/clk on %s beside %s (%s), %.1f um away, %d repeaters" [$sram getName] \
+    [$net getName] [$leaf_inst getName] [$feed_net getName] $distance $repeaters]
   incr index
 }
 
