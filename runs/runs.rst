@@ -23,6 +23,8 @@ r06    1f9d4fa  bank       final       +0.6        0           -85.2      25    
 r07    1f9d4fa  tile       final       +4.0        0           -6.4 (FF)  0         0      6,380 cells
 r08    bd8d696  bank       final       +2.0        0           +4.5 (FF)  0         81     1,973 cells
 r09    bd8d696  tile       final       +3.5        0           +2.2 (FF)  0         0      6,527 cells
+r10    d01abab  bank       final       +4.5        0           +6.9 (FF)  0         211    1,986 cells
+r11    d01abab  tile       final       +11.5       0           -3.6 (SS)  0         1      6,557 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.

@@ -399,7 +399,10 @@ Write latency, plane 0, every bank     -                   8 cycles (limit 10)
 Write latency spread over the banks    -                   0 (limit 0)
 =====================================  ==================  ==================
 
-In run r07 the channel under the first row was 12.96 um. The first row's origin is now rounded down from the notch
-height plus the channel, which gives 8.64 um under the first row but leaves 12.15 um over the last, since the free
-height of 20.79 um is split unevenly. Centring the rows in that height on the 2.16 um step (10.80 and 9.99 um) meets
-the 12 um limit on both sides and is the next floorplan's.
+In run r07 the channel under the first row was 12.96 um, and in run r09, with the first row's origin rounded down
+from the notch height plus the channel, 8.64 um under the first row and 12.15 um over the last, since the free height
+of 20.79 um was split unevenly. The rows now stand in the middle of that height on the 2.16 um step, and the
+floorplan script stops if either side exceeds 12 um. In run r11 (commit d01abab) the rows' lower edges are 90.72,
+168.48, 246.24 and 324.00 um, the channel under the first row is 10.80 um and every other channel 9.99 um; the
+partition's utilization at its final database is 62.7% (rows), the top's 54.5% (logic), and the SLVT shares 0.7% and
+0.2% (`make targets`).

@@ -11,35 +11,35 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 ## Status
 
 Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
-supply mesh, and the partition with its six SRAMs. `signoff` has run every group at the partition, and at the top
-every group but macros, routing, clocks and the VSS half of the IR drop, which the stopped run did not reach; **the
-design is not signed off.** The partition misses routing, DRC and hold after routing, and the misses of both levels stand in
-signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design specification, RTL
-freeze).
+supply mesh, and the partition with its six SRAMs. The last complete builds are runs r10 (partition) and r11 (top),
+made from committed files on commit d01abab. `signoff` has run every group at the partition (run r10); at the top the
+last whole run that reached every group but routing, clocks, the VSS drop, levels and record is run r09's, and run
+r11 has had the timing groups only (slack, clocks, electrical). **The design is not signed off.** The misses of both
+levels stand in signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design
+specification, RTL freeze); the two changes since then reach only simulation and are recorded in run r08.
 
 What is closed:
 
 - RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), the specification documents, the protocol models, the reference
   model and the self-checking bench (eleven runs), with coverage and mutants of both levels in continuous integration.
-- Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees, routing,
-  ECO, fill and GDS of both levels, driven by make from committed files.
-- At the partition: setup at every corner after routing, logic equivalence, crossings, power and the bench at gate
-  level. At the top: detailed routing with no marker, the LVS trace, setup in every mode and corner, crossings and
-  power.
-- Gate-level write latency of 8 cycles in every bank on the final netlists of both levels.
-- Scan flush through every chain of both final netlists, four-state reset simulation, Murphi models.
+- Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees with the
+  partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, two rounds of repair on the
+  global routes, routing, ECO, fill and GDS of both levels, driven by make from committed files.
+- At the partition: setup and hold at every corner and in both modes, logic equivalence, the RTL comparison,
+  crossings, parasitics, corners, macros and the grid (run r10). At both levels in run r09: gate-level runs from
+  three random starts and all ones, power. At the top: channels within 12 um on every side, widest 10.80 um (run r11, make targets).
+- Gate-level write latency of 8 cycles in every bank on the final netlists of both levels (run r09).
+- Scan flush through every chain of both final netlists (run r09), four-state reset simulation, Murphi models.
 
 What is open:
 
-- Partition routing: 288 router markers and 39 shorts are left, and hold after routing misses by 85 ps at SS, worst
-  on scan shift paths into a gated branch whose ICGx1 clock gate arrives late (run r06).
-- Partition IR drop 0.88% against 0.5%, and clock-pin and data slew (run r06).
-- Hold in shift mode at the top: the pclk tree reaches its registers about 400 ps before the clk tree, which matters
-  when the tester drives both clocks from one source (flat timing, run r07).
-- At the top: DRC at the M5-to-M8 via stacks of the power grid, gate-level runs stopped by a partition assertion before
-  reset, 12 allocator registers that the RTL comparison finds different (not analysed), slew on one shared tie net,
-  and the sign-off groups that the first whole run did not reach (macros, routing, IR drop, clocks) (run r07).
-- The channel under the first partition row is 12.96 um against 12 um.
+- Partition routing: 211 router markers (81 in run r08) and their shorts and DRC faults, nearly all within 10 um of
+  (65, 22) um, where the mouth of the east SRAM channel meets the M5 strap via stacks above the east descriptor SRAM
+  (run r10).
+- Partition IR drop 0.81% on VDD and 0.82% on VSS against 0.5%, at the centre of a descriptor SRAM that lies
+  midway between two strap pairs; data slew on 5 pins at SS, 351.5 ps worst against 320; clock-pin slew on 2 pins at
+  TT, 62.3 ps against 60 (run r10).
+- At the top: one router marker at the notch edge, and the timing and clock figures of run r11 listed below.
 - Every row of signoff/pending.
 
 ## Targets and results
@@ -50,21 +50,21 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +0.6 ps (sign-off) | met in every mode and corner (sign-off) | r06, r07; 1f9d4fa |
-| Hold at SS, TT and FF | >= 0 | -85.2 ps SS, -58.4 ps FF (sign-off) | func: met at SS and TT, -6.4 ps at FF (12 endpoints); shift: -259.2 ps at SS (sign-off) | r06, r07; 1f9d4fa |
-| Flat timing across both levels | met at SS and FF | - | setup -30.6 ps at SS (1 endpoint); hold -81.7 ps at SS, -57.5 ps at FF (partition paths), -259.2 ps in shift at SS | r07 (make flat-timing), 1f9d4fa |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r06 and r07, 1f9d4fa |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r06 and r07; make gate-latency; 1f9d4fa |
+| Setup at SS, routed and extracted | WNS >= 0 | +4.5 ps (sign-off) | met in every mode and corner (sign-off, run r09); TOP_SETUP | r10, r09, r11; d01abab, bd8d696 |
+| Hold at SS, TT and FF | >= 0 | met at every corner, +6.9 ps worst (sign-off) | TOP_HOLD | r10, r11; d01abab |
+| Flat timing across both levels | met at SS and FF | - | func: setup +2.0 ps at SS, hold +15.1 ps at SS and +2.2 ps at FF; shift: hold -86.6 ps at SS on one endpoint | r09 (make flat-timing), bd8d696 |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r10; CI at d01abab |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r10; make gate-latency, r09, bd8d696 |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 51.9% placed, 61.9% final | 50.2% placed, 54.0% final | r04 5a27084; r07 (make targets) 1f9d4fa |
-| Channels | <= 12 um | - | 11.88 um between rows; 12.96 um under the first row | r07 (make targets), 1f9d4fa |
-| SLVT share | <= 35% of cells | 0.8% | 0.1% | r07 (make targets), 1f9d4fa |
-| Static IR drop | 0.5% partition, 2.5% top | 0.88% VDD, 0.82% VSS | 1.18% on VDD; VSS not reached, the run was stopped | r06, r07 (sign-off ir), 1f9d4fa |
-| DRC and LVS | clean | 288 router markers, 39 shorts, no open | 0 router markers; LVS trace clean; DRC 1,899 M6.W.2 and 306 V7.M7.EN.1 at the grid's via stacks | r06, r07 (sign-off routing, drc, lvs), 1f9d4fa |
-| Cells | 20,000 partition, 16,000 top planned | 10,636 synthesized, 14,749 final | 32,926 synthesized, 53,437 final with taps | r01 b52bde2 and 8b91ca2; r06, r07 1f9d4fa |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r06 and r07, 1f9d4fa |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 and 17 | 29 and 20 | sign-off mutants, r06 and r07, 1f9d4fa |
-| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-*-final, 1f9d4fa |
+| Utilization | partition 52%, top logic 55% starting | 52.0% at global placement, 62.7% final | 54.5% final | CI at d01abab; r10, r11 (make targets), d01abab |
+| Channels | <= 12 um | - | 9.99 um between rows and over the last row, 10.80 um under the first row | r11 (make targets), d01abab |
+| SLVT share | <= 35% of cells | 0.7% | 0.2% | r10, r11 (make targets), d01abab |
+| Static IR drop | 0.5% partition, 2.5% top | 0.81% VDD, 0.82% VSS | 1.43% on VDD; VSS not reached | r10 (sign-off ir), d01abab; r09, bd8d696 |
+| DRC and LVS | clean | 211 router markers, 22 shorts, 37 DRC faults at them | r11: 1 router marker at the notch edge; r09: DRC and LVS clean | r10, r11 (route report), d01abab; r09 (sign-off), bd8d696 |
+| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,878 final | 53,440 final with taps | r10, r11 (sign-off size, final report), d01abab |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r10; CI at d01abab |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 17 | 29 and 20 | sign-off mutants, r10; CI at d01abab |
+| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r09, bd8d696 |
 
 ## Tools
 
