@@ -72,4 +72,23 @@ the stage's path report covers FF for hold. The ECO stage swaps Vt for setup onl
 4 Sign-off
 ==========
 
-SIGNOFF_TILE
+Only a timing run was made on this database, `signoff run signoff/xbar_tile.toml --only slack,clocks,electrical -j
+8`, beside the partition's whole run, and it was stopped at the end of the session after its SS corner in both modes;
+it gave no verdict. Read from its SS reports:
+
+==================  =================================================================================
+Mode and corner     Figure
+==================  =================================================================================
+func, SS            setup +11.7 ps, hold +16.8 ps; data slew within the limit (worst slack 41.8 ps)
+shift, SS           setup met; hold -88.6 ps on one endpoint, scan_in[15] to u_apb_regs.prdata[31]/SI
+==================  =================================================================================
+
+The shift miss is run r09's, on the neighbouring bit. The shift mode times scan_in against clk's mean register
+arrival, which is 446 ps on sign-off's SS extraction, while that pclk register's clock arrives at 606 ps. The flow's
+new hold-only check of scan_in against pclk references pclk's own arrival, so it saw the path as met (-1.7 ps at
+FF) and did not repair it; the pclk delay chain is balanced against clk at the tree stage on placement parasitics
+(6.5 ps left there) and never again. The next top run should balance the pclk chain again on the routed database,
+as the ECO stage already does for the partition trunk, and reference the flow's check to clk's mean arrival.
+
+The whole sign-off run of this database (about 80 minutes) remains to be made; the top's pending rows for routing, the
+VSS drop, clocks, levels and record stand until it is.

@@ -39,7 +39,9 @@ What is open:
 - Partition IR drop 0.81% on VDD and 0.82% on VSS against 0.5%, at the centre of a descriptor SRAM that lies
   midway between two strap pairs; data slew on 5 pins at SS, 351.5 ps worst against 320; clock-pin slew on 2 pins at
   TT, 62.3 ps against 60 (run r10).
-- At the top: one router marker at the notch edge, and the timing and clock figures of run r11 listed below.
+- At the top: one router marker at the notch edge; hold in shift mode -88.6 ps at SS from scan_in[15] into a pclk
+  register, since the pclk delay chain, balanced on placement parasitics only, leaves that register's clock 160 ps after
+  clk's mean arrival on the extracted database (run r11); the whole sign-off run of run r11's database, which did not fit in the session.
 - Every row of signoff/pending.
 
 ## Targets and results
@@ -50,8 +52,8 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +4.5 ps (sign-off) | met in every mode and corner (sign-off, run r09); TOP_SETUP | r10, r09, r11; d01abab, bd8d696 |
-| Hold at SS, TT and FF | >= 0 | met at every corner, +6.9 ps worst (sign-off) | TOP_HOLD | r10, r11; d01abab |
+| Setup at SS, routed and extracted | WNS >= 0 | +4.5 ps (sign-off) | r09: met in every mode and corner (sign-off); r11: +11.7 ps in func at SS (sign-off timing run, SS only) | r10, r09, r11; d01abab, bd8d696 |
+| Hold at SS, TT and FF | >= 0 | met at every corner, +6.9 ps worst (sign-off) | r11 at SS: func +16.8 ps; shift -88.6 ps on one endpoint, scan_in[15] into a pclk register (sign-off timing run, SS only) | r10, r11; d01abab |
 | Flat timing across both levels | met at SS and FF | - | func: setup +2.0 ps at SS, hold +15.1 ps at SS and +2.2 ps at FF; shift: hold -86.6 ps at SS on one endpoint | r09 (make flat-timing), bd8d696 |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r10; CI at d01abab |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r10; make gate-latency, r09, bd8d696 |
