@@ -73,7 +73,7 @@ the stage's path report covers FF for hold. The ECO stage swaps Vt for setup onl
 ==========
 
 Only a timing run was made on this database, `signoff run signoff/xbar_tile.toml --only slack,clocks,electrical -j
-8`, beside the partition's whole run, and it was stopped at the end of the session after its SS corner in both modes;
+8`, beside the partition's whole run, and it was stopped after its SS corner in both modes, for want of time;
 it gave no verdict. Read from its SS reports:
 
 ==================  =================================================================================

@@ -13,8 +13,8 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
 supply mesh, and the partition with its six SRAMs. The last complete builds are runs r10 (partition) and r11 (top),
 made from committed files on commit d01abab. `signoff` has run every group at the partition (run r10); at the top the
-last whole run that reached every group but routing, clocks, the VSS drop, levels and record is run r09's, and run
-r11 has had the timing groups only (slack, clocks, electrical). **The design is not signed off.** The misses of both
+last whole run, run r09's, reached every group but routing, clocks, the VSS drop, levels and record, and run r11's
+database has had a timing run that was stopped after its SS corner. **The design is not signed off.** The misses of both
 levels stand in signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design
 specification, RTL freeze); the two changes since then reach only simulation and are recorded in run r08.
 
@@ -41,7 +41,8 @@ What is open:
   TT, 62.3 ps against 60 (run r10).
 - At the top: one router marker at the notch edge; hold in shift mode -88.6 ps at SS from scan_in[15] into a pclk
   register, since the pclk delay chain, balanced on placement parasitics only, leaves that register's clock 160 ps after
-  clk's mean arrival on the extracted database (run r11); the whole sign-off run of run r11's database, which did not fit in the session.
+  clk's mean arrival on the extracted database (run r11); and a whole sign-off run of run r11's database, which has
+  not been made.
 - Every row of signoff/pending.
 
 ## Targets and results
