@@ -55,8 +55,8 @@ The tree stage split four leaves, put one delay buffer ahead of the register tre
 with none, -18.5 ps left) and eleven ahead of the pclk tree (358.2 ps ahead with none, 6.5 ps left). The register
 skew at the tree stage rose from 54.5 ps in run r09 to 84.1 ps; its cause was not analysed in this run. On the
 global routes the worst clock sink slew was 124.9 ps at SS, at the inputs of the leaf buffers on
-clknet_5_14_0_clk_regs, the net that also feeds the repeater chains of ports 5 to 7: the chains' first repeaters
-stand a third of the way to the SRAM, so that net carries their wires too.
+clknet_5_14_0_clk_regs, the net that also feeds the SRAM clock buffers of port 5 and the repeater chains of ports 6
+and 7: the chains' first repeaters stand a third of the way to the SRAM, so that net carries their wires too.
 
 Detailed routing took 4,332 s at 7 threads, beside the partition's, and left one marker: M5 spacing between
 row_data[481] and the die's edge at the top of the notch (58.22, 79.92 um), where the row-station pins stand.
