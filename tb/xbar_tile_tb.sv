@@ -1800,9 +1800,47 @@ module xbar_tile_tb;
     settle_and_check();
   endtask
 
+  // Every output holds one local cell behind nack_in. An older transit cell of
+  // the same priority then wins the pick and breaks at beat 2 or 3 before the
+  // decision, so the local cell must take that slot.
+  task automatic fallback_round(bit prio, int even_beat);
+    longint  base;
+    tx_item  waiting[8];
+    tx_item  broken[8];
+    ref_cell entry;
+
+    to_phase(0);
+    base = e_now + 1 + 8 * 8 + 4;
+    for (int c = 0; c < 8; c++) begin
+      nack_from[c] = e_now + 1;
+      nack_until[c] = base - 4;
+      waiting[c] = queue_row(c, 8'h01 << c, prio);
+      broken[c] = make_tin_cell(prio, 12'h000, 40);
+      broken[c].valid_drop = c % 2 == 0 ? even_beat : 5 - even_beat;
+      broken[c].at_edge = base;
+      tin_q[c].push_back(broken[c]);
+    end
+    wait_edge(base + 8 * 3);
+
+    for (int c = 0; c < 8; c++) begin
+      entry = cell_of(waiting[c]);
+      if (entry == null || !entry.written[c] || model.queued_edge(entry, c) > base + 8) begin
+        fail($sformatf("bench: local cell %0d was not queued on output %0d before edge %0d", waiting[c].id, c, base + 8));
+      end else if (!entry.delivered[c] || entry.sent_edge[c] != base + 8) begin
+        fail($sformatf("cout[%0d] did not send local cell %0d at edge %0d in place of transit cell %0d broken at beat %0d",
+                       c, entry.id, base + 8, broken[c].id, broken[c].valid_drop));
+      end
+      entry = cell_of(broken[c]);
+      if (entry != null && entry.delivered[c]) begin
+        fail($sformatf("cout[%0d] sent transit cell %0d broken at beat %0d", c, entry.id, broken[c].valid_drop));
+      end
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
   // errors: header CRC, framing, no local bit, on row ports and transit links,
-  // transit breaks before and after the output choice, broken cells on both planes
+  // transit breaks before and after the output choice, local heads in place of
+  // broken transit picks, broken cells on both planes
   // ---------------------------------------------------------------------------
   task automatic test_errors();
     localparam int SEND_OUT = 5;
@@ -2004,6 +2042,11 @@ module xbar_tile_tb;
                      entry.arrive_edge - bad.arrive_edge));
     end
     settle_and_check();
+
+    // local heads in place of transit picks broken at beat 2 and 3
+    for (int k = 0; k < 4; k++) begin
+      fallback_round(k / 2, 2 + k % 2);
+    end
 
     // a sending bank gets a broken cell on each plane in twelve cell times, so
     // it frees three cells in each of them, and then fills up with low cells
