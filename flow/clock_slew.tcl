@@ -1,13 +1,15 @@
 # -----------------------------------------------------------------------------
-# clock_slew.tcl : clock drivers resized for the slew at their sinks
+# clock_slew.tcl : clock nets split or their drivers resized for sink slew
 # -----------------------------------------------------------------------------
 # The tree builder meets its slew target on placement parasitics. On routed
 # wires a leaf of a gated transit branch, whose registers are spread over the
 # band and a channel, reached 128 ps at TT against the clock-pin limit of 60
-# (sign-off clocks, run r08). Each clock net whose worst sink slew at the slow
-# corner exceeds the target on the current parasitics gets a stronger driver,
-# one size at a time, until it meets the target or its driver has no larger
-# size. The caller legalizes the placement afterwards.
+# (sign-off clocks, run r08). Each clock net whose worst sink slew over the
+# loaded corners exceeds the target on the current parasitics is repaired once:
+# a leaf whose sinks span more than a given half-perimeter is split in two
+# (clock_split.tcl), since its wire is the load; any other driver is made one,
+# two or three sizes larger, by how far the slew is over. The caller legalizes
+# the placement afterwards.
 
 namespace eval clock_slew {
   # Next size of each clock driver; the Vt suffix is kept.
@@ -92,7 +94,7 @@ proc clock_slew::repair {limit_ps {split_um 20}} {
     # A leaf whose sinks lie apart is split, since its wire is the load
     set dbnet [[ord::get_db_block] findNet [get_full_name $net]]
     if {$dbnet ne "NULL" && [string match clknet_*leaf* [$dbnet getName]] \
-        && [clock_slew::span_um $dbnet] > $split_um} {
+        && [lindex [clock_split::sink_span $dbnet] 1] > $split_um} {
       set text [clock_split::split_net $dbnet]
       if {$text ne ""} {
         lappend changes [list [get_full_name $net] [$inst getName] split $text [format %.1f $worst]]
@@ -126,18 +128,4 @@ proc clock_slew::worst {} {
     if {$value > $worst} { set worst $value; set where [get_full_name $net] }
   }
   return [list $worst $where]
-}
-
-# Half-perimeter in um of the box round a net's input pins
-proc clock_slew::span_um {dbnet} {
-  set xs {}; set ys {}
-  foreach iterm [$dbnet getITerms] {
-    if {![$iterm isInputSignal]} { continue }
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x; lappend ys $y
-  }
-  if {[llength $xs] < 2} { return 0.0 }
-  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-               + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
-               / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }

@@ -76,25 +76,32 @@ proc clock_split::split_net {net} {
     [llength $far] [$leaf getName]]
 }
 
-# Split every leaf net whose sinks span more than limit_um (half-perimeter),
-# again on the halves while they still do.
+# Sink count of a net and the half-perimeter in um of the box round its input
+# pins (0 with fewer than two sinks)
+proc clock_split::sink_span {net} {
+  set xs {}; set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x; lappend ys $y
+  }
+  if {[llength $xs] < 2} { return [list [llength $xs] 0.0] }
+  return [list [llength $xs] \
+    [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+          + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) \
+          / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+}
+
+# Split every leaf net of four sinks or more whose sinks span more than
+# limit_um (half-perimeter), again on the halves while they still do.
 proc clock_split::split {limit_um {passes 3}} {
   set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
   set lines {}
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set split_now 0
     foreach net [leaf_nets $block] {
-      set xs {}; set ys {}
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} { continue }
-        lassign [$iterm getAvgXY] found x y
-        lappend xs $x; lappend ys $y
-      }
-      if {[llength $xs] < 4} { continue }
-      set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-      if {$span <= $limit_um * $dbu} { continue }
+      lassign [sink_span $net] count span
+      if {$count < 4 || $span <= $limit_um} { continue }
       set text [split_net $net]
       if {$text ne ""} { lappend lines $text; incr split_now }
     }

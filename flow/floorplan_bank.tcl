@@ -24,6 +24,14 @@ set sram_channel  15.12
 set row_height    0.27
 set site_width    0.054
 
+# The M5 strap pairs of the partition's grid (flow/pdn_bank.tcl, which checks
+# these figures): the first VDD strap starts at 1.872 um, VSS follows 0.192 um
+# further east, and the pairs repeat every 5.4 um. The middle of a pair lies
+# 0.156 um east of its VDD strap's start.
+set strap_first   1.872
+set strap_pitch   5.4
+set strap_middle  0.156
+
 # Width steps of 0.432 um with a 0.216 um offset keep the M5 tracks and the
 # sites on the top's grid in both orientations (R0 and MY).
 set width_step    0.432
@@ -112,6 +120,7 @@ set core_h [snap_near [expr {($std_area / $utilization + $blocked_area) / $core_
 proc lay_out {core_h} {
   global block margin halo sram_channel site_width track_m4 cell_w cell_h desc_w
   global cell_srams desc_srams cell_row_w die_w die_h core_x0 core_y0 core_x1 core_y1
+  global strap_first strap_pitch strap_middle
 
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
@@ -141,12 +150,25 @@ proc lay_out {core_h} {
     place_macro -macro_name [$inst getName] -orientation $orient \
       -location [list [expr {$core_x0 + $offset}] $cell_y]
   }
-  set desc_x [snap_down [expr {$core_x0 + $cell_row_w / 2.0 - $desc_w}] $site_width]
-  set desc_y [snap_up $core_y0 $track_m4]
+  # Sign-off draws a descriptor SRAM's supply current at its centre, on each of
+  # its M4 supply pins, which span the SRAM's width; the drop is then the M4
+  # from the nearest strap to the centre plus that strap's via. Abutted, the two
+  # centres lay 2.1 um and 0.5 um from a strap, and the drop there was 0.81% of
+  # the supply against 0.5% (run r10). So each centre sits in the middle of a
+  # strap pair, the two three pitches (16.2 um) apart, with a 1.57 um gap
+  # between the SRAMs that their halos cover; the pair stays within half a
+  # pitch of the row's middle. The rows beside them then end about 2.2 um from
+  # a strap pair, where the west rows ended 4.4 um from one.
+  set desc_gap [expr {3 * $strap_pitch - $desc_w}]
+  set centre   [expr {$core_x0 + ($cell_row_w - $desc_gap) / 2.0 - $desc_w / 2.0}]
+  set pair     [expr {round(($centre - $strap_first - $strap_middle) / $strap_pitch)}]
+  set centre   [expr {$strap_first + $strap_middle + $pair * $strap_pitch}]
+  set desc_x   [snap_near [expr {$centre - $desc_w / 2.0}] $site_width]
+  set desc_y   [snap_up $core_y0 $track_m4]
   place_macro -macro_name [[lindex $desc_srams 0] getName] -orientation R0 \
     -location [list $desc_x $desc_y]
   place_macro -macro_name [[lindex $desc_srams 1] getName] -orientation MY \
-    -location [list [expr {$desc_x + $desc_w}] $desc_y]
+    -location [list [expr {$desc_x + 3 * $strap_pitch}] $desc_y]
   foreach inst [concat $cell_srams $desc_srams] {
     $inst setPlacementStatus FIRM
   }
@@ -170,6 +192,22 @@ set wanted   [expr {[cell_area $block] / $utilization}]
 set core_h   [snap_near [expr {$core_h + ($wanted - $row_area) / ($core_x1 - $core_x0)}] $row_height]
 set row_area [lay_out $core_h]
 set band_top [expr {$core_y1 - $cell_h - $halo}]
+
+# -----------------------------------------------------------------------------
+# Partial placement blockage at the east channel's mouth
+# -----------------------------------------------------------------------------
+# Runs r08 and r10 left 81 and 211 router markers, nine in ten of them on M2 to
+# M4 within 8 um west and 2 um east of the east channel's west edge and up to
+# 11 um below the SRAM row, beside the strap via stacks there. The band was
+# 75 to 85% full in that square against about 65% elsewhere, since the channel's
+# registers and the east pins pull logic to it. The placer may fill it to half.
+set mouth_x [expr {$core_x0 + 3 * $cell_w + $sram_channel}]
+set mouth [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu [expr {$mouth_x - 8.0}]] [ord::microns_to_dbu [expr {$band_top - 11.0}]] \
+  [ord::microns_to_dbu [expr {$mouth_x + 2.5}]] [ord::microns_to_dbu [expr {$band_top + 1.0}]]]
+$mouth setMaxDensity 50.0
+puts [format "mouth blockage %.2f %.2f %.2f %.2f um, at most 50%% full" \
+  [expr {$mouth_x - 8.0}] [expr {$band_top - 11.0}] [expr {$mouth_x + 2.5}] [expr {$band_top + 1.0}]]
 
 puts [format "bank outline   %.3f x %.3f um, core %.3f x %.3f um" \
   $die_w $die_h [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]

@@ -48,6 +48,22 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# The floorplan places the descriptor SRAMs' centres midway between the VDD and
+# VSS straps of a pair (flow/floorplan_bank.tcl), and assumes the pairs that
+# this grid gives: the first VDD strap starting at 1.872 um, every 5.4 um.
+set strap_starts {}
+foreach swire [[[ord::get_db_block] findNet VDD] getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == 120} {
+      lappend strap_starts [$box xMin]
+    }
+  }
+}
+set strap_starts [lsort -integer -unique $strap_starts]
+if {[lindex $strap_starts 0] != 1872 || [lindex $strap_starts 1] - [lindex $strap_starts 0] != 5400} {
+  error "pdn_bank: VDD straps start at [lrange $strap_starts 0 1] (dbu), the floorplan assumes 1872 and 7272"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

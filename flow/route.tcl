@@ -82,7 +82,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# Clock wires: M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the top)
+if {[info exists ::env(CLOCK_WIRE_RC)]} {
+  set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
+} else {
+  set_wire_rc -clock -layer M5
+}
 set_dont_use $DONT_USE
 
 # -----------------------------------------------------------------------------
@@ -96,10 +101,17 @@ set_dont_use $DONT_USE
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.10
 # Clock leaves are split, or their drivers resized, where a sink's slew at SS
-# exceeds 55 ps on the global routes. A leaf's slew comes from its wire, which
+# exceeds 45 ps on the global routes. A leaf's slew comes from its wire, which
 # is the same at every corner: a branch at 124 to 138 ps here measured 128 ps at
-# TT after routing, against sign-off's limit of 60 ps (run r08).
-set clock_slew_ps 55
+# TT after routing, against sign-off's limit of 60 ps (run r08). At a target of
+# 55 ps, two sinks still measured 62.3 ps at TT after routing (run r10), so the
+# routed wire can add about a fifth to the global route's estimate.
+set clock_slew_ps 45
+# The second repair of data slew keeps a quarter of the limit in hand: after
+# it had kept a tenth, five long two-pin nets between the channels measured up
+# to 351.5 ps at SS after routing against the limit of 320 (run r10), at least
+# a fifth over the global route's estimate.
+set second_slew_margin 25
 set start [clock seconds]
 
 global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
@@ -139,7 +151,17 @@ estimate_parasitics -global_routing
 # The clock drivers are resized last, since the repair commands stop on a
 # database whose cells were swapped outside them (EST-0104).
 set second_lines [concat [clock_lines second] [timing_lines second]]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $second_slew_margin -cap_margin 10
+
+# Setup and hold are repaired once more on these routes: the partition's run
+# r12 came out of the step above at -16.3 ps of setup (a BUFx2 driving 33 fF of
+# wire to an SRAM's write data) and -15.5 ps of hold at FF, with no repair after.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+estimate_parasitics -global_routing
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 10
+set_dont_use $delay_cells
 source flow/clock_split.tcl
 source flow/clock_slew.tcl
 set clock_changes [clock_slew::repair $clock_slew_ps]
