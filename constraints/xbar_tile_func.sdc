@@ -22,22 +22,24 @@ set_clock_uncertainty -hold  8  [get_clocks {clk pclk}]
 set_max_delay $period -from [get_clocks clk] -to [get_clocks pclk] -ignore_clock_latency
 # Same bound from pclk to clk, for the same reason.
 set_max_delay $period -from [get_clocks pclk] -to [get_clocks clk] -ignore_clock_latency
-# Asynchronous crossing: no hold relation exists between the two clocks.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# Asynchronous crossing: no hold relation exists between the two clocks.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# The chains exist only after scan replacement, so the netlist before it has
-# no scan pin.
+# In shift mode the tester drives both clocks in phase from one source, and
+# every crossing is timed for hold at the common edge. The flow keeps that
+# check, so that its hold repair covers the crossings (run r11 missed it by
+# 88.6 ps at SS from scan_in[15] into a pclk register, and by 3.8 ps at FF
+# from pclk into clk registers, in shift).
+if {!([info exists ::scan_free] && $::scan_free)} {
+  # Asynchronous crossing: no hold relation exists between the two clocks.
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+  # Asynchronous crossing: no hold relation exists between the two clocks.
+  set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+}
+# A chain that starts on a pclk register takes scan_in into its SI, which only
+# shift samples. scan_in's delay counts from clk's mean register arrival, which
+# the clock-level bound does not ignore, so this path gets one clk period with
+# both clock latencies counted, as a synchronous path would. The chains exist
+# only after scan replacement.
 if {[llength [get_pins -quiet */SI]]} {
-  # Scan chains pass from clk into pclk registers only through their SI pins,
-  # which a register samples in shift alone, where both clocks come from one
-  # source and the shift constraints time the chain. In the flow only setup
-  # is false, so that the hold check below reaches the repair.
-  if {[info exists ::scan_free] && $::scan_free} {
-    set_false_path -setup -from [get_ports scan_in*] -to [get_clocks pclk]
-  } else {
-    set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
-  }
+  set_max_delay $period -from [get_ports scan_in*] -to [get_clocks pclk]
 }
 
 # -----------------------------------------------------------------------------
@@ -125,15 +127,3 @@ set_input_delay  {*}$apb_outside -max $apb_budget $apb_inputs
 set_input_delay  {*}$apb_outside -min 0           $apb_inputs
 set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0           $apb_outputs
-
-# Flow only: a chain may start on a pclk register, whose SI the shift mode
-# times against the tester's common clock at the registers' mean arrival. The
-# func clocks are asynchronous, so the flow would see no hold check on that
-# input. A second, hold-only input delay against pclk gives the flow's hold
-# repair the check that the shift mode makes (scan_in[15] to a pclk register
-# missed hold by 89 ps at SS in shift, run r09). pclk launches no setup check
-# here (minimum delay only), and its paths into clk registers stay false for
-# hold as every pclk to clk path is.
-if {[info exists ::scan_free] && $::scan_free && [llength [get_pins -quiet */SI]]} {
-  set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_in*]
-}

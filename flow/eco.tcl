@@ -33,7 +33,12 @@ set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# Clock wires: M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the top)
+if {[info exists ::env(CLOCK_WIRE_RC)]} {
+  set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
+} else {
+  set_wire_rc -clock -layer M5
+}
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $DONT_USE
 
@@ -63,6 +68,15 @@ if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne
   set feed_line [format "%d delay buffers, partition insertion %.1f ps, offset %.1f ps at SS" \
     $count $bank_insertion [level_offset $bank_pins $bank_insertion]]
   puts "eco: $feed_line"
+}
+
+# pclk register arrival against clk's mean, which shift mode times scan_in by
+set pclk_line ""
+if {[llength [get_ports -quiet pclk]]} {
+  if {![llength [info procs pclk_lag]]} { source flow/clock_feed.tcl }
+  set pclk_line [format "pclk mean %.1f ps, clk mean %.1f ps at SS" \
+    [clock_mean_ps pclk ss] [clock_mean_ps clk ss]]
+  puts "eco: $pclk_line"
 }
 
 # -----------------------------------------------------------------------------
@@ -108,6 +122,7 @@ if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: the repai
 # -----------------------------------------------------------------------------
 puts $report ""
 if {$feed_line ne ""} { puts $report [format "%-26s %s" "clock feed" $feed_line] }
+if {$pclk_line ne ""} { puts $report [format "%-26s %s" "APB clock" $pclk_line] }
 puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 foreach text [timing_lines eco] { puts $report $text }

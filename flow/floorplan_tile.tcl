@@ -81,7 +81,11 @@ if {[llength $banks] != 8 || [llength $buffers] != 8} {
 }
 set bank_w [um [[[lindex $banks 0] getMaster] getWidth]]
 set bank_h [um [[[lindex $banks 0] getMaster] getHeight]]
-set pitch  [snap_down [expr {$bank_h + $channel_max}] $y_step]
+# The row pitch leaves a channel at least one step under the limit, so that the
+# channels under the first row and over the last, which share what the snapped
+# outline leaves, stay within it too: at a full 11.88 um between rows, a
+# 68.04 um partition left 12.96 um under the first row.
+set pitch  [snap_down [expr {$bank_h + $channel_max - $y_step}] $y_step]
 set channel [expr {$pitch - $bank_h}]
 
 set above   [expr {4 * $pitch + $channel}]
@@ -233,7 +237,10 @@ foreach term [$block getBTerms] {
     -pin_size [list $pin_length 0.024]
 }
 
-# Row ports: ports 0 to 3 on the notch's east edge, 4 to 7 on its north edge
+# Row ports: ports 0 to 3 on the notch's east edge, 4 to 7 on its north edge.
+# Both rows stop 3 um short of the notch's inner corner: with 1 um, the router
+# left an M5 spacing marker between the last north pin's wire and the die's
+# edge there (run r11).
 set east_pins  {}
 set north_pins {}
 for {set port 0} {$port < 8} {incr port} {
@@ -248,8 +255,8 @@ for {set port 0} {$port < 8} {incr port} {
     lappend north_pins {*}$group
   }
 }
-place_row $east_pins  M4 $notch_w 1 [expr {$margin + 1.0}] [expr {$notch_h - 1.0}]
-place_row $north_pins M5 $notch_h 1 [expr {$margin + 1.0}] [expr {$notch_w - 1.0}]
+place_row $east_pins  M4 $notch_w 1 [expr {$margin + 1.0}] [expr {$notch_h - 3.0}]
+place_row $north_pins M5 $notch_h 1 [expr {$margin + 1.0}] [expr {$notch_w - 3.0}]
 
 # Clocks, resets, APB and scan on the north edge over the spine, clocks in the middle
 set apb_in  [concat presetn psel penable pwrite [bus_bits paddr*] [bus_bits pwdata*]]

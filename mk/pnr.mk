@@ -24,6 +24,15 @@ TILE_DENSITY      ?= 0.85
 TILE_TOP_LAYER    ?= M7
 TILE_SUPPLY_LAYER ?= M9
 TILE_SDC          ?= constraints/xbar_tile_func.sdc
+# Clock wire RC of the top's estimates, per um (kohm, fF). The top's tree is
+# trunk-bound: its trunk nets run 70 to 180 um on M5, where the routed
+# extraction of run r11 gave 20 to 22 ohm/um and 0.08 to 0.12 fF/um, against
+# the kit's M5 figures of 19.3 ohm/um and 0.172 fF/um. With the kit's figures
+# the tree stage put the register arrival at 571 ps at SS and the routed
+# extraction at 484, and the pclk chain, balanced at the tree stage, came out
+# 160 ps behind clk at sign-off. The partition keeps the kit's M5 figures: its
+# tree stage came within 15 ps of its routed arrival (run r10).
+TILE_CLOCK_WIRE_RC ?= -resistance 0.0205 -capacitance 0.095
 
 MACRO_HALO        ?= 1.08
 SCAN_MIN_SHARE    ?= 1.0
@@ -33,6 +42,7 @@ BANK_ENV = DESIGN=xbar_bank SDC_FILE=$(BANK_SDC) TOP_LAYER=$(BANK_TOP_LAYER) \
            PLACE_DENSITY=$(BANK_DENSITY)
 TILE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
            TILE_UTILIZATION=$(TILE_UTILIZATION) PLACE_DENSITY=$(TILE_DENSITY) \
+           CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
            BANK_LEF=$(BANK_DIR)/xbar_bank.lef BLOCK_LIBS=$(BANK_DIR)/xbar_bank_ss.lib
 
 BANK_CHECK_ENV = LEVEL=bank UTILIZATION=$(BANK_UTILIZATION) TOP_LAYER=$(BANK_TOP_LAYER) \

@@ -14,9 +14,11 @@ BANK_VIEWS   := $(addprefix $(VIEW_DIR)/xbar_bank_,ss.lib tt.lib ff.lib)
 EARLY_VIEWS  := $(addprefix $(EARLY_DIR)/xbar_bank_,ss.lib ff.lib)
 BANK_ROUTE_ENV = DESIGN=xbar_bank SDC_FILE=$(BANK_SDC) TOP_LAYER=$(BANK_TOP_LAYER)
 TILE_ROUTE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
+                 CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
                  BLOCK_LIBS_SS=$(EARLY_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(EARLY_DIR)/xbar_bank_ff.lib \
                  BANK_INSERTION=$(EARLY_DIR)/xbar_bank_ss.insertion
 TILE_FINAL_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
+                 CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
                  BLOCK_LIBS_SS=$(VIEW_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(VIEW_DIR)/xbar_bank_ff.lib \
                  BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion
 
