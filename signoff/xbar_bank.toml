@@ -6,10 +6,14 @@ include = "signoff/xbar_bank.limits.toml"
 design  = "designs/xbar_bank.json"
 patience = 4
 
+# Build folder of the judged databases (-D build=FOLDER for another one)
+[vars]
+build = "build"
+
 [files]
-synth = "build/xbar_bank/1_synth.v"
-odb   = "build/xbar_bank/final.odb"
-gds   = "build/xbar_bank/final.gds"
+synth = "$build/xbar_bank/1_synth.v"
+odb   = "$build/xbar_bank/final.odb"
+gds   = "$build/xbar_bank/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

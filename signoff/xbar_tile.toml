@@ -6,15 +6,17 @@ include = ["signoff/xbar_tile.limits.toml", "signoff/xbar_tile.bumps.toml"]
 design  = "designs/xbar_tile.json"
 patience = 8
 
-# Timing views of the partition: those of the routed partition, or, for the
+# Build folder of the judged databases (-D build=FOLDER for another one), and
+# the partition's timing views: those of the routed partition, or, for the
 # early run on the netlist, those of the placed one (-D bank_views=...)
 [vars]
-bank_views = "build/xbar_bank/views"
+build      = "build"
+bank_views = "$build/xbar_bank/views"
 
 [files]
-synth = "build/xbar_tile/1_synth.v"
-odb   = "build/xbar_tile/final.odb"
-gds   = "build/xbar_tile/final.gds"
+synth = "$build/xbar_tile/1_synth.v"
+odb   = "$build/xbar_tile/final.odb"
+gds   = "$build/xbar_tile/final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
@@ -57,14 +59,14 @@ model = ["rtl/macros/fakeram7_64x28.sv"]
 
 [[macro]]
 name   = "xbar_bank"
-lef    = "build/xbar_bank/xbar_bank.lef"
-gds    = "build/xbar_bank/final.gds"
+lef    = "$build/xbar_bank/xbar_bank.lef"
+gds    = "$build/xbar_bank/final.gds"
 lib    = { slow = "$bank_views/xbar_bank_ss.lib", typical = "$bank_views/xbar_bank_tt.lib", fast = "$bank_views/xbar_bank_ff.lib" }
 # The partition's final netlist. The top's gate-level runs compile the
 # partition from its RTL (build.log.cmd of the gatesim check), so its
 # assertions run there and wait for a reset of four edges.
-netlist = "build/xbar_bank/final.v"
-report = "build/signoff/xbar_bank/report.json"
+netlist = "$build/xbar_bank/final.v"
+report = "$build/signoff/xbar_bank/report.json"
 
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
