@@ -72,23 +72,36 @@ the stage's path report covers FF for hold. The ECO stage swaps Vt for setup onl
 4 Sign-off
 ==========
 
-Only a timing run was made on this database, `signoff run signoff/xbar_tile.toml --only slack,clocks,electrical -j
-8`, beside the partition's whole run, and it was stopped after its SS corner in both modes, for want of time;
-it gave no verdict. Read from its SS reports:
+A timing run, `signoff run signoff/xbar_tile.toml --only slack,clocks,electrical -j 8`, was stopped after its SS
+corner. The whole run, `signoff run signoff/xbar_tile.toml -j 8 --record`, was then made on this database (with the
+partition's run r10 views and report) and took 3 h 16 min; its excerpt is runs/excerpts/r11_xbar_tile_signoff.txt.
+It ended in SIGNOFF FAIL with 21 groups passed, among them bench, equivalence, crossings, gate-level runs, mutants,
+LVS, electrical, parasitics, corners, power (72.9 mW), grid and placement. Its figures are listed below.
 
-==================  =================================================================================
-Mode and corner     Figure
-==================  =================================================================================
-func, SS            setup +11.7 ps, hold +16.8 ps; data slew within the limit (worst slack 41.8 ps)
-shift, SS           setup met; hold -88.6 ps on one endpoint, scan_in[15] to u_apb_regs.prdata[31]/SI
-==================  =================================================================================
+=============  ==========================================================================================
+Group          Figure
+=============  ==========================================================================================
+slack          func: setup +11.7 ps at SS, hold -1.2 ps at FF on one endpoint (g_port[7] in_valid to its
+               input buffer's wen_in); shift: hold -88.6 ps at SS, -30.6 ps at TT on scan_in[15] to
+               u_apb_regs.prdata[31]/SI, and -3.8 ps at FF on three pclk to clk D paths
+clocks         passed; mean register arrival at SS 484.1 ps for clk and 561.6 ps for pclk
+ir             passed, 2.14% (15.0 mV) against 2.5%
+routing        one M5 spacing fault between a row_data pin's wire and the notch's edge
+drc            two M4.S.1 faults at (36.06, 342.38) um, inside partition u_bank6 at its east channel mouth,
+               where run r10 left its faults; the deck ran on 279 of 1,394 windows
+constrained    clk to pclk: no bound on the paths into u_apb_regs.prdata[31]/SI (the false path from scan_in
+               to pclk in func mode)
+exceptions     two set_case_analysis without reason and three false paths that match no path, at line
+               numbers of the constraint file as run; the file was changed while the run went on (the
+               flow's clk and pclk hold checks), and the exception audit read the changed file, so these
+               two items are not a finding on either version alone
+levels, ir,    passed, with their pending rows still listed, so each failed on its stale row
+clocks,
+record
+=============  ==========================================================================================
 
 The shift miss is run r09's, on the neighbouring bit. The shift mode times scan_in against clk's mean register
-arrival, which is 446 ps on sign-off's SS extraction, while that pclk register's clock arrives at 606 ps. The flow's
-new hold-only check of scan_in against pclk references pclk's own arrival, so it saw the path as met (-1.7 ps at
-FF) and did not repair it; the pclk delay chain is balanced against clk at the tree stage on placement parasitics
-(6.5 ps left there) and never again. The next top run should balance the pclk chain again on the routed database,
-as the ECO stage already does for the partition trunk, and reference the flow's check to clk's mean arrival.
-
-The whole sign-off run of this database (about 80 minutes) remains to be made; the top's pending rows for routing, the
-VSS drop, clocks, levels and record stand until it is.
+arrival, while the pclk registers' mean arrival was 77.5 ps later at SS, and that register's 160 ps later. The flow's
+hold-only check of scan_in against pclk referenced pclk's own arrival, so it saw the path as met (-1.7 ps at FF) and
+did not repair it. The pclk delay chain is balanced at the tree stage, where the estimate of the clk tree, with the
+kit's M5 capacitance, was 571 ps against 484 ps extracted. Run r13 takes both causes on.

@@ -25,6 +25,8 @@ r08    bd8d696  bank       final       +2.0        0           +4.5 (FF)  0     
 r09    bd8d696  tile       final       +3.5        0           +2.2 (FF)  0         0      6,527 cells
 r10    d01abab  bank       final       +4.5        0           +6.9 (FF)  0         211    1,986 cells
 r11    d01abab  tile       final       +11.5       0           -3.6 (SS)  0         1      6,557 cells
+r12    0e22249  bank       final       +1.5        0           -11.4 (FF) 0         73     2,008 cells
+r13    c05c6c0  tile       final       +12.4       0           -3.6 (FF)  0         3      6,519 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.

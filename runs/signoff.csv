@@ -3,15 +3,32 @@ xbar_bank,bench_cycles,5515
 xbar_bank,bench_tile_gbps,531.2
 xbar_bank,bench_write_latency_cycles,8
 xbar_bank,bench_write_latency_spread,0
-xbar_bank,cell_area_um2,1956.93
-xbar_bank,core_area_um2,6482.27
-xbar_bank,die_area_um2,6660.44
+xbar_bank,cell_area_um2,1978.61
+xbar_bank,core_area_um2,6508.51
+xbar_bank,die_area_um2,6686.97
 xbar_bank,excepted_endpoints,0
 xbar_bank,exceptions,4
-xbar_bank,hold_slack_ns,0.006868
+xbar_bank,hold_slack_ns,-0.01136
 xbar_bank,period_ns,0.9638
-xbar_bank,power_mw,30.5516
-xbar_bank,setup_slack_ns,0.004528
+xbar_bank,power_mw,30.6147
+xbar_bank,setup_slack_ns,0.001476
 xbar_bank,synth_cells,10443
 xbar_bank,timed_endpoints,10492
-xbar_bank,wire_length_um,103366
+xbar_bank,wire_length_um,101311
+xbar_tile,bench_cycles,5515
+xbar_tile,bench_tile_gbps,531.2
+xbar_tile,bench_write_latency_cycles,8
+xbar_tile,bench_write_latency_spread,0
+xbar_tile,cell_area_um2,6156.46
+xbar_tile,core_area_um2,133628
+xbar_tile,die_area_um2,134422
+xbar_tile,excepted_endpoints,2811
+xbar_tile,exceptions,9
+xbar_tile,hold_slack_ns,-0.088581
+xbar_tile,max_delays_ns,0.9638
+xbar_tile,period_ns,0.9638
+xbar_tile,power_mw,72.9278
+xbar_tile,setup_slack_ns,0.011652
+xbar_tile,synth_cells,32979
+xbar_tile,timed_endpoints,34911
+xbar_tile,wire_length_um,548023

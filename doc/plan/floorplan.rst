@@ -31,17 +31,15 @@ taps included, over the core area less the macro and halo area, which is the are
 them. A first layout, 117 um wide and 58 um tall, left a band of 14 um under the SRAM row, and the descriptor SRAMs narrowed
 its middle to 7 um. Its global route overflowed by 8,997 (section 6). The present layout leaves a band of 23.9 um.
 
-The measured areas and the resulting outline are listed below.
+The measured areas and the resulting outline of run r12 are listed below.
 
 ==========================================  ================
 Item                                        Value
 ==========================================  ================
-Standard-cell area after scan replacement   1,636.6 um2
-Tap and end-cap cells (993)                 29.0 um2
+Standard-cell area after scan, taps incl.   1,651.9 um2
 Macros: 4 x 702.2 + 2 x 87.8                2,984.5 um2
-Halos                                       328.6 um2
-Row area                                    3,195.4 um2
-Starting utilization                        0.521
+Row area                                    3,184.0 um2
+Starting utilization                        0.519
 Die                                         98.280 x 68.040
 Core (0.54 margin on every side)            97.200 x 66.960
 Band south of the cell SRAMs                23.9
@@ -67,13 +65,20 @@ u_cell_sram0          fakeram_256x64    MY      east        flush with the north
 u_cell_sram1          fakeram_256x64    R0      west        north edge, across a 15.12 um channel from u_cell_sram0
 u_cell_sram2          fakeram_256x64    MY      east        north edge, back to back with u_cell_sram1
 u_cell_sram3          fakeram_256x64    R0      west        north edge, across a 15.12 um channel, flush east
-u_desc_sram (two)     fakeram7_64x28    R0, MY  west, east  back to back, flush with the south edge, in the middle
+u_desc_sram (two)     fakeram7_64x28    R0, MY  west, east  south edge, centres 16.2 um apart, near the middle
 ====================  ================  ======  ==========  ======================================================
 
 The cell SRAMs face each other in pairs across a 15.12 um channel, which holds their address and data registers and
 leaves room for the hold buffers that the SRAM inputs need after the clock tree. The channel rows are 12.96 um long,
 and each ends in a tap cell, since the end cap is the tap cell. Every macro sits at a y position on the M4 pitch,
 which puts its pins on M4 tracks, and has a halo of 1.08 um, which cuts the rows and is the keep-out.
+
+Sign-off's drop analysis puts a descriptor SRAM's current on the centre of each of its M4 supply pins, so the drop
+there is the M4 from the nearest M5 strap to the centre plus that strap's via. Each descriptor SRAM's centre therefore
+stands in the middle of a VDD and VSS strap pair (section 2.4), and the two stand three strap pitches apart, with a
+1.57 um gap between them that their halos cover. Back to back, their centres lay 2.1 and 0.5 um from a strap, and the
+drop was 0.81% of the supply against the partition's 0.5% (run r10); apart, it is 0.45% (run r12). The rows beside
+them end about 2.2 um past a strap pair.
 
 2.3 Pins
 --------
@@ -99,8 +104,20 @@ Pins are 0.192 um long and 0.024 um wide. The M4 pitch is 0.048 um.
 
 The partition routes on M1 to M5 (global route and abstract alike) and has no shape above M5. M1 and M2 carry the
 rails, and M5 straps (0.12 um wide, VDD and VSS 0.072 um apart, 5.4 um pitch) run over the whole core, the SRAMs
-included, where they drop vias onto the SRAMs' M4 supply stripes. The M5 straps are the partition's supply pins. The
-LEF abstract obstructs M1 to M5 over the whole outline, so the top crosses the partition on M6 and M7 only.
+included, where they drop vias onto the SRAMs' M4 supply stripes. The first VDD strap starts at 1.872 um, and the
+floorplan places the descriptor SRAMs by that position, which the grid stage checks. The M5 straps are the
+partition's supply pins. The LEF abstract obstructs M1 to M5 over the whole outline, so the top crosses the partition
+on M6 and M7 only.
+
+2.5 Placement blockage
+----------------------
+
+The channels' registers and the east pins pull logic to the mouth of the east channel, where the band was 75 to 85%
+full against about 65% elsewhere and where nine in ten of run r10's router markers stood. A partial placement
+blockage, at most 50% full, covers the band from 8 um west to 2.5 um east of the channel's west edge and from 11 um
+below the band's top to 1 um above it. Global placement honours it; it is removed before detailed placement, which
+would take it as a hard blockage. In run r12 the mouth routed clean, and 73 markers stood instead at the blockage's
+west edge, round the strap pair at x = 55.9 um.
 
 3 Top level
 ===========
@@ -109,30 +126,32 @@ LEF abstract obstructs M1 to M5 over the whole outline, so the top crosses the p
 -----------
 
 Above the notch stand four partition rows and the channels around them: one under the first row, three between rows
-and one over the last. The row pitch is the partition height plus the widest channel allowed (12 um), rounded down to
-the 2.16 um step of the partition origins. The rows and channels fill four fifths of the tile height, which fixes the
+and one over the last. The row pitch is the partition height plus the widest channel allowed (12 um) less one 2.16 um
+step, rounded down to that step, which is the step of the partition origins. The step left out keeps the channels
+under the first row and over the last, which share the height that the snapped outline leaves, within the limit
+too. The rows and channels fill four fifths of the tile height, which fixes the
 tile height and, at 1.2, its width. The spine gets the width that the two columns and the edge gaps leave. The outline
 would grow if that fell under 40 um, which is what the sixteen 66-bit write buses need in vertical tracks on M3, M5
-and M7 at half use, but with partitions 68 um tall it comes out at 140 um. The notch is a fifth of the width and of the
+and M7 at half use, but with partitions 68 um tall it comes out at 129 um. The notch is a fifth of the width and of the
 height, rounded to the partition grid.
 
-The resulting figures are listed below.
+The resulting figures of run r13 are listed below.
 
 =======================================  ==========================================
 Item                                     Value
 =======================================  ==========================================
-Tile                                     345.384 x 414.720 (height 1.201 x width)
-Notch (southwest)                        69.120 x 82.080
-Die area                                 137,564 um2
-Partition rows (lower edge)              95.04, 174.96, 254.88, 334.80
-Row pitch and channel between rows       79.92, channel 11.88
-Notch top to first row                   12.96
-North margin over the last row           11.88
+Tile                                     334.152 x 401.760 (height 1.202 x width)
+Notch (southwest)                        66.960 x 79.920
+Die area                                 128,897 um2
+Partition rows (lower edge)              90.72, 168.48, 246.24, 324.00
+Row pitch and channel between rows       77.76, channel 9.72
+Notch top to first row                   10.80
+North margin over the last row           9.72
 Edge gap (die edge to outer edge)        4.32
 Left column (MY)                         x 4.320 to 102.600
-Right column (R0)                        x 242.784 to 341.064
-Spine                                    140.184 wide, x 102.600 to 242.784
-Strip east of the notch                  x 69.120 to 345.384, y 0 to 95.04
+Right column (R0)                        x 231.552 to 329.832
+Spine                                    128.952 wide, x 102.600 to 231.552
+Strip east of the notch                  x 66.960 to 334.152, y 0 to 90.72
 =======================================  ==========================================
 
 OpenROAD builds the die as the six-sided polygon itself: rows, taps and the power grid follow it, and no row stands in
@@ -181,7 +200,9 @@ scan_en, test_mode, scan_in,
 scan_out
 ================================  =======================  =====  ==================================================
 
-The column links therefore reach their partition pins by a straight M4 wire across the 4.32 um edge gap.
+The column links therefore reach their partition pins by a straight M4 wire across the 4.32 um edge gap. The two
+notch rows end 3 um short of the notch's inner corner, since with 1 um the router left an M5 spacing fault between the
+last north pin's wire and the die's edge there (run r11).
 
 3.5 Layers
 ----------
@@ -406,3 +427,8 @@ floorplan script stops if either side exceeds 12 um. In run r11 (commit d01abab)
 168.48, 246.24 and 324.00 um, the channel under the first row is 10.80 um and every other channel 9.99 um; the
 partition's utilization at its final database is 62.7% (rows), the top's 54.5% (logic), and the SLVT shares 0.7% and
 0.2% (`make targets`).
+
+In runs r12 and r13 (commits 0e22249 and c05c6c0) the partition came out one row taller (98.280 x 68.040 um), since
+the descriptor SRAMs now stand apart (section 2.2), and the top's rows stand at 90.72, 168.48, 246.24 and 324.00 um
+with 9.72 um between them and over the last row and 10.80 um under the first. The partition's utilization at its final
+database is 63.1% (rows), the top's 54.1% (logic), and the SLVT shares 0.4% and 0.2% (`make targets`).

@@ -11,12 +11,13 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 ## Status
 
 Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
-supply mesh, and the partition with its six SRAMs. The last complete builds are runs r10 (partition) and r11 (top),
-made from committed files on commit d01abab. `signoff` has run every group at the partition (run r10); at the top the
-last whole run, run r09's, reached every group but routing, clocks, the VSS drop, levels and record, and run r11's
-database has had a timing run that was stopped after its SS corner. **The design is not signed off.** The misses of both
-levels stand in signoff/pending with their figures and causes. The RTL is frozen at commit 6e4e408 (design
-specification, RTL freeze); the two changes since then reach only simulation and are recorded in run r08.
+supply mesh, and the partition with its six SRAMs. The last complete builds are runs r12 (partition, flow commit
+0e22249) and r13 (top, flow commit c05c6c0), made from committed files. `signoff` has run every group on the
+partition of run r12 (SIGNOFF OPEN, 22 groups passed) and on the top of run r11 (SIGNOFF FAIL, 21 groups passed, on
+run r10's partition); the top of run r13 has had a run of the layout and timing groups, listed below. **The design is
+not signed off.** The misses of both levels stand in signoff/pending with their figures and causes. The RTL is frozen
+at commit 6e4e408 (design specification, RTL freeze); the two changes since then reach only simulation and are
+recorded in run r08.
 
 What is closed:
 
@@ -25,24 +26,25 @@ What is closed:
 - Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees with the
   partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, two rounds of repair on the
   global routes, routing, ECO, fill and GDS of both levels, driven by make from committed files.
-- At the partition: setup and hold at every corner and in both modes, logic equivalence, the RTL comparison,
-  crossings, parasitics, corners, macros and the grid (run r10). At both levels in run r09: gate-level runs from
-  three random starts and all ones, power. At the top: channels within 12 um on every side, widest 10.80 um (run r11, make targets).
+- At the partition (run r12): setup at every corner and in both modes, the static drop (0.45% against 0.5%), clock
+  slew and port skew, logic equivalence, the RTL comparison, crossings, parasitics, corners, macros, the grid,
+  gate-level runs and power.
+- At the top (run r11, whole run): the static drop (2.14% against 2.5%), clocks, electrical, LVS, power, crossings,
+  gate-level runs, and the partition's level. At the top of run r13: hold in shift mode at SS and TT, where scan_in[15]
+  into a pclk register missed by 88.6 ps in run r11 (the pclk registers now arrive 20 ps ahead of clk's mean, 77.5 ps
+  behind in run r11).
+- Own target scripts (run r13, make targets): utilization, channels within 12 um (widest 10.80 um), SLVT share.
 - Gate-level write latency of 8 cycles in every bank on the final netlists of both levels (run r09).
 - Scan flush through every chain of both final netlists (run r09), four-state reset simulation, Murphi models.
 
 What is open:
 
-- Partition routing: 211 router markers (81 in run r08) and their shorts and DRC faults, nearly all within 10 um of
-  (65, 22) um, where the mouth of the east SRAM channel meets the M5 strap via stacks above the east descriptor SRAM
-  (run r10).
-- Partition IR drop 0.81% on VDD and 0.82% on VSS against 0.5%, at the centre of a descriptor SRAM that lies
-  midway between two strap pairs; data slew on 5 pins at SS, 351.5 ps worst against 320; clock-pin slew on 2 pins at
-  TT, 62.3 ps against 60 (run r10).
-- At the top: one router marker at the notch edge; hold in shift mode -88.6 ps at SS from scan_in[15] into a pclk
-  register, since the pclk delay chain, balanced on placement parasitics only, leaves that register's clock 160 ps after
-  clk's mean arrival on the extracted database (run r11); and a whole sign-off run of run r11's database, which has
-  not been made.
+- Partition routing: 73 router markers (211 in run r10) with their 13 LVS shorts and 8 DRC faults, all within 10 um
+  of (55, 18) um, where the read data of the west SRAMs crosses the strap via stacks of x = 55.9 um (run r12).
+- Partition hold at FF, -11.4 ps on 9 scan paths of the transit buffer, new in run r12: the global-route stage splits
+  clock leaves after its last hold repair. Data slew at SS on 2 pins, 337.3 ps against 320 (run r12).
+- At the top: hold at FF -3.6 ps on four input-buffer SRAM inputs in both modes, three router faults at the notch's
+  north edge (run r13); the constraint audits of run r11's whole run (section 4 of its record).
 - Every row of signoff/pending.
 
 ## Targets and results
@@ -53,20 +55,20 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +4.5 ps (sign-off) | r09: met in every mode and corner (sign-off); r11: +11.7 ps in func at SS (sign-off timing run, SS only) | r10, r09, r11; d01abab, bd8d696 |
-| Hold at SS, TT and FF | >= 0 | met at every corner, +6.9 ps worst (sign-off) | r11 at SS: func +16.8 ps; shift -88.6 ps on one endpoint, scan_in[15] into a pclk register (sign-off timing run, SS only) | r10, r11; d01abab |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.5 ps (sign-off) | r11: +11.7 ps in func (sign-off); r13: see the pending slack row | r12, 0e22249; r11, d01abab; r13, c05c6c0 |
+| Hold at SS, TT and FF | >= 0 | -11.4 ps at FF on 9 endpoints, -2.7 ps at TT (sign-off) | r13: shift +20.5 ps at SS, +11.5 ps at TT; -3.6 ps at FF on four input-buffer SRAM inputs in both modes (sign-off timing reports) | r12, r13 |
 | Flat timing across both levels | met at SS and FF | - | func: setup +2.0 ps at SS, hold +15.1 ps at SS and +2.2 ps at FF; shift: hold -86.6 ps at SS on one endpoint | r09 (make flat-timing), bd8d696 |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r10; CI at d01abab |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r10; make gate-latency, r09, bd8d696 |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r12, r11 |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r12; make gate-latency, r09, bd8d696 |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 52.0% at global placement, 62.7% final | 54.5% final | CI at d01abab; r10, r11 (make targets), d01abab |
-| Channels | <= 12 um | - | 9.99 um between rows and over the last row, 10.80 um under the first row | r11 (make targets), d01abab |
-| SLVT share | <= 35% of cells | 0.7% | 0.2% | r10, r11 (make targets), d01abab |
-| Static IR drop | 0.5% partition, 2.5% top | 0.81% VDD, 0.82% VSS | 1.43% on VDD; VSS not reached | r10 (sign-off ir), d01abab; r09, bd8d696 |
-| DRC and LVS | clean | 211 router markers, 22 shorts, 37 DRC faults at them | r11: 1 router marker at the notch edge; r09: DRC and LVS clean | r10, r11 (route report), d01abab; r09 (sign-off), bd8d696 |
-| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,878 final | 53,440 final with taps | r10, r11 (sign-off size, final report), d01abab |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r10; CI at d01abab |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 17 | 29 and 20 | sign-off mutants, r10; CI at d01abab |
+| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 63.1% final | 54.1% final | r12, r13 (make targets) |
+| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r13 (make targets), c05c6c0 |
+| SLVT share | <= 35% of cells | 0.4% | 0.2% | r12, r13 (make targets) |
+| Static IR drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.45% VSS | 2.14% (r11, on run r10's partition) | r12 (sign-off ir), 0e22249; r11, d01abab |
+| DRC and LVS | clean | 73 router markers, 13 shorts, 8 DRC faults at them | r13: 3 router markers at the notch edge; r11: LVS clean, 2 DRC faults inside a partition at run r10's fault site | r12, r13 (route report); r11 (sign-off) |
+| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,950 final | 53,129 final with taps | r12, r13 (sign-off size, final report) |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r10; CI at be9bd28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 17 | 30 and 20 | sign-off mutants, r12; CI at be9bd28 |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r09, bd8d696 |
 
 ## Tools
@@ -103,11 +105,12 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 15.8 minutes at commit af28676, on a machine that was running
+On a clean checkout with an empty HOME, `.ci/run` took 21.5 minutes at commit be9bd28, on a machine that was running
 a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
-content of its inputs changes.
+content of its inputs changes. `make BUILD=FOLDER ...` builds in another folder, and the sign-off configurations
+judge it with `-D build=FOLDER` (make passes it).
 
 ## Documents
 
