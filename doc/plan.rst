@@ -168,7 +168,10 @@ clk domain reset state                 clk->pclk   two-flop synchronizer
 The top-level testbench is self-checking and follows a cell-level reference model written from this specification
 and the port and register document. It has eleven runs (workload, latency, multicast, pushout, transit, backlog,
 transit_prio, errors, resets, apb, stamps), which take about 2.5 s together. The partition is tested where it stands,
-by the top's bench. Two Murphi models cover the transit link with NACK and the partition's queue pipeline; their scope
+by the top's bench, and at its own pins by a short bench of its own (runs broken and reset) for what the top never
+drives: a write-bus cell whose valid returns after a missing beat must be dropped with one broken event and never
+reach cout, and acc_lo and acc_hi must be low in reset. That bench checks neither the freeing of a dropped cell, which
+no pin shows, nor a break by a second start of cell. Two Murphi models cover the transit link with NACK and the partition's queue pipeline; their scope
 and findings are given in "Pokeweed-XBAR protocol models".
 
 The project's own checks are listed below. Each has been seen to fail on a bad input.

@@ -115,3 +115,9 @@ reason = "scan flops and chains are added by the flow after synthesis"
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "no clock multiplexer or reset bypass in the partition reads test_mode; the port keeps the scan port set of both levels"
+
+# Broken write bus cells and the flags in reset, at partition pins that the tile bench cannot drive this way
+[[extra_bench]]
+top      = "xbar_bank_tb"
+files    = ["tb/xbar_bank_tb.sv"]
+plusargs = ["+test=broken", "+test=reset"]

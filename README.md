@@ -22,7 +22,8 @@ recorded in run r08.
 What is closed:
 
 - RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), the specification documents, the protocol models, the reference
-  model and the self-checking bench (eleven runs), with coverage and mutants of both levels in continuous integration.
+  model, the self-checking bench (eleven runs) and a partition bench at its own pins (two runs), with coverage and
+  mutants of both levels in continuous integration.
 - Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees with the
   partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, two rounds of repair on the
   global routes, routing, ECO, fill and GDS of both levels, driven by make from committed files.
@@ -68,7 +69,7 @@ estimates.
 | DRC and LVS | clean | 73 router markers, 13 shorts, 8 DRC faults at them | r13: 3 router markers at the notch edge; r11: LVS clean, 2 DRC faults inside a partition at run r10's fault site | r12, r13 (route report); r11 (sign-off) |
 | Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,950 final | 53,129 final with taps | r12, r13 (sign-off size, final report) |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r10; CI at be9bd28 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 17 | 30 and 20 | sign-off mutants, r12; CI at be9bd28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | signoff --only mutants on the RTL, with the partition bench; CI at be9bd28 (top) |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r09, bd8d696 |
 
 ## Tools
