@@ -8,8 +8,9 @@ Run r12: partition channel mouth and supply grid
 Run r10 left the partition with 211 router markers at the mouth of the east SRAM channel, a static drop of 0.81% of
 the supply against 0.5% at a descriptor SRAM, data slew of 351.5 ps at SS on 5 pins and clock-pin slew of 62.3 ps at
 TT on 2 pins. This run changed the floorplan, the placement and the repair on the global routes for those four misses
-and took the partition to GDS from synthesis, at 7 threads with SS and FF loaded, in a build folder of its own (the
-run r10 and r11 databases stayed in place for the top's whole sign-off run). Synthesis reproduced run r10's netlist.
+and took the partition to GDS from the floorplan on, at 7 threads with SS and FF loaded, in a build folder of its own
+(the run r10 and r11 databases stayed in place for the top's whole sign-off run). It started from run r10's
+synthesized netlist, whose inputs are unchanged.
 Excerpts of the stage reports are in runs/excerpts/.
 
 2 Causes and changes
@@ -73,8 +74,8 @@ Router markers                 211         -           -           73          7
 Cells without fill             13,878      13,628      13,956      -           13,950
 =============================  ==========  ==========  ==========  ==========  ==========
 
-The first two global routes left 5 and 10 edges of overflow at x = 55 to 56 um, y = 8 to 22 um, just west of the
-blockage, where the strap pair at x = 55.9 um drops its via stacks; the last route had none. Detailed routing took
+The first two global routes left 5 and 10 edges of overflow, the second's at x = 55 to 56 um, y = 8 to 22 um, just
+west of the blockage, where the strap pair at x = 55.9 um drops its via stacks; the last route had none. Detailed routing took
 5,438 s at 7 threads, beside the top's tree and global route (7,559 markers after the first pass, then 2,243, 2,094,
 723, 572, 444, 416, 382, 249, 248, 178, 178, 145, 139, 122, 108, 83, 184, 120, 79 and 73). All 73 stand between
 x = 50 and 60 um and y = 10 and 25 um: the blockage cleared the east mouth and moved the crowding to its west edge,
