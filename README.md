@@ -106,7 +106,7 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 21.5 minutes at commit be9bd28, on a machine that was running
+On a clean checkout with an empty HOME, `.ci/run` took 19.8 minutes at commit 378302e, on a machine that was running
 a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
