@@ -95,7 +95,7 @@ electrical  passed
 drc         passed, on 279 of the die's 1,394 windows (run r11: two faults inside a partition)
 lvs, power  passed
 levels      passed on the partition's run r12 report, with its stale pending row listed
-others      size, structure, equivalence, placement, gate-level runs, grid, parasitics and corners passed
+others      size, structure, equivalence, placement, gate-level runs, grid, parasitics, corners and macros passed
 ==========  =====================================================================================================
 
 The pclk change did what it was meant to: the hold of scan_in into the pclk registers, which missed by 88.6 ps at SS
