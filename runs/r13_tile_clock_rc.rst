@@ -102,3 +102,8 @@ The pclk change did what it was meant to: the hold of scan_in into the pclk regi
 in run r11, now meets with 20.5 ps, and the pclk registers arrive 20 ps ahead of clk's mean on the routed database.
 The four FF hold misses are on the input-buffer SRAMs' write inputs, which the global routes' estimate had left at
 +6.7 ps or more at FF and the routed wires took below zero; the ECO stage does not repair hold.
+
+The constraint groups were then judged apart, with `signoff run signoff/xbar_tile.toml -D build=b12 -D bank_views=
+b12/xbar_bank/views --early b12/xbar_tile/5_place.odb`, on the placed database with the scan chains and commit
+c05c6c0's constraints: sdc, constrained and exceptions passed (34,910 timed endpoints, 9 exceptions). They did not run
+on the routed database.

@@ -45,7 +45,9 @@ What is open:
 - Partition hold at FF, -11.4 ps on 9 scan paths of the transit buffer, new in run r12: the global-route stage splits
   clock leaves after its last hold repair. Data slew at SS on 2 pins, 337.3 ps against 320 (run r12).
 - At the top: hold at FF -3.6 ps on four input-buffer SRAM inputs in both modes, three router faults at the notch's
-  north edge (run r13); the constraint audits of run r11's whole run (section 4 of its record).
+  north edge (run r13). The constraint groups (sdc, constrained, exceptions) passed in an early run on run r13's placed
+  database with the present constraints; they have not run on a routed top since run r11, whose audit read a file
+  changed during that run (section 4 of its record).
 - Every row of signoff/pending.
 
 ## Targets and results
@@ -56,20 +58,20 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.5 ps (sign-off) | r11: +11.7 ps in func (sign-off); r13: see the pending slack row | r12, 0e22249; r11, d01abab; r13, c05c6c0 |
-| Hold at SS, TT and FF | >= 0 | -11.4 ps at FF on 9 endpoints, -2.7 ps at TT (sign-off) | r13: shift +20.5 ps at SS, +11.5 ps at TT; -3.6 ps at FF on four input-buffer SRAM inputs in both modes (sign-off timing reports) | r12, r13 |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.5 ps (sign-off) | r13: +11.3 ps in func (sign-off); r11: +11.7 ps | r12, 0e22249; r11, d01abab; r13, c05c6c0 |
+| Hold at SS, TT and FF | >= 0 | -11.4 ps at FF on 9 endpoints, -2.7 ps at TT (sign-off) | r13: shift +20.5 ps at SS, +11.5 ps at TT; -3.6 ps at FF on four input-buffer SRAM inputs in both modes (sign-off) | r12, 0e22249; r13, c05c6c0 |
 | Flat timing across both levels | met at SS and FF | - | func: setup +2.0 ps at SS, hold +15.1 ps at SS and +2.2 ps at FF; shift: hold -86.6 ps at SS on one endpoint | r09 (make flat-timing), bd8d696 |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r12, r11 |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r12; make gate-latency, r09, bd8d696 |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r12 (0e22249), r11 (d01abab) |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r12, 0e22249; make gate-latency, r09, bd8d696 |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 63.1% final | 54.1% final | r12, r13 (make targets) |
+| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 63.1% final | 54.1% final | r12, r13 (make targets), 0e22249, c05c6c0 |
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r13 (make targets), c05c6c0 |
-| SLVT share | <= 35% of cells | 0.4% | 0.2% | r12, r13 (make targets) |
+| SLVT share | <= 35% of cells | 0.4% | 0.2% | r12, r13 (make targets), 0e22249, c05c6c0 |
 | Static IR drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.45% VSS | 2.14% (r11, on run r10's partition) | r12 (sign-off ir), 0e22249; r11, d01abab |
-| DRC and LVS | clean | 73 router markers, 13 shorts, 8 DRC faults at them | r13: 3 router markers at the notch edge; r11: LVS clean, 2 DRC faults inside a partition at run r10's fault site | r12, r13 (route report); r11 (sign-off) |
-| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,950 final | 53,129 final with taps | r12, r13 (sign-off size, final report) |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r10; CI at be9bd28 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | signoff --only mutants on the RTL, with the partition bench; CI at be9bd28 (top) |
+| DRC and LVS | clean | 73 router markers, 13 shorts, 8 DRC faults at them | r13: 3 router markers at the notch edge; r11: LVS clean, 2 DRC faults inside a partition at run r10's fault site | r12 (sign-off), 0e22249; r13 (route report), c05c6c0; r11 (sign-off), d01abab |
+| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,950 final | 53,129 final with taps | r12, r13 (sign-off size, final report), 0e22249, c05c6c0 |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r12, 0e22249; CI at be9bd28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | partition: signoff --only mutants with the partition bench, and CI at 378302e; top: CI at 378302e |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r09, bd8d696 |
 
 ## Tools
