@@ -145,30 +145,24 @@ module xbar_bank_tb;
   int          cout_first [int];
   int          tx_expected;
 
+  function automatic void expect_plane(int plane, int cells [int]);
+    foreach (cells[slot]) begin
+      if (cells[slot] < 8) begin
+        broken_edges[bus_edge + 8 * slot + 8 + plane] = 1;
+      end else begin
+        tx_expected++;
+        cout_first[bus_edge + 8 * slot + 21] = 1;
+        for (int beat = 0; beat < 8; beat++) begin
+          cout_expected[bus_edge + 8 * slot + 21 + beat] = beat_data(plane, slot, beat);
+        end
+      end
+    end
+  endfunction
+
   function automatic void expect_cells();
     tx_expected = 0;
-    foreach (plane0_cells[slot]) begin
-      if (plane0_cells[slot] < 8) begin
-        broken_edges[bus_edge + 8 * slot + 8] = 1;
-      end else begin
-        tx_expected++;
-        cout_first[bus_edge + 8 * slot + 21] = 1;
-        for (int beat = 0; beat < 8; beat++) begin
-          cout_expected[bus_edge + 8 * slot + 21 + beat] = beat_data(0, slot, beat);
-        end
-      end
-    end
-    foreach (plane1_cells[slot]) begin
-      if (plane1_cells[slot] < 8) begin
-        broken_edges[bus_edge + 8 * slot + 9] = 1;
-      end else begin
-        tx_expected++;
-        cout_first[bus_edge + 8 * slot + 21] = 1;
-        for (int beat = 0; beat < 8; beat++) begin
-          cout_expected[bus_edge + 8 * slot + 21 + beat] = beat_data(1, slot, beat);
-        end
-      end
-    end
+    expect_plane(0, plane0_cells);
+    expect_plane(1, plane1_cells);
   endfunction
 
   // ===========================================================================
