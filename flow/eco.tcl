@@ -73,7 +73,7 @@ if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne
 # pclk register arrival against clk's mean, which shift mode times scan_in by
 set pclk_line ""
 if {[llength [get_ports -quiet pclk]]} {
-  if {![llength [info procs pclk_lag]]} { source flow/clock_feed.tcl }
+  if {![llength [info procs clock_mean_ps]]} { source flow/clock_feed.tcl }
   set pclk_line [format "pclk mean %.1f ps, clk mean %.1f ps at SS" \
     [clock_mean_ps pclk ss] [clock_mean_ps clk ss]]
   puts "eco: $pclk_line"
