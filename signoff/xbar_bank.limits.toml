@@ -28,3 +28,10 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the die that 52% starting utilization gives
+# (98.280 x 68.040 um), with about 2% for row and grid snapping
+
+[[goal]]
+figure = "die_area_um2"
+max    = 6820

@@ -102,3 +102,11 @@ max    = 10
 [[goal]]
 figure = "bench_write_latency_spread"
 max    = 0
+
+# Outline at RTL freeze: the notched tile that the partition rows and the
+# 1.2 aspect ratio give (bounding box 334.152 x 401.760 um), with about 2%
+# for row and grid snapping
+
+[[goal]]
+figure = "die_area_um2"
+max    = 137000
