@@ -209,6 +209,24 @@ $mouth setMaxDensity 50.0
 puts [format "mouth blockage %.2f %.2f %.2f %.2f um, at most 50%% full" \
   [expr {$mouth_x - 8.0}] [expr {$band_top - 11.0}] [expr {$mouth_x + 2.5}] [expr {$band_top + 1.0}]]
 
+# -----------------------------------------------------------------------------
+# Partial placement blockage over the band between the channels
+# -----------------------------------------------------------------------------
+# The band between the channels holds the transit buffer. Its scan inputs each
+# take a hold buffer, and the upper levels of the gated branches' trees stand at
+# its centre, so the tree stage added 27 um2 to the 10 um square west of the
+# mouth blockage (57% full after placement, 85% after the tree, over 100% after
+# repair), where run r12 left all 73 router markers. Placement may fill the band
+# to 45%, so that this growth has room wherever the transit buffer lands.
+set band_x0 [expr {$core_x0 + $cell_w + $sram_channel}]
+set band_y0 [expr {$core_y0 + $desc_h + $halo}]
+set band [odb::dbBlockage_create $block \
+  [ord::microns_to_dbu $band_x0] [ord::microns_to_dbu $band_y0] \
+  [ord::microns_to_dbu [expr {$mouth_x - 8.0}]] [ord::microns_to_dbu [expr {$band_top + 1.0}]]]
+$band setMaxDensity 45.0
+puts [format "band blockage  %.2f %.2f %.2f %.2f um, at most 45%% full" \
+  $band_x0 $band_y0 [expr {$mouth_x - 8.0}] [expr {$band_top + 1.0}]]
+
 puts [format "bank outline   %.3f x %.3f um, core %.3f x %.3f um" \
   $die_w $die_h [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
 puts [format "cell area      %.1f um2, macros %.1f um2, row area %.1f um2" \

@@ -79,3 +79,16 @@ set DONT_USE {
 set TIE_HI    {TIEHIx1_ASAP7_75t_R H}
 set TIE_LO    {TIELOx1_ASAP7_75t_R L}
 set CLOCK_GATE ICGx1_ASAP7_75t_R
+
+# -----------------------------------------------------------------------------
+# Wire RC
+# -----------------------------------------------------------------------------
+# Clock wires take M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the
+# top, whose trunk extracts lighter than the kit's M5 figures).
+proc set_clock_wire_rc {} {
+  if {[info exists ::env(CLOCK_WIRE_RC)]} {
+    set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
+  } else {
+    set_wire_rc -clock -layer M5
+  }
+}

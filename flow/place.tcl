@@ -37,12 +37,7 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_log line]} {
 # than with the kit's mean clock wire (51 ohm/um), which is about three times
 # the resistance of the layer the tree uses.
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock wires: M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the top)
-if {[info exists ::env(CLOCK_WIRE_RC)]} {
-  set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
-} else {
-  set_wire_rc -clock -layer M5
-}
+set_clock_wire_rc
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 set_dont_use $DONT_USE
@@ -95,7 +90,7 @@ if {$step eq "global"} {
   }
   if {$open} { error "place: $open supply pins are not connected" }
 
-  # A partial blockage (the partition's channel mouth) steers global placement
+  # Partial blockages (the partition's band and channel mouth) steer global placement
   # only: the detailed placer takes every blockage as a hard one and would
   # empty it, so partial blockages end here.
   foreach blockage [[ord::get_db_block] getBlockages] {

@@ -65,6 +65,12 @@ if {$step eq "detail"} {
 # -----------------------------------------------------------------------------
 # Database, views and constraints
 # -----------------------------------------------------------------------------
+# The global-route stage runs in two sessions. The first repairs on the router's
+# parasitics, then splits clock leaves and resizes clock drivers; the second
+# routes that tree and repairs slew, setup and hold once more, so that the last
+# hold repair sees the final tree. The clock changes are made outside the
+# repair commands, which then stop in the same session (EST-0104, inconsistent
+# parasitics state), so they close a session of their own.
 source flow/stage_timing.tcl
 
 define_corners ss ff
@@ -74,7 +80,11 @@ if {[info exists ::env(BLOCK_LIBS_SS)]} {
   read_liberty -corner ss $::env(BLOCK_LIBS_SS)
   read_liberty -corner ff $::env(BLOCK_LIBS_FF)
 }
-read_db $run_dir/6_cts.odb
+if {$step eq "global"} {
+  read_db $run_dir/6_cts.odb
+} else {
+  read_db $run_dir/7_grt_clock.odb
+}
 set block [ord::get_db_block]
 
 set ::scan_free 1
@@ -82,16 +92,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock wires: M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the top)
-if {[info exists ::env(CLOCK_WIRE_RC)]} {
-  set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
-} else {
-  set_wire_rc -clock -layer M5
-}
+set_clock_wire_rc
 set_dont_use $DONT_USE
 
 # -----------------------------------------------------------------------------
-# Global route
+# Global route settings
 # -----------------------------------------------------------------------------
 # The SRAM row blocks M1 to M4, so every horizontal route and every net
 # between the two SRAM channels runs in the band south of it. With the
@@ -100,6 +105,31 @@ set_dont_use $DONT_USE
 # on a mirrored placement.
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.10
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
+  */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
+
+proc route_afresh {} {
+  global run_dir
+  global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# Slew, setup and hold on the global routes, then legal and mirrored again
+proc repair_on_routes {slew_margin} {
+  global delay_cells
+  repair_design -slew_margin $slew_margin -cap_margin 10
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
+  estimate_parasitics -global_routing
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 10
+  set_dont_use $delay_cells
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
+}
+
 # Clock leaves are split, or their drivers resized, where a sink's slew at SS
 # exceeds 45 ps on the global routes. A leaf's slew comes from its wire, which
 # is the same at every corner: a branch at 124 to 138 ps here measured 128 ps at
@@ -107,73 +137,59 @@ set_global_routing_layer_adjustment M2-$top_layer 0.10
 # 55 ps, two sinks still measured 62.3 ps at TT after routing (run r10), so the
 # routed wire can add about a fifth to the global route's estimate.
 set clock_slew_ps 45
-# The second repair of data slew keeps a quarter of the limit in hand: after
-# it had kept a tenth, five long two-pin nets between the channels measured up
-# to 351.5 ps at SS after routing against the limit of 320 (run r10), at least
-# a fifth over the global route's estimate.
-set second_slew_margin 25
-set start [clock seconds]
-
-global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
-estimate_parasitics -global_routing
-set first_lines [concat [clock_lines first] [timing_lines first]]
+source flow/clock_split.tcl
+source flow/clock_slew.tcl
 
 # -----------------------------------------------------------------------------
-# Repair on the router's parasitics
+# First session: repair on the router's parasitics, then the clock changes
 # -----------------------------------------------------------------------------
 # The placement parasitics cannot see the detours round the SRAM row: a flop
 # that drove six pins across it had 530 ps of slew on the routed estimate and
-# its path missed setup by 330 ps. Slew, setup and hold are repaired here on
-# the global routes. The legalizer flips mirrored cells back, so the cells are
-# mirrored again and the whole design is routed afresh, which is quicker and
-# safer than an incremental route over every flipped net (GRT-0232).
-repair_design -slew_margin 10 -cap_margin 10
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-estimate_parasitics -global_routing
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R \
-  */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 10
-set_dont_use $delay_cells
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+# its path missed setup by 330 ps. The legalizer flips mirrored cells back, so
+# the cells are mirrored again and the whole design is routed afresh, which is
+# quicker and safer than an incremental route over every flipped net (GRT-0232).
+if {$step eq "global"} {
+  set start [clock seconds]
+  route_afresh
+  set first_lines [concat [clock_lines first] [timing_lines first]]
+  repair_on_routes 10
 
-global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
-estimate_parasitics -global_routing
+  route_afresh
+  set second_lines [concat [clock_lines second] [timing_lines second]]
+  set clock_changes [clock_slew::repair $clock_slew_ps]
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  global_connect
 
+  set handle [open $run_dir/7_grt_clock.txt w]
+  puts $handle [list [expr {[clock seconds] - $start}] $first_lines $second_lines $clock_changes]
+  close $handle
+  write_db $run_dir/7_grt_clock.odb
+  exit
+}
+
+# -----------------------------------------------------------------------------
+# Second session: the last repair on the final tree
+# -----------------------------------------------------------------------------
 # The fresh route takes some nets on other ways than the first: in run r08,
 # 17 pins ended with 447 ps of slew at sign-off on nets that it had taken
-# round the SRAM row. Slew, load and clock drivers are repaired once more on
-# these routes, and the design is routed afresh for the last time.
-# The clock drivers are resized last, since the repair commands stop on a
-# database whose cells were swapped outside them (EST-0104).
-set second_lines [concat [clock_lines second] [timing_lines second]]
-repair_design -slew_margin $second_slew_margin -cap_margin 10
+# round the SRAM row. The second repair of data slew keeps a quarter of the
+# limit in hand: after it had kept a tenth, five long two-pin nets between the
+# channels measured up to 351.5 ps at SS after routing against the limit of 320
+# (run r10), at least a fifth over the global route's estimate.
+set handle [open $run_dir/7_grt_clock.txt]
+lassign [read $handle] first_time first_lines second_lines clock_changes
+close $handle
+set start [clock seconds]
 
-# Setup and hold are repaired once more on these routes: the partition's run
-# r12 came out of the step above at -16.3 ps of setup (a BUFx2 driving 33 fF of
-# wire to an SRAM's write data) and -15.5 ps of hold at FF, with no repair after.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-estimate_parasitics -global_routing
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 10
-set_dont_use $delay_cells
-source flow/clock_split.tcl
-source flow/clock_slew.tcl
-set clock_changes [clock_slew::repair $clock_slew_ps]
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
+route_afresh
+set tree_lines [concat [clock_lines clocks] [timing_lines clocks]]
+repair_on_routes 25
 
 utl::teeStringBegin
-global_route -congestion_report_file $run_dir/7_grt_congestion.rpt -verbose -allow_congestion
+route_afresh
 set route_log [utl::teeStringEnd]
-estimate_parasitics -global_routing
 
 set report [open $run_dir/7_grt.rpt w]
 puts $report "$design global route, layers M2 to $top_layer (clock M4 to $top_layer), SS and FF"
@@ -188,7 +204,10 @@ puts $report ""
 puts $report "After repair, routed again"
 foreach text $second_lines { puts $report $text }
 puts $report ""
-puts $report "After the second repair of slew and load, routed for the last time"
+puts $report "After the clock changes, routed again"
+foreach text $tree_lines { puts $report $text }
+puts $report ""
+puts $report "After the last repair, routed for the last time"
 foreach text [clock_lines route] { puts $report $text }
 foreach text [timing_lines route] { puts $report $text }
 report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
@@ -208,7 +227,7 @@ global_connect
 # Report
 # -----------------------------------------------------------------------------
 puts $report ""
-puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+puts $report [format "%-26s %s" "run time (s)" [expr {$first_time + [clock seconds] - $start}]]
 puts $report [format "%-26s %s" "antenna violations" $antennas]
 puts $report [format "%-26s %s" "cells" [llength [[ord::get_db_block] getInsts]]]
 puts $report [format "%-26s %s" "clock nets repaired" [llength $clock_changes]]
