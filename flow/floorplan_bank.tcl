@@ -216,16 +216,22 @@ puts [format "mouth blockage %.2f %.2f %.2f %.2f um, at most 50%% full" \
 # take a hold buffer, and the upper levels of the gated branches' trees stand at
 # its centre, so the tree stage added 27 um2 to the 10 um square west of the
 # mouth blockage (57% full after placement, 85% after the tree, over 100% after
-# repair), where run r12 left all 73 router markers. Placement may fill the band
-# to 45%, so that this growth has room wherever the transit buffer lands.
+# repair), where run r12 left all 73 router markers. The global placer scales a
+# blockage's density by about its own target (0.56): at 45% the band came out
+# 26% full after global placement. 80% holds it near 47%, about its mean in
+# run r12, and takes off the peaks. The blockage covers the band west of the
+# mouth blockage and the strip under it, without overlap.
 set band_x0 [expr {$core_x0 + $cell_w + $sram_channel}]
+set band_x1 [expr {$core_x0 + 3 * $cell_w + $sram_channel}]
 set band_y0 [expr {$core_y0 + $desc_h + $halo}]
-set band [odb::dbBlockage_create $block \
-  [ord::microns_to_dbu $band_x0] [ord::microns_to_dbu $band_y0] \
-  [ord::microns_to_dbu [expr {$mouth_x - 8.0}]] [ord::microns_to_dbu [expr {$band_top + 1.0}]]]
-$band setMaxDensity 45.0
-puts [format "band blockage  %.2f %.2f %.2f %.2f um, at most 45%% full" \
-  $band_x0 $band_y0 [expr {$mouth_x - 8.0}] [expr {$band_top + 1.0}]]
+foreach {x0 y0 x1 y1} [list \
+    $band_x0 $band_y0 [expr {$mouth_x - 8.0}] [expr {$band_top + 1.0}] \
+    [expr {$mouth_x - 8.0}] $band_y0 $band_x1 [expr {$band_top - 11.0}]] {
+  set band [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+  $band setMaxDensity 80.0
+  puts [format "band blockage  %.2f %.2f %.2f %.2f um, at most 80%% full" $x0 $y0 $x1 $y1]
+}
 
 puts [format "bank outline   %.3f x %.3f um, core %.3f x %.3f um" \
   $die_w $die_h [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
