@@ -7,9 +7,10 @@
 # reached 124 to 138 ps of slew at SS; sign-off had measured 128 ps at TT
 # against 60 on the same branch (clocks, run r08). A larger driver did not
 # help, since the wire itself is the load. Each leaf net whose sinks span more
-# than the limit (half-perimeter of their box) is split at the median of its
-# longer side: a copy of its buffer, fed from the same net, takes the far half,
-# and each buffer stands at the centre of its half. The caller legalizes.
+# than the limit (half-perimeter of their box) is split in two groups of
+# nearby sinks: a copy of its buffer, fed from the same net, takes the group
+# farther from the buffer, and each buffer stands at the centre of its group.
+# The caller legalizes.
 
 namespace eval clock_split {}
 
@@ -22,8 +23,8 @@ proc clock_split::leaf_nets {block} {
 }
 
 
-# Split one leaf net at the median of its longer side. Returns a line for the
-# report, or "" where the net has too few sinks or no buffer driver.
+# Split one leaf net in two groups of sinks. Returns a line for the report, or
+# "" where the net has too few sinks or no buffer driver.
 proc clock_split::split_net {net} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -46,12 +47,48 @@ proc clock_split::split_net {net} {
   set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 
-  # Halves along the longer side
-  set axis [expr {$dx >= $dy ? 1 : 2}]
-  set sorted [lsort -integer -index $axis $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far  [lrange $sorted $half end]
+  # Two groups round the two sinks farthest apart, each sink to the nearer
+  # centre, a few rounds. A median cut failed where one register of six stood
+  # in the other channel: it stayed with two of the five near the buffer.
+  set seeds {0 0}
+  set widest -1
+  for {set i 0} {$i < [llength $sinks]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $sinks]} {incr j} {
+      lassign [lindex $sinks $i] - xi yi
+      lassign [lindex $sinks $j] - xj yj
+      set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+      if {$distance > $widest} { set widest $distance; set seeds [list $i $j] }
+    }
+  }
+  set centres [list [lrange [lindex $sinks [lindex $seeds 0]] 1 2] [lrange [lindex $sinks [lindex $seeds 1]] 1 2]]
+  for {set round 0} {$round < 5} {incr round} {
+    set groups {{} {}}
+    foreach sink $sinks {
+      lassign $sink - x y
+      set side 0
+      lassign [lindex $centres 0] cx0 cy0
+      lassign [lindex $centres 1] cx1 cy1
+      if {abs($x - $cx1) + abs($y - $cy1) < abs($x - $cx0) + abs($y - $cy0)} { set side 1 }
+      lset groups $side [concat [lindex $groups $side] [list $sink]]
+    }
+    if {![llength [lindex $groups 0]] || ![llength [lindex $groups 1]]} { return "" }
+    set centres {}
+    foreach group $groups {
+      set sx 0.0; set sy 0.0
+      foreach sink $group { set sx [expr {$sx + [lindex $sink 1]}]; set sy [expr {$sy + [lindex $sink 2]}] }
+      lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+
+  # The buffer keeps the group nearer to it
+  lassign [$inst getLocation] bx by
+  lassign [lindex $centres 0] cx0 cy0
+  lassign [lindex $centres 1] cx1 cy1
+  if {abs($bx - $cx0) + abs($by - $cy0) <= abs($bx - $cx1) + abs($by - $cy1)} {
+    lassign $groups near far
+  } else {
+    lassign $groups far near
+  }
 
   set index 0
   while {[$block findInst clkbuf_split_$index] ne "NULL"} { incr index }
@@ -92,8 +129,8 @@ proc clock_split::sink_span {net} {
           / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
-# Split every leaf net of four sinks or more whose sinks span more than
-# limit_um (half-perimeter), again on the halves while they still do.
+# Split every leaf net of two sinks or more whose sinks span more than
+# limit_um (half-perimeter), again on the groups while they still do.
 proc clock_split::split {limit_um {passes 3}} {
   set block [ord::get_db_block]
   set lines {}
@@ -101,7 +138,7 @@ proc clock_split::split {limit_um {passes 3}} {
     set split_now 0
     foreach net [leaf_nets $block] {
       lassign [sink_span $net] count span
-      if {$count < 4 || $span <= $limit_um} { continue }
+      if {$count < 2 || $span <= $limit_um} { continue }
       set text [split_net $net]
       if {$text ne ""} { lappend lines $text; incr split_now }
     }

@@ -190,8 +190,12 @@ foreach {iterm net_name} $sram_clocks {
 # -----------------------------------------------------------------------------
 # Wide leaves
 # -----------------------------------------------------------------------------
+# A leaf whose registers stand in both channels runs its wire round the SRAM
+# row: with the partition's band held near 47%, three such leaves of three to
+# six sinks over 36 to 41 um reached 128 to 298 ps of slew at SS on the global
+# routes. Leaves of two sinks or more are split past 40 um.
 source flow/clock_split.tcl
-set split_lines [clock_split::split 50]
+set split_lines [clock_split::split 40]
 
 # -----------------------------------------------------------------------------
 # Partition clock trunk

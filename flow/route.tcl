@@ -156,11 +156,20 @@ if {$step eq "global"} {
 
   route_afresh
   set second_lines [concat [clock_lines second] [timing_lines second]]
-  set clock_changes [clock_slew::repair $clock_slew_ps]
-  detailed_placement
-  optimize_mirroring
-  check_placement -verbose
-  global_connect
+
+  # A split leaf can still hold a far sink, so the nets are routed and judged
+  # again, up to three times.
+  set clock_changes {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set changes [clock_slew::repair $clock_slew_ps]
+    if {![llength $changes]} { break }
+    set clock_changes [concat $clock_changes $changes]
+    detailed_placement
+    optimize_mirroring
+    check_placement -verbose
+    global_connect
+    route_afresh
+  }
 
   set handle [open $run_dir/7_grt_clock.txt w]
   puts $handle [list [expr {[clock seconds] - $start}] $first_lines $second_lines $clock_changes]
