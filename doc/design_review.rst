@@ -7,8 +7,8 @@ Pokeweed-XBAR plan review
 
 The plan was reviewed against the statement of work before design work started, in three passes: ordinary operation
 (O), limits, errors and mode changes (L), and budgets (B). A second pass on the plan and the statement added the cases
-N1 to N3. Each finding is listed below with its failing case, its severity, the fix in the specification or the reason
-for none, and the test or run that covers it. Bench runs are named by their plusargs in the testbench.
+N1 to N3, and a reading of the RTL added N4. Each finding is listed below with its failing case, its severity, the fix
+in the specification or the reason for none, and the test or run that covers it. Bench runs are named by their plusargs in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,11 @@ for none, and the test or run that covers it. Bench runs are named by their plus
      - Serious
      - TRANSIT_DEPTH is fixed at 3 and is not used to adjust the cell count.
      - Murphi transit link model; bench run test=transit
+   * - N4
+     - A one-edge rst_n pulse in mid-traffic lets bank events of the edge before the banks take the reset reach the
+       counters after their reset, so a counter reads 1 where the specification says 0.
+     - Minor
+     - rst_n must be held low for at least two rising edges of clk; a shorter pulse is outside the specification
+       ("Pokeweed-XBAR ports and registers", Main reset).
+     - Bench run test=resets (two-edge reset in mid-traffic, counters and first cells after it); make
+       reset-width-selftest (a one-edge pulse fails on the width check)

@@ -298,12 +298,19 @@ from the next cell time. Changing the column in mid-traffic is allowed and loses
 7.1 Main reset
 --------------
 
-rst_n resets the whole clk domain: input buffers, banks, allocator, configuration and counters. It is sampled at
-every clk edge. From the 8th edge after the first edge that samples rst_n low until edge R + 8, the tile holds
-row_credit, cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any row or transit port. nack_out
-falls after edge R + 8, so a tile above that obeys it starts its first transit cell at edge R + 20 at the earliest;
-a start at edge R + 12 is accepted all the same. Cells in
-the tile when rst_n falls are lost, and a cell on cout may be cut short. After rst_n rises, CFG reads 0 and every
+rst_n resets the whole clk domain: input buffers, banks, allocator, configuration and counters. It is sampled at every
+clk edge and must be held low for at least two rising edges of clk. A shorter pulse is outside this specification, and
+its result is not defined.
+
+Let L be the first edge that samples rst_n low. The ports, the allocator and the counters are reset at edges L + 2 to
+R + 1, and the banks, which register the reset once more at their pins, at edges L + 3 to R + 2. An event that a bank
+raises at edge L + 2 is registered by the counters at edge L + 3, which is a reset edge of the counters only when rst_n
+was low for two edges or more. After a one-edge pulse a counter can therefore read 1.
+
+From edge L + 8 until edge R + 8, the tile holds row_credit, cout_valid and cout_soc at 0 and nack_out at 1, and
+accepts no cell on any row or transit port. nack_out falls after edge R + 8, so a tile above that obeys it starts
+its first transit cell at edge R + 20 at the earliest; a start at edge R + 12 is accepted all the same. Cells in the
+tile when rst_n falls are lost, and a cell on cout may be cut short. After rst_n rises, CFG reads 0 and every
 counter reads 0.
 
 7.2 APB reset

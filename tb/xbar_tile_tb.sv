@@ -14,6 +14,7 @@ module xbar_tile_tb;
   real          period_ns;
   string        test_name;
   int           seed;
+  int           reset_edges;
 
   logic         clk;
   logic         pclk;
@@ -172,6 +173,25 @@ module xbar_tile_tb;
 
   always @(posedge pclk) begin
     pedge_count <= pedge_count + 1;
+  end
+
+  // ===========================================================================
+  // Reset width
+  // ===========================================================================
+  // A shorter rst_n pulse lets bank events of the edge before the banks take
+  // the reset reach the counters after it, so such a pulse is a bench error.
+  localparam int RESET_MIN_EDGES = 2;
+  int           rst_low_edges = 0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      rst_low_edges <= rst_low_edges + 1;
+    end else begin
+      assert (rst_low_edges == 0 || rst_low_edges >= RESET_MIN_EDGES)
+        else fail($sformatf("rst_n low for %0d edge(s), shorter than the minimum of %0d", rst_low_edges,
+                            RESET_MIN_EDGES));
+      rst_low_edges <= 0;
+    end
   end
 
   // ===========================================================================
@@ -2086,6 +2106,46 @@ module xbar_tile_tb;
   // resets: presetn alone and rst_n alone in mid-traffic, first accesses after,
   // and a two-edge rst_n
   // ---------------------------------------------------------------------------
+  // Row port p sent its first cell at R + 8 and transit column p at R + 12
+  task automatic check_first_cells(longint release_at, tx_item first_row[8], tx_item first_tin[8]);
+    ref_cell entry;
+    wait_edge(release_at + 15);
+    for (int p = 0; p < 8; p++) begin
+      entry = cell_of(first_row[p]);
+      if (entry == null || entry.arrive_edge != release_at + 8) begin
+        fail($sformatf("row port %0d did not send its cell at R + 8", p));
+      end
+      entry = cell_of(first_tin[p]);
+      if (entry == null || entry.arrive_edge != release_at + 12) begin
+        fail($sformatf("transit column %0d did not start at R + 12", p));
+      end
+    end
+  endtask
+
+  // Every counter after a reset followed by the first cells alone: one stored
+  // cell per row port, one transit cell per column, two cells out of each bank
+  task automatic check_counters_after_first_cells();
+    logic [11:0] base[10];
+    int          expected[10];
+    string       name[10];
+    logic [31:0] data;
+
+    base     = '{A_IN_CELLS, A_IN_CRC, A_IN_FRAME, A_IN_OVERFLOW, A_IN_IGNORED,
+                 A_BANK_TX, A_BANK_TIN, A_BANK_TIN_ERR, A_BANK_PUSHOUT, A_BANK_BROKEN};
+    expected = '{1, 0, 0, 0, 0, 2, 1, 0, 0, 0};
+    name     = '{"IN_CELLS", "IN_CRC", "IN_FRAME", "IN_OVERFLOW", "IN_IGNORED",
+                 "BANK_TX", "BANK_TIN", "BANK_TIN_ERR", "BANK_PUSHOUT", "BANK_BROKEN"};
+    for (int r = 0; r < 10; r++) begin
+      for (int i = 0; i < 8; i++) begin
+        apb_read(base[r] + 12'(32 * i), data);
+        if (data !== 32'(expected[r])) begin
+          fail($sformatf("%s[%0d] reads %0d after rst_n and the first cells, expected %0d", name[r], i, data,
+                         expected[r]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0] data;
     bit          err;
@@ -2094,7 +2154,6 @@ module xbar_tile_tb;
     tx_item      first_row[8];
     tx_item      first_tin[8];
     tx_item      item;
-    ref_cell     entry;
 
     write_cfg(1, 2, 3);
     gen_columns = 4'b0010;
@@ -2196,17 +2255,7 @@ module xbar_tile_tb;
       tick(1);
     end
     $display("nack_out first all low at R + %0d", e_now - release_at);
-    wait_edge(release_at + 15);
-    for (int p = 0; p < 8; p++) begin
-      entry = cell_of(first_row[p]);
-      if (entry == null || entry.arrive_edge != release_at + 8) begin
-        fail($sformatf("row port %0d did not send its cell at R + 8", p));
-      end
-      entry = cell_of(first_tin[p]);
-      if (entry == null || entry.arrive_edge != release_at + 12) begin
-        fail($sformatf("transit column %0d did not start at R + 12", p));
-      end
-    end
+    check_first_cells(release_at, first_row, first_tin);
 
     // first accesses after R + 8: defaults
     repeat (5) @(posedge pclk);
@@ -2214,10 +2263,12 @@ module xbar_tile_tb;
     tick(8 * 16);
     check_all_counters();
 
-    // rst_n low for two edges in mid-traffic, the first at phase 0, so that
-    // the banks take it just before beat 0 of a cell is due on cout. Starts on
-    // every beat of the links put transit errors into the same edges. None of
-    // them may count after the reset.
+    // rst_n low for the minimum of two edges in mid-traffic, the first at
+    // phase 0, so that the banks take it just before beat 0 of a cell is due on
+    // cout. Starts on every beat of the links put transit errors into the same
+    // edges. None of them may count after the reset, and the first cells are
+    // taken at R + 8 and R + 12 as after a long reset. +reset_edges=1 makes
+    // this pulse one edge long, which the reset width check must flag.
     start_row_traffic(2, 30, 20, 8'hFF, -1);
     start_tin_traffic(1, 30, 2, -1);
     tick(8 * 16);
@@ -2230,10 +2281,26 @@ module xbar_tile_tb;
       item.soc_mask = 8'hFF;
       tin_q[c].push_back(item);
     end
-    tick(1);
+    tick(reset_edges - 1);
+    release_at = e_now + 1;
+    for (int p = 0; p < 8; p++) begin
+      first_row[p] = make_row_cell(8'h01 << ((p + 3) % 8), p % 2, 4'b0001);
+      first_row[p].not_before = release_at + 8;
+      first_tin[p] = make_tin_cell(p % 2, 12'h000, 0);
+      first_tin[p].at_edge = release_at + 12;
+      // refused start at R
+      if (p < 4) begin
+        item = make_row_cell(8'h01, 0, 4'b0001);
+        item.at_edge = release_at;
+        row_q[p].push_back(item);
+      end
+      row_q[p].push_back(first_row[p]);
+      tin_q[p].push_back(first_tin[p]);
+    end
     rst_req = 1;
-    tick(8 * 4);
-    check_all_counters();
+    check_first_cells(release_at, first_row, first_tin);
+    drain();
+    check_counters_after_first_cells();
 
     // traffic again, then rst_n while an APB read waits for the clk domain
     start_row_traffic(2, 30, 20, 8'hFF, -1);
@@ -2728,6 +2795,8 @@ module xbar_tile_tb;
     end
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
+    reset_edges = RESET_MIN_EDGES;
+    void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($urandom(seed));
 
     // watchdog
