@@ -15,4 +15,7 @@ help:
 	@echo "make synth-bank    synthesize xbar_bank     ($(BUILD)/xbar_bank/1_synth.v)"
 	@echo "make synth-tile    synthesize xbar_tile     ($(BUILD)/xbar_tile/1_synth.v)"
 	@echo "make synth         both levels"
+	@echo "make signoff       both levels to GDS, sign-off of both and the own checks"
+	@echo "make handoff       hand-off views of both levels in $(BUILD)/handoff"
+	@echo "make pin-tables    pin order of both levels (doc/pins_*.csv)"
 	@echo "Settings: BUILD=$(BUILD) THREADS=$(THREADS)"
