@@ -93,8 +93,45 @@ gates are ICGx1 cells whose SE pin is driven by scan_en.
 
 TRANSIT_DEPTH is 3. A depth of 2 loses an output slot whenever a local cell delays a backlogged transit stream (a
 local cell, then two held transit cells, then an empty buffer while the next transit cell is still arriving), so the
-depth is not used to adjust the cell count. The cell counts measured at synthesis are recorded in the runs table
-against the planned 20,000 cells per partition and 16,000 for the top's own logic.
+depth is not used to adjust the cell count.
+
+The plan sized a partition at 20,000 cells and the top's own logic at 16,000, about 176,000 placed cells for the tile.
+With the depth fixed at 3 the partition synthesizes to about half its plan and the top to about twice its plan,
+because the registers of the write path and the event counters stand at the top. The crossbar planes and both spine
+stages of every write bus are top registers, while the partition keeps its 128 cells in SRAM and holds only the
+transit buffer, its pin registers and the queue state in flops. No logic was added or removed to move either count
+towards its plan. The measured sizes are listed below.
+
+=========================================  ================  ================  ==================
+Figure                                     Partition         Top's own logic   Tile
+=========================================  ================  ================  ==================
+Planned cells                              20,000            16,000            176,000
+Standard cells after synthesis             10,443            32,979            116,523
+Flops                                      2,382             7,213             26,269
+Cells of the final database, with taps     13,950            53,129            164,729
+Taps among them                            993               13,729            21,673
+SRAM macros                                6                 8                 56
+=========================================  ================  ================  ==================
+
+The partition's synthesis is that of run r10, which run r12 built on, and the top's that of run r13. The final
+counts are those of runs r12 and r13, without fill, and the tile column adds eight partitions to the top. The flops
+of each level are listed below by unit, from the scan chain reports of the same runs.
+
+==========================================  ======  ======================================================
+Unit                                        Flops   Content
+==========================================  ======  ======================================================
+wbus (8 at the top)                         2,146   Two spine stages of both write buses, accept flags
+in_port (8 at the top)                      1,752   Input registers, slot route bytes and priorities
+xbar (top)                                  1,589   Output registers of both planes, plane 1 read delay
+apb_regs (top)                              1,458   80 event counters, handshake, CFG
+alloc (top)                                 259     Grant registers and round-robin pointers
+rst_dist (top)                              9       Reset registers and status
+transit (partition)                         1,651   Three cells of eight 64-bit beats, slot state
+bank_wr (partition)                         250     Write bus input registers, stamp, header rewrite
+qmgr (partition)                            242     Queue head and tail flops, free list, accept flags
+out_arb (partition)                         228     Heads, picks, cout registers
+xbar_bank own (partition)                   11      Reset, tick, phase and configuration registers
+==========================================  ======  ======================================================
 
 6 Limits of the design
 ======================
@@ -119,21 +156,24 @@ and scan on the north edge. Partitions route on M1 to M5, the top on M1 to M7 wi
 and M8 and M9 carry the power mesh from VDD and VSS bumps 50 um apart on each rail.
 
 The outline and every size follow from the measured cell areas; the derivation, macro placement, pin order and grid
-are given in the floorplan note ("Pokeweed-XBAR floorplan"). The main figures of the placed run are listed below.
+are given in the floorplan note ("Pokeweed-XBAR floorplan"). The main figures of runs r12 (partition) and r13 (tile)
+are listed below.
 
 ==============================  ==========================  ==========================
 Item                            Partition                   Tile
 ==============================  ==========================  ==========================
-Outline (um)                    98.280 x 68.040             345.384 x 414.720
-Notch (um)                      none                        69.120 x 82.080
-Utilization (logic)             0.519 over the rows         0.515 where logic stands
-Channels between partitions     none                        11.88 um
+Outline (um)                    98.280 x 68.040             334.152 x 401.760
+Notch (um)                      none                        66.960 x 79.920
+Utilization at the floorplan    0.519 over the rows         -
+Utilization, final database     63.1% over the rows         54.1% where logic stands
+Channels                        none                        9.72 um, 10.80 um under the first row
 ==============================  ==========================  ==========================
 
-The partition's height of 68 um sets four rows and their channels at 320 um, which fixes a tile height of 415 um and
-at 1.2 a width of 345 um. The spine is then 140 um wide, far more than the top logic needs at 55%, and 67,800 um2 of
-the top's rows hold no logic. A partition that is wider and lower would shrink the tile; the first outline of that
-kind (117 x 58 um) overflowed global routing in the band under its cell SRAMs.
+The partition's height of 68.04 um sets a row pitch of 77.76 um. Four rows and the channel over the last fill four
+fifths of the tile height, which fixes a tile of 401.76 um and at 1.2 a width of 334.15 um. The spine is then 129 um
+wide, far more than the top logic needs at 55%, and 58,119 um2 of the top's rows hold no logic (run r13). A partition
+that is wider and lower would shrink the tile; the first outline of that kind (117 x 58 um) overflowed global routing
+in the band under its cell SRAMs.
 
 8 Clocking
 ==========
@@ -162,8 +202,61 @@ Read data and error                    clk->pclk   held stable from acknowledge 
 clk domain reset state                 clk->pclk   two-flop synchronizer
 =====================================  ==========  ==================================================
 
-9 Verification
-==============
+9 Partition port budgets
+========================
+
+The partition is timed against budgets at its own pins, counted like the top's from the mean clock arrival at its own
+registers. Each budget is the top's share of the cycle on that path. On the outer edge it is the top's budget at the
+die edge plus an allowance for the wire across the 4.32 um edge gap. The inner edge has no tile pin, and there the
+budget is the time that the top takes from its register through the spine to the partition pin, or from the pin to
+its register. The rest of the 963.8 ps cycle, less 30 ps of setup uncertainty, is left to the partition, which
+registers every port next to its pin. The budgets in functional mode are listed below (ps).
+
+=====================================  =====  ==========  =========  =========  ============
+Ports                                  Dir    Top budget  Allowance  Partition  Left inside
+=====================================  =====  ==========  =========  =========  ============
+wr0_*, wr1_*, wr_tick, cfg_*, rst_n    in     none        550        550        383.8
+acc_hi, acc_lo, ev_*                   out    none        550        550        383.8
+tin_*                                  in     480         50         530        403.8
+cout_*                                 out    480         50         530        403.8
+nack_in                                in     530         50         580        353.8
+nack_out                               out    530         50         580        353.8
+=====================================  =====  ==========  =========  =========  ============
+
+The scan ports take 40% of the period at both levels, in both modes.
+
+Because the top's trunk drives each partition's clock pin early by the partition's insertion delay (section 8), the
+clock offset enters only as the part that remains at each placement. Let the offset be the partition's mean register
+arrival less the top's. An input that reaches the partition pin after the top's budget and the wire, counted from the
+top's mean arrival, reaches it after the budget and the wire less the offset, counted from the partition's. An input
+allowance must therefore cover the wire less the offset of the earliest partition, and an output allowance the wire
+plus the offset of the latest. The offsets on record are listed below (ps at SS).
+
+=====  ======================================================  ===========================
+Run    Measured by                                             Offset
+=====  ======================================================  ===========================
+r09    ECO stage, mean of the partition's timing view          -0.6
+r09    Flat timing, mean of each placement (top 482.2 ps)      -6.3 (u_bank7) to +14.1
+                                                               (u_bank2)
+r11    ECO stage, mean of the partition's timing view          +0.7
+r13    ECO stage, mean of the partition's timing view          +2.8
+=====  ======================================================  ===========================
+
+The placements that bind are those of run r09, the last with flat timing: u_bank7 for inputs and u_bank2 for
+outputs. There the 50 ps allowance leaves 43.7 ps for the edge-gap wire into u_bank7 and 35.9 ps for the wire out of
+u_bank2. On the inner edge the 550 ps leave the top 543.7 ps from its register to u_bank7's input pins and 535.9 ps
+from u_bank2's output pins to its register. The delays of these wires and paths are not on record. The top's
+sign-off timing checks them against the partition's timing view and met setup at SS with +11.3 ps in run r13, and
+flat timing across both levels met with these budgets in functional mode in run r09 (setup +2.0 ps at SS, hold
++2.2 ps at FF). Flat timing of run r07 missed setup by 30.6 ps on the reset path from u_rst_dist to the pin register
+of u_bank6, and that path met from run r09 on. The offsets of each placement in runs r12 and r13 are not measured
+yet.
+
+Every minimum budget is 0 at both levels, so each level is hold-clean against data that changes at its own mean
+clock arrival, and the offset that remains at each placement is checked for hold in flat timing at FF.
+
+10 Verification
+===============
 
 The top-level testbench is self-checking and follows a cell-level reference model written from this specification
 and the port and register document. It has eleven runs (workload, latency, multicast, pushout, transit, backlog,
@@ -197,7 +290,7 @@ make ci-flow                Partition through global placement; fails on an unco
 make model                  Both Murphi models (outside continuous integration)
 ==========================  ====================================================================================
 
-10 RTL freeze
+11 RTL freeze
 =============
 
 The RTL of both levels is frozen at commit 6e4e408, the last change to rtl/ and model/. From that commit on, an RTL
@@ -207,9 +300,10 @@ names the change.
 Since the freeze, the partition's checks and the SRAM model's write-latency probe were changed for the gate-level runs
 of sign-off (run r08, commits 837f549 and 9a8b1ee). Neither change reaches the synthesized netlists.
 
-11 Related documents
+12 Related documents
 ====================
 
 The specification continues in "Pokeweed-XBAR ports and registers" (ports, timing at the pins, registers, resets),
 "Pokeweed-XBAR tile top level", "Pokeweed-XBAR output bank (xbar_bank)", "Pokeweed-XBAR protocol models",
-"Pokeweed-XBAR floorplan", "Pokeweed-XBAR partition routing" and "Pokeweed-XBAR plan review".
+"Pokeweed-XBAR floorplan", "Pokeweed-XBAR partition routing" and "Pokeweed-XBAR plan review". What chip integration
+needs is collected in "Pokeweed-XBAR integration guide".

@@ -14,7 +14,7 @@ foot of the spine. The spine holds the two write-bus stages of every bank, the a
 
 Every size below is derived from the cell areas measured on the synthesized netlists after scan replacement, and the
 scripts compute them again on every run: flow/floorplan_bank.tcl for the partition and flow/floorplan_tile.tcl for the
-top. The figures in this note are those of the run recorded in section 6. Lengths are in um.
+top. Each table names the run that gave its figures. Lengths are in um.
 
 2 Partition
 ===========
@@ -31,7 +31,24 @@ taps included, over the core area less the macro and halo area, which is the are
 them. A first layout, 117 um wide and 58 um tall, left a band of 14 um under the SRAM row, and the descriptor SRAMs narrowed
 its middle to 7 um. Its global route overflowed by 8,997 (section 6). The present layout leaves a band of 23.9 um.
 
-The measured areas and the resulting outline of run r12 are listed below.
+The steps of the derivation in run r12 are listed below (um and um2). The cell SRAM is 16.72 x 42.00 and the
+descriptor SRAM 14.63 x 6.00, each with a halo of 1.08.
+
+=======================  ======================================================================  ==============
+Step                     Rule                                                                    Result
+=======================  ======================================================================  ==============
+SRAM row                 4 x 16.72 + 2 x 15.12 (channels)                                        97.12
+Die width                row + 2 x 0.54 = 98.20, up to the next 0.216 + n x 0.432                98.280
+Blocked area             SRAMs with halos, 4 x 17.80 x 43.08 + 2 x 15.71 x 7.08                  3,289.7
+First core height        (1,622.9 / 0.52 + 3,289.7) / 97.20 = 65.95, to the nearest row          65.88
+Row area of that layout  rows left by the macros, halos and 979 taps                             3,079.0
+Corrected core height    65.88 + (1,651.5 / 0.52 - 3,079.0) / 97.20 = 66.88, to the nearest row  66.96
+Die height               66.96 + 2 x 0.54                                                        68.040
+=======================  ======================================================================  ==============
+
+The first step takes the cell area after scan replacement and before taps (1,622.9 um2, the final 1,651.9 less its
+993 taps), and the correction the same area with the first layout's 979 taps (1,651.5 um2), which is the area that
+the rows must hold at 52%. The measured areas and the outline of the final layout are listed below.
 
 ==========================================  ================
 Item                                        Value
@@ -135,7 +152,26 @@ would grow if that fell under 40 um, which is what the sixteen 66-bit write buse
 and M7 at half use, but with partitions 68 um tall it comes out at 129 um. The notch is a fifth of the width and of the
 height, rounded to the partition grid.
 
-The resulting figures of run r13 are listed below.
+The steps of the derivation in run r13 are listed below (um). Heights step by 2.16 and widths by 0.432 from an
+offset of 0.216, the grid of the partition origins.
+
+==========================  ==============================================================  ==================
+Step                        Rule                                                            Result
+==========================  ==============================================================  ==================
+Row pitch                   68.04 + 12.00 - 2.16 = 77.88, down to the 2.16 step             77.76
+Channel between rows        77.76 - 68.04                                                   9.72
+Height above the notch      4 x 77.76 + 9.72                                                320.76
+Tile height                 320.76 / 0.8 = 400.95, up to the 2.16 step                      401.760
+Tile width                  400.95 / 1.2 = 334.125, up to the width grid                    334.152
+Spine                       334.152 - 2 x (4.32 + 98.28), at least 40                       128.952
+Notch                       334.152 / 5 and 401.760 / 5, to the nearest step                66.960 x 79.920
+Height left for the rows'   401.76 - 79.92 - 3 x 77.76 - 68.04                              20.52
+outer channels
+First row                   79.92 + 20.52 / 2 with the half to the nearest step (10.80)     90.72
+Channel over the last row   401.76 - 90.72 - 3 x 77.76 - 68.04                              9.72
+==========================  ==============================================================  ==================
+
+The height is then 1.202 times the width. The resulting figures of run r13 are listed below.
 
 =======================================  ==========================================
 Item                                     Value
@@ -232,8 +268,8 @@ analysis.
 
 The VDD and VSS bumps stand on 50 um square grids, the VSS grid offset by 25 um in x and y from the VDD grid, and each
 bump is moved onto the nearest M9 and M8 straps of its own net. A bump is kept where its 16 um pad lies inside the die
-and clear of the notch, which gives 54 VDD and 47 VSS bumps. flow/bumps.tcl writes them, after the grid is built, to
-build/xbar_tile/bumps.csv with one feed point a line, in the columns below.
+and clear of the notch, which gives 54 VDD and 41 VSS bumps on the outline of run r13. flow/bumps.tcl writes them,
+after the grid is built, to build/xbar_tile/bumps.csv with one feed point a line, in the columns below.
 
 ======  ================================================
 Column  Content
@@ -432,3 +468,26 @@ In runs r12 and r13 (commits 0e22249 and c05c6c0) the partition came out one row
 the descriptor SRAMs now stand apart (section 2.2), and the top's rows stand at 90.72, 168.48, 246.24 and 324.00 um
 with 9.72 um between them and over the last row and 10.80 um under the first. The partition's utilization at its final
 database is 63.1% (rows), the top's 54.1% (logic), and the SLVT shares 0.4% and 0.2% (`make targets`).
+
+Each bank's plane-0 write latency on the final netlists is listed below, in cycles from the edge that samples beat 0
+at the row pin to the edge that writes it into cell SRAM 0, both counted. Runs r08 and r09 ran `make gate-latency`,
+which simulates the top's final netlist with the partition's final netlist in every bank. The final netlists of runs
+r12 and r13 have not been through `make gate-latency`. Sign-off's gate-level runs of run r13 simulate the top's final
+netlist with the partitions compiled from their RTL, and their latency run printed the figure of each bank.
+
+====  ===========  ==========================  ===============================  =======================
+Bank  Row, column  Runs r08 and r09            Run r13, sign-off gate level     Runs r12 and r13
+                   (make gate-latency)         (top netlist, partition RTL)     (make gate-latency)
+====  ===========  ==========================  ===============================  =======================
+0     0, left      8                           8                                not yet measured
+1     0, right     8                           8                                not yet measured
+2     1, left      8                           8                                not yet measured
+3     1, right     8                           8                                not yet measured
+4     2, left      8                           8                                not yet measured
+5     2, right     8                           8                                not yet measured
+6     3, left      8                           8                                not yet measured
+7     3, right     8                           8                                not yet measured
+====  ===========  ==========================  ===============================  =======================
+
+Every bank is within the limit of 10 cycles, and the spread over the banks is 0 in both runs. With the final netlists
+of both levels of runs r12 and r13 together, the write latency is not yet measured on the release run.

@@ -1,0 +1,341 @@
+===============================
+Pokeweed-XBAR integration guide
+===============================
+
+1 Design
+========
+
+Pokeweed-XBAR is one tile of the fabric chip's 4x4 crosspoint matrix. The chip broadcasts each input row to the four
+tiles of that row through its row retiming station, and chains the four tiles of each output column over
+neighbour-only links: cell out and transit in carry cells down the column, and NACK runs both ways. The tile is
+xbar_tile, which holds eight copies of the hardened partition xbar_bank (u_bank0 to u_bank7, bank i serving output
+column link i) and 56 SRAM macros in all. It runs at 1.0375 GHz (clk, 963.8 ps) with APB on pclk at 200 MHz.
+
+The figures below come from the last complete builds, run r12 for the partition (flow commit 0e22249) and run r13 for
+the top (flow commit c05c6c0), unless another run is named. Figures that rest on the SRAMs' typical-only timing views
+or on the statement of work's SRAM power estimates are estimates. The design is not signed off, and its open items
+are listed in section 10.
+
+.. image:: img/xbar_tile_routed.png
+
+The build leaves the views listed below for each level in its folder under build/.
+
+=============  =======================================================  ====================
+File           Content                                                  Level
+=============  =======================================================  ====================
+final.gds      Layout, with the partition's GDS in the top's            xbar_bank, xbar_tile
+final.def      Placed and routed design with fill                       xbar_bank, xbar_tile
+final.v        Netlist without supply pins and fill                     xbar_bank, xbar_tile
+final.spef     Parasitics extracted with the kit's rules                xbar_bank, xbar_tile
+xbar_bank.lef  Abstract, M1 to M5 obstructed over the outline           xbar_bank
+views/         Timing views at SS, TT and FF of the routed partition    xbar_bank
+=============  =======================================================  ====================
+
+The constraints of both levels are in constraints/ (functional and shift mode). The SRAM macros have no layout in the
+kit and stay empty in the GDS, which holds filler cells but no metal fill. make handoff collects, for each level, the
+GDS, a LEF abstract, Liberty views at SS, TT and FF (one session a corner), the final netlist, the SPEF (one RC model
+serves every corner in the kit's extraction rules) and the SDC of each mode, with a manifest of their checksums, in
+build/handoff/. The tile's abstract has the bounding box as its size, its obstructions follow the notched outline, and
+its supply pins are the M8 and M9 straps. make pin-tables writes the pin order of both levels from the routed
+databases into the two pin tables under doc/.
+
+2 Outline
+=========
+
+The outline is a rectangle 1.2 times as tall as wide, less a notch at its southwest corner that holds the chip's row
+retiming station. The die polygon of run r13 is listed below (um, counterclockwise from the south end of the
+notch's east edge).
+
+======  =========  =========
+Vertex  x          y
+======  =========  =========
+1       66.960     0.000
+2       334.152    0.000
+3       334.152    401.760
+4       0.000      401.760
+5       0.000      79.920
+6       66.960     79.920
+======  =========  =========
+
+The bounding box is 334.152 x 401.760 um and the notch 66.960 x 79.920 um, which leaves a die area of 128,897 um2. The
+derivation of both levels' outlines is given in "Pokeweed-XBAR floorplan" (Partition, Outline and Top level,
+Outline). The notch holds no shape of the tile on any layer.
+
+3 Pins
+======
+
+3.1 Sides and layers
+--------------------
+
+Every signal pin lies on the die edge. Pins on a vertical edge are on M4 and pins on a horizontal edge on M5. The pin
+groups of run r13 are listed below with the span of their centres.
+
+=====================================  ======================  =====  ======================================
+Pins                                   Edge                    Layer  Span (um)
+=====================================  ======================  =====  ======================================
+row_*[0]                               notch east, x 66.960    M4     y 7.212 to 23.052
+row_*[1]                               notch east              M4     y 23.292 to 39.132
+row_*[2]                               notch east              M4     y 39.372 to 55.212
+row_*[3]                               notch east              M4     y 55.452 to 71.292
+row_*[4]                               notch north, y 79.920   M5     x 7.164 to 19.836
+row_*[5]                               notch north             M5     x 20.028 to 32.700
+row_*[6]                               notch north             M5     x 32.892 to 45.564
+row_*[7]                               notch north             M5     x 45.756 to 58.428
+tin, cout, nack of links 0, 2, 4, 6    west, x 0               M4     y 93.660 to 112.812 for links 0 and 1,
+                                                                      77.760 higher for each row above
+tin, cout, nack of links 1, 3, 5, 7    east, x 334.152         M4     as links 0, 2, 4, 6 at the same heights
+scan_in, scan_en, test_mode, APB in,   north, y 401.760        M5     x 104.796 to 173.436
+presetn
+pclk, clk, rst_n                       north                   M5     x 174.492, 175.548, 176.604
+prdata, pready, pslverr, scan_out      north                   M5     x 177.660 to 229.404
+=====================================  ======================  =====  ======================================
+
+Each row port has 67 pins (row_data of that port, row_valid, row_soc and row_credit), and each column link 134
+(tin_data, tin_valid, tin_soc, cout_data, cout_valid, cout_soc, nack_in and nack_out). The column link pins stand at
+the height of the partition pins that they feed, so each reaches its partition by a straight M4 wire across the
+4.32 um edge gap. The north edge pins lie over the spine (x 102.600 to 231.552).
+
+3.2 Neighbours in the matrix
+----------------------------
+
+The pins of column link i stand at the same place in every tile. With the tiles of a column stacked at the tile's
+height, the chip's wire from cout of link i in one tile to tin of link i in the tile below, and from nack_out below to
+nack_in above, therefore runs about one tile height (401.76 um) along the die edge. Row ports 0 to 3 face the notch's
+east edge and ports 4 to 7 its north edge, so the row station drives all eight from inside the notch.
+
+4 Timing at the pins
+====================
+
+4.1 Budgets
+-----------
+
+Every budget is an external delay at the pin, counted from the mean clock arrival at the tile's own registers of that
+clock (not from the clock pin). Inputs are driven by BUFx4_ASAP7_75t_R and outputs load 8 fF. Every minimum external
+delay is 0. Setup uncertainty is 30 ps, and a tile's own share of a path is the period less the budget and the
+uncertainty. The budgets in functional mode are listed below.
+
+======================================  =======  ===========  ==========  ============================
+Ports                                   Clock    Budget (ps)  Tile (ps)   Chip between two tiles (ps)
+======================================  =======  ===========  ==========  ============================
+row_data, row_valid, row_soc, rst_n     clk      340          593.8       -
+row_credit                              clk      340          593.8       -
+tin_*, cout_*                           clk      480          453.8       26.2
+nack_in, nack_out                       clk      530          403.8       126.2
+presetn, psel, penable, pwrite, paddr,  pclk     2,250        2,720       -
+pwdata, prdata, pready, pslverr
+======================================  =======  ===========  ==========  ============================
+
+The row station's side of a row input is the budget itself, 340 ps from the clock arrival at the tile's registers to
+the pin, and for row_credit the station has the same 340 ps from the pin to its register. A column link runs from one
+tile's output to the next tile's input, and each tile may use its whole share. The chip then keeps twice the budget
+less the period, plus the one uncertainty that the two shares count twice, for the wire between the tiles and for
+any clock skew between them. For cell out and transit in
+that is 26.2 ps for a wire of about one tile height (section 3.2). The pin-to-register delays that the tiles of run
+r13 actually use on these ports are not measured yet, so the chip cannot yet count on more. NACK leaves 126.2 ps.
+
+In shift mode both clocks run at 10 ns and every port takes 40% of the period (4,000 ps), counted from clk's mean
+register arrival for the clk ports and from pclk's for the APB ports.
+
+4.2 Timing met
+--------------
+
+The top's sign-off timing of run r13, with the budgets above and the partition's timing views of run r12, met setup
+at SS with +11.3 ps in functional mode and hold in shift mode with +20.5 ps at SS and +11.5 ps at TT. Hold at FF
+missed by 3.6 ps on four input-buffer SRAM inputs in both modes (section 10). Flat timing across both levels, with the
+partition's netlist and SPEF in all eight copies, was last run on runs r08 and r09. It met in functional mode (setup
++2.0 ps at SS, hold +2.2 ps at FF) and missed hold in shift mode by 86.6 ps at SS on one endpoint (scan_in[15] into a
+pclk register), a path whose hold the top's own sign-off met in run r13. Flat timing has not been run on runs r12 and
+r13.
+
+5 Clocks
+========
+
+clk and pclk enter on the north edge and are asynchronous to each other. The chip must deliver clk to every tile so
+that the tiles' register arrivals line up with the row station's registers and with each other, since the budgets of
+section 4 count from those arrivals. The insertion delays of run r13, from the clock pin driven by BUFx4_ASAP7_75t_R
+to the mean arrival at the top's registers, are listed below (ps, extracted parasitics).
+
+=====  ======  ======  ======  ======  ==================================
+Clock  Corner  Mean    Min     Max     Note
+=====  ======  ======  ======  ======  ==================================
+clk    SS      503.2   455.7   537.3   7,147 registers, skew 81.6
+clk    FF      306.1   280.6   334.2   skew 53.5
+pclk   SS      482.9   -       -       20.3 ps ahead of clk's mean
+=====  ======  ======  ======  ======  ==================================
+
+The pclk insertion at FF and both clocks at TT have not been measured on run r13.
+
+Inside the tile the partitions' clock pins hang on a trunk of their own, and the top's register tree starts behind a
+chain of delay buffers, so that the partition pins plus the partition's own insertion delay meet the top's mean
+arrival. The partition's insertion delay from its clock pin is 255.4 ps at SS in its timing view (run r12). On run
+r13's routed database the ECO stage measured the partitions' mean register arrival at +2.8 ps against the top's at
+SS (runs r11 and r09: +0.7 and -0.6 ps). The spread over the eight placements was last measured by flat timing in run
+r09, from 475.9 ps (u_bank7) to 496.3 ps (u_bank2) against 482.2 ps at the top, at SS.
+
+6 Resets
+========
+
+rst_n resets the clk domain and presetn the APB interface. Both are synchronous, active low and timed like data:
+rst_n with the row station's budget of 340 ps, presetn with the APB budget. The chip's reset controller must
+synchronize both and release rst_n to all sixteen tiles at the same clk edge, because the cell-time phase and the age
+stamps restart at the release and compare across tiles only then. presetn alone leaves cells, configuration and
+counters as they are.
+
+Edge R is the first clk edge that samples rst_n high, and Q the first pclk edge that samples presetn high. The first
+transfer that each port takes after a reset is listed below, from "Pokeweed-XBAR ports and registers" (Resets) and
+"Pokeweed-XBAR tile top level" (First transfers).
+
+===================================  =================================================================================
+Port                                 First transfer after the reset
+===================================  =================================================================================
+row_* (start of cell)                Sampled at edge R + 8
+row_credit                           Earliest pulse sampled by the station at edge R + 11
+tin_* (start of cell)                Accepted from edge R + 12. nack_out falls after R + 8, so an upstream tile that
+                                     obeys it starts its first transit cell at R + 20 at the earliest.
+APB to a clk-domain register         Setup phase sampled at least four pclk edges after edge R + 8
+APB after presetn                    Setup phase sampled at edge Q + 1
+===================================  =================================================================================
+
+From the eighth edge after the first edge that samples rst_n low until edge R + 8, the tile holds row_credit,
+cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any row or transit port. Cells in the tile when
+rst_n falls are lost. An APB access to a clk-domain register during the main reset completes with pslverr = 1, and ID
+answers normally. The tile's bench holds rst_n low for two edges or more. A one-cycle pulse is not covered and may
+leave an event counter at 1 (section 10), so the chip should hold rst_n low for at least two edges.
+
+7 Scan
+======
+
+The tile has sixteen scan chains, stitched by location after global placement, each passing through the top's
+flops and then through one chain of a partition. Chain 2i + k enters at scan_in[2i + k], runs through top flops,
+continues through chain k of u_bank<i> and leaves at scan_out[2i + k]. The chains of run r13 (top) and run r12
+(partition) are listed below.
+
+=======  =========  ===============  =====  ==============================================================
+Chains   Top flops  Partition flops  Total  Note
+=======  =========  ===============  =====  ==============================================================
+0 to 12  451        1,191            1,642
+13, 14   450        1,191            1,641
+15       450        1,191            1,641  One lockup latch where the chain passes from pclk to clk flops
+=======  =========  ===============  =====  ==============================================================
+
+In shift mode scan_en and test_mode are 1, and clk and pclk both run at 10 ns (100 MHz), in phase from one tester
+source. A load of the longest chain takes 1,642 shift cycles. The clock gates are ICGx1 cells whose SE pin is driven
+by scan_en. In functional mode scan_en and test_mode must be held at 0.
+
+A marked pattern was shifted through every chain of the final netlists of runs r08 and r09 (make
+scan-flush-bank-final and make scan-flush-tile-final). The final netlists of runs r12 and r13 have not been flushed
+yet.
+
+8 Supply
+========
+
+8.1 Bumps and mesh
+------------------
+
+The tile is fed from VDD and VSS bumps on the M9 straps of its supply mesh. Each rail has bumps on a 50 um square
+grid, the VSS grid offset by 25 um in x and y from the VDD grid, and a bump is kept where its 16 um pad lies inside the
+die and clear of the notch. Run r13 has 54 VDD and 41 VSS bumps, fed at 285 points on the M9 straps under their pads
+(signoff/xbar_tile.bumps.toml, generated from build/xbar_tile/bumps.csv). M8 (horizontal) and M9 (vertical) straps
+are 1.6 um wide, each rail's straps are 6 um apart, and the two rails 3 um apart. The mesh reaches each partition's M5
+straps and each input buffer's own M5 straps by via stacks.
+
+8.2 Power and current
+---------------------
+
+The power figures on record are listed below, from sign-off's power analysis at TT (0.7 V) with the activity of the
+bench's sustained workload.
+
+=========================  ============  ==========  ====================================================
+Part                       Power (mW)    Run         Note
+=========================  ============  ==========  ====================================================
+Top's own cells and SRAMs  72.9          r11         Partitions draw nothing in the top's analysis
+One partition              30.6          r12
+Tile                       about 318     r11, r12    72.9 + 8 x 30.6, an estimate
+=========================  ============  ==========  ====================================================
+
+At 0.7 V the tile draws about 454 mA on each rail, on average about 8.4 mA a VDD bump and 11.1 mA a VSS bump. The
+power of run r13's top has not been recorded. SRAM power includes the statement of work's estimates (2.0 mW per
+256x64, 0.4 mW per 64x28 and 1.0 mW per 64x64), so the figures are estimates.
+
+8.3 Static drop
+---------------
+
+The static drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a partition and
+2.5% at the top. The measured drops are listed below.
+
+=========  ============================  ==========  =====================================================
+Level      Drop                          Limit       Run
+=========  ============================  ==========  =====================================================
+xbar_bank  0.42% VDD, 0.45% VSS          0.5%        r12 (sign-off ir)
+xbar_tile  2.14% (15.0 mV)               2.5%        r11 (sign-off ir, on run r10's partitions)
+=========  ============================  ==========  =====================================================
+
+The worst drops add to 2.59% against 3%. The project's split check (make ir-split) has not been run on these two
+reports, and the drop of run r13's top was not measured, since its sign-off run was stopped before the ir group
+reported. The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
+The top's analysis draws no current for the partitions (section 10).
+
+9 Layers
+========
+
+The layer use over the tile's outline is listed below.
+
+=======  ======================================================================================
+Layer    Use
+=======  ======================================================================================
+M1, M2   Rails and signals at both levels
+M3       Signals at both levels
+M4       Signals at both levels, partition pins, pins on the vertical die edges
+M5       Signals at both levels, supply straps, partition supply pins, pins on horizontal edges
+M6, M7   Top signals, which cross the partitions here
+M8, M9   Supply mesh only, fed from the bumps on M9
+=======  ======================================================================================
+
+The tile therefore leaves no routing layer free over its outline. Chip wiring must go around the tile or through the
+notch, which holds no shape of the tile on any layer. The gaps between the M8 and M9 straps (1.4 um) are not kept free
+for chip signals.
+
+10 Known limits
+===============
+
+10.1 Open misses
+----------------
+
+The misses that stand in signoff/pending for the release databases are listed below.
+
+=======================  ===============================================================================
+Item                     Miss
+=======================  ===============================================================================
+Partition routing        73 router markers, 8 DRC faults and 13 LVS shorts, all within 10 um of (55, 18) um,
+                         where the west SRAMs' read data crosses the strap via stacks (run r12)
+Partition slew           337.3 ps against 320 ps at SS on 2 pins (run r12)
+Partition hold           -11.4 ps at FF on 9 scan paths of the transit buffer, -2.7 ps at TT on 1 (run r12)
+Top routing              3 router markers, M5 and M7 spacing between row_data wires of ports 6 and 7 and the
+                         notch's north edge (run r13)
+Top hold                 -3.6 ps at FF on 4 input-buffer SRAM inputs in both modes (run r13)
+Reset width              A one-cycle rst_n pulse in mid-traffic may leave an event counter at 1. Found by
+                         reasoning, not simulated.
+=======================  ===============================================================================
+
+10.2 Gaps in the analysis
+-------------------------
+
+The following are not covered by the figures above.
+
+* The top's drop analysis draws no current for the partitions, because their timing views carry no power (run r13's
+  sign-off power table lists every u_bank at 0 W). Its 2.14% therefore leaves out about 245 mW of the tile's
+  318 mW, all of which flows through the top's mesh to reach the partitions.
+* The tile's pin-to-register delays on the column links, and so the slack left to the chip's link wire beyond the
+  26.2 ps of section 4.1, are not measured.
+* Flat timing, the IR split check, the scan flush and the gate-level write latency check (make gate-latency) have not
+  been run on the final databases of runs r12 and r13. Sign-off's gate-level runs of run r13, with the top's final
+  netlist and the partitions compiled from RTL, wrote beat 0 eight cycles after its row pin in every bank.
+* The SRAMs have typical-only timing views, which take a 10% derate at every corner.
+
+10.3 Limits of the design
+-------------------------
+
+A low transit cell that waits while local high cells fill the output holds its slot. Once low transit cells fill the
+transit buffer, nack_out also stops the high cells of the tile above, since one NACK wire cannot tell the priorities
+apart. A cell that waits 2048 or more stamp steps compares as younger than a new cell, which is 2048 cell times
+(about 15.8 us) with gstep 0 and 32,768 cell times with gstep 4.

@@ -10,7 +10,7 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-Both levels are routed to GDS at full size: the top with its eight partitions, 16 input buffers and the M8 and M9
+Both levels are routed to GDS at full size: the top with its eight partitions, eight input buffers and the M8 and M9
 supply mesh, and the partition with its six SRAMs. The last complete builds are runs r12 (partition, flow commit
 0e22249) and r13 (top, flow commit c05c6c0), made from committed files. `signoff` has run every group on the
 partition of run r12 (SIGNOFF OPEN, 22 groups passed) and on the top of run r11 (SIGNOFF FAIL, 21 groups passed, on
