@@ -33,12 +33,7 @@ set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Clock wires: M5's RC, or the per-micron RC that CLOCK_WIRE_RC gives (the top)
-if {[info exists ::env(CLOCK_WIRE_RC)]} {
-  set_wire_rc -clock {*}$::env(CLOCK_WIRE_RC)
-} else {
-  set_wire_rc -clock -layer M5
-}
+set_clock_wire_rc
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_dont_use $DONT_USE
 

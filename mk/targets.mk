@@ -12,7 +12,7 @@ FLAT_TOP_V     ?= $(BUILD)/xbar_tile/final.v
 FLAT_TOP_SPEF  ?= $(BUILD)/xbar_tile/final.spef
 FLAT_BANK_V    ?= $(BUILD)/xbar_bank/final.v
 FLAT_BANK_SPEF ?= $(BUILD)/xbar_bank/final.spef
-FLAT_RUNS      := ss_func ff_func ss_shift ff_shift
+FLAT_RUNS      := ss_func tt_func ff_func ss_shift tt_shift ff_shift
 
 IR_BANK_REPORT ?= $(BUILD)/signoff/xbar_bank/report.json
 IR_TILE_REPORT ?= $(BUILD)/signoff/xbar_tile/report.json

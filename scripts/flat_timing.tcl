@@ -34,7 +34,7 @@ proc finish {} {
 # -----------------------------------------------------------------------------
 # Inputs
 # -----------------------------------------------------------------------------
-if {$corner_name ni {SS FF}} { fail "CORNER is '$corner_name', not SS or FF" }
+if {$corner_name ni {SS TT FF}} { fail "CORNER is '$corner_name', not SS, TT or FF" }
 set sdc_file $root/constraints/xbar_tile_$mode.sdc
 if {$mode ni {func shift}} { fail "MODE is '$mode', not func or shift" }
 
@@ -60,7 +60,7 @@ if {$develop && $top_spef eq ""} {
   line "DEVELOPMENT RUN: the top's nets have no parasitics, so these figures are not a flat-timing result"
 }
 foreach {name path} $inputs { line [format "%-10s %s" $name $path] }
-line "setup is judged at SS, hold at SS and FF"
+line "setup is judged at SS, hold at SS, TT and FF"
 
 # -----------------------------------------------------------------------------
 # Libraries and netlists
@@ -164,7 +164,7 @@ line "[llength $gate_pins] clock gates with SE held at 0"
 # -----------------------------------------------------------------------------
 # Slack
 # -----------------------------------------------------------------------------
-# Setup is signed off at SS and hold at SS and FF.
+# Setup is signed off at SS and hold at SS, TT and FF.
 line ""
 foreach {check delay} {setup max hold min} {
   set start [clock seconds]
