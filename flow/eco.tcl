@@ -95,6 +95,38 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
 
+# Drivers of pins over their slew limit go to SLVT, which drives the same wire
+# harder from the same footprint. In run r14 two NAND2x1 in the partition's
+# west channel drove 38 and 45 um of wire to the east channel, 340 and 323 ps
+# at SS against 320, where the router had taken their nets round the band.
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set lines [sta::redirect_string_end]
+  set drivers {}
+  foreach text [split $lines "\n"] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $text -> name]} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
+}
+set slew_swaps 0
+foreach name [slew_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast]} { continue }
+  set fast_cell [lindex [get_lib_cells -quiet */$fast] 0]
+  if {$fast_cell eq ""} { continue }
+  replace_cell $cell $fast_cell
+  puts "eco: $name $master -> $fast for slew"
+  incr slew_swaps
+}
+set slew_left [llength [slew_drivers]]
+
 set swapped 0
 set swaps {}
 foreach inst [$block getInsts] {
@@ -119,6 +151,8 @@ puts $report ""
 if {$feed_line ne ""} { puts $report [format "%-26s %s" "clock feed" $feed_line] }
 if {$pclk_line ne ""} { puts $report [format "%-26s %s" "APB clock" $pclk_line] }
 puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
+puts $report [format "%-26s %s" "  of them drivers for slew" $slew_swaps]
+puts $report [format "%-26s %s" "drivers still over slew" $slew_left]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 foreach text [timing_lines eco] { puts $report $text }
 close $report
