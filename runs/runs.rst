@@ -27,6 +27,8 @@ r10    d01abab  bank       final       +4.5        0           +6.9 (FF)  0     
 r11    d01abab  tile       final       +11.5       0           -3.6 (SS)  0         1      6,557 cells
 r12    0e22249  bank       final       +1.5        0           -11.4 (FF) 0         73     2,008 cells
 r13    c05c6c0  tile       final       +12.4       0           -3.6 (FF)  0         3      6,519 cells
+r14    e4a527c  bank       final       +1.2        0           +5.9 (FF)  0         1      1,989 cells
+r14    e4a527c  tile       final       +7.2        0           +3.7 (FF)  0         3      6,521 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.
