@@ -103,7 +103,8 @@ hold buffer (117 ps) from the second session's hold repair and a BUFx2 driving 3
 slew) share the path. The ECO stage met setup with 58 Vt swaps, 2 of them the slew drivers.
 
 The top, on these partition views, routed with 3 markers, again M5 and M7 spacing between row-port wires
-(row_soc[5], row_data[499]) and the notch obstruction along its north edge at y = 79.92 um. Its extracted timing
+(row_soc[5], row_data[499]) and the notch obstruction along its north edge at y = 79.92 um. Both nets run along
+that edge on the first M6 track (y = 80.000 um), and their VIA56 and VIA67 reach down to y = 79.989 um. Its extracted timing
 before the ECO was setup +7.2 ps at SS and hold +3.7 ps at FF, so the ECO stage swapped no cell; the partition
 offset came out at -8.3 ps and pclk's mean 13.5 ps ahead of clk's.
 
