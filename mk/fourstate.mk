@@ -30,7 +30,8 @@ endif
 CELL_MODEL_DIR  := $(PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS_RVT := $(notdir $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v))
 FOURSTATE_CELLS := $(foreach vt,RVT LVT SLVT,\
-                     $(addprefix $(FOURSTATE_OUT)/cells/,$(subst _RVT_,_$(vt)_,$(CELL_MODELS_RVT))))
+                     $(addprefix $(FOURSTATE_OUT)/cells/,$(subst _RVT_,_$(vt)_,$(CELL_MODELS_RVT)))) \
+                   $(FOURSTATE_OUT)/cells/physical_only.v
 
 $(FOURSTATE_OUT)/cells/done:
 	@test -n "$(CELL_MODELS_RVT)" || { echo "FOURSTATE FAIL: no cell models in $(CELL_MODEL_DIR)"; exit 1; }
@@ -40,6 +41,8 @@ $(FOURSTATE_OUT)/cells/done:
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(CELL_MODEL_DIR)/$$file > $(@D)/$${file/_RVT_/_LVT_}; \
 	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $(CELL_MODEL_DIR)/$$file > $(@D)/$${file/_RVT_/_SLVT_}; \
 	done
+	printf '// Tap cells of the final netlists, which have no model in the kit\nmodule TAPCELL_ASAP7_75t_R;\nendmodule\n' \
+	  > $(@D)/physical_only.v
 	touch $@
 
 # -----------------------------------------------------------------------------
