@@ -124,6 +124,48 @@ DRC, IR (0.45%) and clock-pin slew passed; setup +1.2 ps at SS, hold +5.9 ps at 
 The first sign-off run of this database, before the slew swaps, failed on the two slew pins (339.9 and 323.4 ps) and
 on pending rows that no longer failed (drc, lvs, slack).
 
+`signoff run signoff/xbar_tile.toml -j 10 --record` on the top's final database, with this partition's views and
+report, was started at once. The groups that reported before this record was written are listed below; the whole
+run's end is given in section 6.
+
+==========  ===========================================================================================
+Group       Run r14
+==========  ===========================================================================================
+slack       every timing item met: setup +27.5 ps at SS in func; hold +29.4 ps at SS, +14.5 ps at TT and
+            +3.7 ps at FF in both modes (run r13: -3.6 ps at FF on four SRAM inputs). The group failed only
+            on the row xbar_tile:slack, which the run read from the pending list as it stood when it started;
+            the row was removed while it ran.
+electrical  passed
+drc, lvs    passed (run r11: 2 DRC faults inside a partition)
+power, grid passed
+others      lock, design, bench, coverage, mutants, gatesim, crossings, placement, rtl, equiv, size,
+            structure, parasitics, corners passed
+==========  ===========================================================================================
+
+The own checks ran on both final databases (make flat-timing, scan-flush-bank-final, scan-flush-tile-final,
+gate-latency, targets and fourstate with the final netlists).
+
+==============================  ==============================================================================
+Check                           Run r14
+==============================  ==============================================================================
+Flat timing, func               setup +1.2 ps at SS; hold +17.9 ps at SS, +6.5 ps at TT, -1.9 ps at FF on 2
+                                endpoints (row_data[272] into g_port[4].u_port.in_data[16], -1.9 ps, and
+                                tin_valid[2] into u_bank2's transit input register, -0.1 ps)
+Flat timing, shift              hold +12.0 ps at SS, +9.6 ps at TT, +2.4 ps at FF
+Scan flush, final netlists      2 partition chains and 16 top chains pass
+Write latency, final netlists   8 cycles in every bank, spread 0
+Own targets                     partition 62.5% utilization, top logic 54.1%, widest channel 10.80 um, SLVT
+                                0.9% and 0.2%
+Four-state, final netlists      fails: cout_valid reads X in every bank at edge R + 19; the D input of
+                                u_arb.cout_valid turns X at edge R + 18, after rst_n rises. Not traced further.
+                                It is the first run of this check on netlists; the tap cells needed an empty
+                                model, which make fourstate now writes
+==============================  ==============================================================================
+
+In the flat FF hold miss the input delay counts from the clock of u_apb_regs.count[46] at 264.7 ps, the register that
+flat timing takes for the mean arrival over both levels' registers, while the top's own register mean at FF is
+295.1 ps (final report) and the top's sign-off met hold at FF by +3.7 ps. It was not repaired in this run.
+
 5 Not landed
 ============
 

@@ -11,43 +11,40 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 ## Status
 
 Both levels are routed to GDS at full size: the top with its eight partitions, eight input buffers and the M8 and M9
-supply mesh, and the partition with its six SRAMs. The last complete builds are runs r12 (partition, flow commit
-0e22249) and r13 (top, flow commit c05c6c0), made from committed files. `signoff` has run every group on the
-partition of run r12 (SIGNOFF OPEN, 22 groups passed) and on the top of run r11 (SIGNOFF FAIL, 21 groups passed, on
-run r10's partition); the top of run r13 has had a run of the layout and timing groups, listed below. **The design is
-not signed off.** The misses of both levels stand in signoff/pending with their figures and causes. The RTL is frozen
-at commit 6e4e408 (design specification, RTL freeze); the two changes since then reach only simulation and are
-recorded in run r08.
+supply mesh, and the partition with its six SRAMs. The last complete build is run r14, both levels from synthesis
+(flow commits 4d9fe53 for placement to routing and e4a527c for the ECO and final stages), made from committed files.
+**The design is not signed off.** The partition's whole `signoff` run on run r14 ended in SIGNOFF OPEN with 26 groups
+passed; the top's whole run on run r14 had passed every group that reported when this was written (section 4 of the
+run record gives the list). The misses stand in signoff/pending with their figures and causes. The RTL is frozen at
+commit 6e4e408 (design specification, RTL freeze); the changes since then reach only simulation.
 
 What is closed:
 
 - RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), the specification documents, the protocol models, the reference
   model, the self-checking bench (eleven runs) and a partition bench at its own pins (two runs), with coverage and
-  mutants of both levels in continuous integration.
+  mutants of both levels in continuous integration. The minimum rst_n width (two clk edges) is in the specification
+  and checked by the bench (make reset-width-selftest shows a one-edge pulse failing).
 - Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees with the
-  partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, two rounds of repair on the
-  global routes, routing, ECO, fill and GDS of both levels, driven by make from committed files.
-- At the partition (run r12): setup at every corner and in both modes, the static drop (0.45% against 0.5%), clock
-  slew and port skew, logic equivalence, the RTL comparison, crossings, parasitics, corners, macros, the grid,
+  partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, repair on the global routes
+  in two sessions (the last hold repair on the final tree), routing, a Vt-swap ECO, fill and GDS of both levels, and
+  hand-off views (make handoff), driven by make from committed files.
+- At the partition (run r14): setup and hold at every corner in both modes, slew, DRC, LVS, the static drop (0.45%
+  against 0.5%), clock-pin slew, equivalence, the RTL comparison, crossings, parasitics, corners, macros, the grid,
   gate-level runs and power.
-- At the top (run r11, whole run): the static drop (2.14% against 2.5%), clocks, electrical, LVS, power, crossings,
-  gate-level runs, and the partition's level. At the top of run r13: hold in shift mode at SS and TT, where scan_in[15]
-  into a pclk register missed by 88.6 ps in run r11 (the pclk registers now arrive 20 ps ahead of clk's mean, 77.5 ps
-  behind in run r11).
-- Own target scripts (run r13, make targets): utilization, channels within 12 um (widest 10.80 um), SLVT share.
-- Gate-level write latency of 8 cycles in every bank on the final netlists of both levels (run r09).
-- Scan flush through every chain of both final netlists (run r09), four-state reset simulation, Murphi models.
+- At the top (run r14): setup (+27.5 ps at SS) and hold at every corner in both modes (+3.7 ps at FF), electrical,
+  DRC, LVS, power, the grid, crossings, gate-level runs, equivalence and the RTL comparison.
+- Own checks on run r14's final databases: scan flush through every chain of both netlists, gate-level write latency
+  of 8 cycles in every bank, utilization, channels and SLVT share (make targets).
 
 What is open:
 
-- Partition routing: 73 router markers (211 in run r10) with their 13 LVS shorts and 8 DRC faults, all within 10 um
-  of (55, 18) um, where the read data of the west SRAMs crosses the strap via stacks of x = 55.9 um (run r12).
-- Partition hold at FF, -11.4 ps on 9 scan paths of the transit buffer, new in run r12: the global-route stage splits
-  clock leaves after its last hold repair. Data slew at SS on 2 pins, 337.3 ps against 320 (run r12).
-- At the top: hold at FF -3.6 ps on four input-buffer SRAM inputs in both modes, three router faults at the notch's
-  north edge (run r13). The constraint groups (sdc, constrained, exceptions) passed in an early run on run r13's placed
-  database with the present constraints; they have not run on a routed top since run r11, whose audit read a file
-  changed during that run (section 4 of its record).
+- Partition (run r14): 1 router marker at the east channel's mouth (73 in run r12), and port skew of 90.6 ps against
+  48.2 on one port register, the far sink of a split clock leaf.
+- Top (run r14): 3 router markers where row-port wires run along the notch's north edge on M6.
+- Flat timing: hold at FF -1.9 ps on 2 input paths (func); every other corner and mode met.
+- Four-state reset simulation of the final netlists: cout_valid reads X after reset (the RTL run passes).
+- The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions).
+- A hold repair with new cells on the routed database: tried, not landed (run r14's record, section 5).
 - Every row of signoff/pending.
 
 ## Targets and results
@@ -58,21 +55,23 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.5 ps (sign-off) | r13: +11.3 ps in func (sign-off); r11: +11.7 ps | r12, 0e22249; r11, d01abab; r13, c05c6c0 |
-| Hold at SS, TT and FF | >= 0 | -11.4 ps at FF on 9 endpoints, -2.7 ps at TT (sign-off) | r13: shift +20.5 ps at SS, +11.5 ps at TT; -3.6 ps at FF on four input-buffer SRAM inputs in both modes (sign-off) | r12, 0e22249; r13, c05c6c0 |
-| Flat timing across both levels | met at SS and FF | - | func: setup +2.0 ps at SS, hold +15.1 ps at SS and +2.2 ps at FF; shift: hold -86.6 ps at SS on one endpoint | r09 (make flat-timing), bd8d696 |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r12 (0e22249), r11 (d01abab) |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, r12, 0e22249; make gate-latency, r09, bd8d696 |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps (sign-off) | +27.5 ps in func (sign-off) | r14, e4a527c |
+| Hold at SS, TT and FF | >= 0 | +33.6, +17.8 and +5.9 ps (sign-off) | +29.4, +14.5 and +3.7 ps, both modes (sign-off) | r14, e4a527c |
+| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +17.9 ps at SS, +6.5 ps at TT, -1.9 ps at FF on 2 input paths; shift: hold +12.0, +9.6 and +2.4 ps | r14 (make flat-timing), e4a527c |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r14, e4a527c |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench and make gate-latency, r14, e4a527c |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 63.1% final | 54.1% final | r12, r13 (make targets), 0e22249, c05c6c0 |
-| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r13 (make targets), c05c6c0 |
-| SLVT share | <= 35% of cells | 0.4% | 0.2% | r12, r13 (make targets), 0e22249, c05c6c0 |
-| Static IR drop | 0.5% partition, 2.5% top | 0.42% VDD, 0.45% VSS | 2.14% (r11, on run r10's partition) | r12 (sign-off ir), 0e22249; r11, d01abab |
-| DRC and LVS | clean | 73 router markers, 13 shorts, 8 DRC faults at them | r13: 3 router markers at the notch edge; r11: LVS clean, 2 DRC faults inside a partition at run r10's fault site | r12 (sign-off), 0e22249; r13 (route report), c05c6c0; r11 (sign-off), d01abab |
-| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,950 final | 53,129 final with taps | r12, r13 (sign-off size, final report), 0e22249, c05c6c0 |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage, r12, 0e22249; CI at be9bd28 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | partition: signoff --only mutants with the partition bench, and CI at 378302e; top: CI at 378302e |
-| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r09, bd8d696 |
+| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 62.5% final | 54.1% final | r14 (make targets), e4a527c |
+| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r14 (make targets), e4a527c |
+| SLVT share | <= 35% of cells | 0.9% | 0.2% | r14 (make targets), e4a527c |
+| Static IR drop | 0.5% partition, 2.5% top | 0.45% (sign-off) | 2.14% (r11), computed with the partitions at 0 W (signoff/pending) | r14, e4a527c; r11, d01abab |
+| DRC and LVS | clean | DRC and LVS clean; 1 router marker | DRC and LVS clean; 3 router markers at the notch edge | r14 (sign-off), e4a527c |
+| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2, goal met (sign-off) | 334.152 x 401.760 um box (134,250 um2) less a 66.960 x 79.920 um notch | r14, e4a527c |
+| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,883 final | 53,128 final with taps | r14 (sign-off size, final report), e4a527c |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% (passed again in r14's sign-off) | partition: sign-off coverage, r14, e4a527c; top: CI at be9bd28 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 (passed again in r14's sign-off) | partition: sign-off mutants, r14, e4a527c; top: CI at 378302e |
+| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r14, e4a527c |
+| Four-state reset, final netlists | no unknown control output | - | fails: cout_valid X after reset in every bank | make fourstate with the final netlists, r14, e4a527c |
 
 ## Tools
 
@@ -101,15 +100,23 @@ Other targets:
 | `make scan-flush-bank`, `make scan-flush-tile` | Shift a pattern through every scan chain of the placed netlists |
 | `make cts-bank route-bank eco-bank final-bank` | Clock tree, routing, ECO, final database and GDS of the partition (and `-tile` for the top) |
 | `make views-bank` | Timing views of the routed partition, one corner a session |
-| `make signoff` | Whole `signoff` runs of the partition, then the top (outside CI; run with `make -k`) |
+| `make signoff` | Both levels to GDS, the partition's `signoff` run beside the top's routing, the top's run, then the own checks (outside CI) |
+| `make own-checks` | Flat timing, scan flush, write latency, own targets, IR split and four-state reset on the final databases |
+| `make handoff`, `make pin-tables` | Hand-off views of both levels with a manifest; the pin tables in doc/ |
+| `make reset-width-selftest` | The tile bench with a one-edge rst_n pulse, which must fail on the reset width (outside CI) |
 | `make targets`, `make flat-timing`, `make ir-split` | Utilization, channels and SLVT; flat timing across both levels; IR split of the two levels |
 | `make gate-latency` | Each bank's write latency on the final netlists of both levels |
 | `make scan-flush-bank-final`, `make scan-flush-tile-final` | Shift a pattern through every chain of the final netlists |
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 19.8 minutes at commit 378302e, on a machine that was running
-a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
+On a clean checkout with an empty HOME, `.ci/run` took 28.7 minutes at commit 6075d8b with CI_JOBS=4, on a machine
+that was running a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
+
+A whole `make signoff` from a clean checkout has not been timed. The stages of run r14, at 6 threads a level with
+the levels side by side, took 1 h 51 min for the partition from floorplan to GDS (detailed route 97 min) and
+2 h 35 min for the top (global placement 35 min, detailed route 80 min); the partition's sign-off took 20 minutes
+at -j 6 and the top's more than three hours at -j 10, so the whole target needs about six hours.
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes. `make BUILD=FOLDER ...` builds in another folder, and the sign-off configurations
