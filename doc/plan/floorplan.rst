@@ -136,6 +136,15 @@ below the band's top to 1 um above it. Global placement honours it; it is remove
 would take it as a hard blockage. In run r12 the mouth routed clean, and 73 markers stood instead at the blockage's
 west edge, round the strap pair at x = 55.9 um.
 
+Those markers stood where the tree stage had filled the band most: its hold buffers on the transit buffer's scan
+inputs and the upper levels of the gated branches' trees took a 10 um square there from 57% full after placement to
+85%, and repair past 100%. A second partial blockage therefore covers the rest of the band between the channels and
+the strip under the mouth blockage, at 80%, which the placer, scaling it by its own target density, turns into a band
+about 47% full (38% after global placement in run r14, 45% in run r12). In run r14 the band's fullest square after
+the tree stage was 87% full (run r12: 104%), the router left 1 marker, at the east channel's mouth, and the transit
+buffer spread into the tops of both channels, where one gated branch now reaches both channels (its far register is
+the port-skew miss of run r14).
+
 3 Top level
 ===========
 
@@ -470,24 +479,23 @@ with 9.72 um between them and over the last row and 10.80 um under the first. Th
 database is 63.1% (rows), the top's 54.1% (logic), and the SLVT shares 0.4% and 0.2% (`make targets`).
 
 Each bank's plane-0 write latency on the final netlists is listed below, in cycles from the edge that samples beat 0
-at the row pin to the edge that writes it into cell SRAM 0, both counted. Runs r08 and r09 ran `make gate-latency`,
-which simulates the top's final netlist with the partition's final netlist in every bank. The final netlists of runs
-r12 and r13 have not been through `make gate-latency`. Sign-off's gate-level runs of run r13 simulate the top's final
-netlist with the partitions compiled from their RTL, and their latency run printed the figure of each bank.
+at the row pin to the edge that writes it into cell SRAM 0, both counted. `make gate-latency` simulates the top's
+final netlist with the partition's final netlist in every bank; it ran on runs r08 and r09 and on run r14. Sign-off's
+gate-level runs of run r13 simulate the top's final netlist with the partitions compiled from their RTL, and their
+latency run printed the figure of each bank.
 
 ====  ===========  ==========================  ===============================  =======================
-Bank  Row, column  Runs r08 and r09            Run r13, sign-off gate level     Runs r12 and r13
+Bank  Row, column  Runs r08 and r09            Run r13, sign-off gate level     Run r14
                    (make gate-latency)         (top netlist, partition RTL)     (make gate-latency)
 ====  ===========  ==========================  ===============================  =======================
-0     0, left      8                           8                                not yet measured
-1     0, right     8                           8                                not yet measured
-2     1, left      8                           8                                not yet measured
-3     1, right     8                           8                                not yet measured
-4     2, left      8                           8                                not yet measured
-5     2, right     8                           8                                not yet measured
-6     3, left      8                           8                                not yet measured
-7     3, right     8                           8                                not yet measured
+0     0, left      8                           8                                8
+1     0, right     8                           8                                8
+2     1, left      8                           8                                8
+3     1, right     8                           8                                8
+4     2, left      8                           8                                8
+5     2, right     8                           8                                8
+6     3, left      8                           8                                8
+7     3, right     8                           8                                8
 ====  ===========  ==========================  ===============================  =======================
 
-Every bank is within the limit of 10 cycles, and the spread over the banks is 0 in both runs. With the final netlists
-of both levels of runs r12 and r13 together, the write latency is not yet measured on the release run.
+Every bank is within the limit of 10 cycles, and the spread over the banks is 0 in every run.
