@@ -18,9 +18,13 @@ Database         Script                 Step
 6_cts.odb        cts.tcl                clock tree, SRAM clocks on the register tree, at the top the partition
                                         clock trunk and the register tree delay, setup and hold repair at SS and
                                         FF, detailed placement
-7_grt.odb        route.tcl (global)     global route, timing on global-route parasitics, antennas
+7_grt_clock.odb  route.tcl (global)     global route, slew, setup and hold repair on its parasitics, then clock
+                                        leaves split and clock drivers resized, judged again up to three times
+7_grt.odb        route.tcl (repair)     in a new session: global route of the final tree, slew, setup and hold
+                                        repair once more, last global route, antennas
 8_route.odb      route.tcl (detail)     detailed route
-9_eco.odb        eco.tcl                extraction, Vt swaps for setup, the offset between the levels measured
+9_eco.odb        eco.tcl                extraction, Vt swaps for setup and for drivers over their slew limit,
+                                        the offset between the levels measured
 final.odb        final.tcl              fill, supply connections, final.def, final.v, extraction and timing
 final.gds        gds.py                 KLayout stream with the platform's layer map and cell GDS, and at the top
                                         the partition's GDS
@@ -68,15 +72,17 @@ at SS.
 =========
 
 Global routing uses M2 to the level's top layer for signals (M5 in the partition, M7 at the top) and M4 up for
-clocks, with a layer adjustment of 0.10, and goes on with any overflow that is left, which is reported. No timing
-repair follows on global-route parasitics. repair_design legalizes and updates the routes incrementally on its own;
-with the placement mirrored the legalizer flipped every mirrored cell back and the incremental router stopped on
-congestion, and without the mirroring repair_design made no progress in ten minutes (run r06). ASAP7's technology LEF
+clocks, with a layer adjustment of 0.10, and goes on with any overflow that is left, which is reported. Slew, setup
+and hold are repaired on the global-route parasitics, and after each repair the design is legalized, mirrored again
+and routed afresh, since the legalizer flips mirrored cells back. The clock leaves are split and their drivers
+resized in the first session, and the last repair runs in a second one, because the repair commands stop on cells
+changed outside them in the same session (EST-0104); the last hold repair then sees the final tree (run r14). ASAP7's technology LEF
 has no antenna rules and the kit no diode cell, so repair_antennas and check_antennas find nothing. Detailed routing
 runs 20 iterations on the same layers (section 3.2).
 
-The ECO stage extracts the routed database and repairs setup by Vt swaps alone, which keep every cell's size, place
-and pins, so the wires and the extraction stay valid. Hold left after routing is not repaired there. On a scratch
+The ECO stage extracts the routed database and repairs setup, and slew at the drivers of pins over the limit, by Vt
+swaps alone, which keep every cell's size, place and pins, so the wires and the extraction stay valid. Hold left after
+routing is not repaired there. On a scratch
 copy, hold buffers inserted into the routed database, with an incremental global route, made the detailed router take
 every net with a guide as new and route it again over its old wires (175,911 violations at 30% of its first pass).
 
