@@ -125,8 +125,10 @@ The first sign-off run of this database, before the slew swaps, failed on the tw
 on pending rows that no longer failed (drc, lvs, slack).
 
 `signoff run signoff/xbar_tile.toml -j 10 --record` on the top's final database, with this partition's views and
-report, was started at once. The groups that reported before this record was written are listed below; the whole
-run's end is given in section 6.
+report, was started at once, at 01:25. The groups that had reported at 03:54, when this record was last written, are
+listed below. The run's audit groups ran one after another (about 40 minutes each for func and shift), and ir,
+routing, levels and goals had not reported then. The run was stopped there, before the work was landed, so it
+wrote no report.json and recorded no figures.
 
 ==========  ===========================================================================================
 Group       Run r14
@@ -138,8 +140,11 @@ slack       every timing item met: setup +27.5 ps at SS in func; hold +29.4 ps a
 electrical  passed
 drc, lvs    passed (run r11: 2 DRC faults inside a partition)
 power, grid passed
-others      lock, design, bench, coverage, mutants, gatesim, crossings, placement, rtl, equiv, size,
-            structure, parasitics, corners passed
+clocks      passed, with sdc, constrained and exceptions, on the routed top (the last routed top to pass
+            them was run r13, in a run of those groups alone)
+others      lock, design, bench, coverage, mutants, gatesim, crossings, placement, macros, rtl, equiv,
+            size, structure, parasitics, corners passed
+routing     not reported; the router's own check left the 3 notch-edge markers of section 3
 ==========  ===========================================================================================
 
 The own checks ran on both final databases (make flat-timing, scan-flush-bank-final, scan-flush-tile-final,

@@ -14,8 +14,9 @@ Both levels are routed to GDS at full size: the top with its eight partitions, e
 supply mesh, and the partition with its six SRAMs. The last complete build is run r14, both levels from synthesis
 (flow commits 4d9fe53 for placement to routing and e4a527c for the ECO and final stages), made from committed files.
 **The design is not signed off.** The partition's whole `signoff` run on run r14 ended in SIGNOFF OPEN with 26 groups
-passed; the top's whole run on run r14 had passed every group that reported when this was written (section 4 of the
-run record gives the list). The misses stand in signoff/pending with their figures and causes. The RTL is frozen at
+passed. The top's whole run on run r14 was stopped after three and a half hours, before its ir and routing groups
+reported; every other group passed, the slack group failing only on a pending row that the run had read before it was
+removed (section 4 of the run record). The misses stand in signoff/pending with their figures and causes. The RTL is frozen at
 commit 6e4e408 (design specification, RTL freeze); the changes since then reach only simulation.
 
 What is closed:
@@ -32,7 +33,8 @@ What is closed:
   against 0.5%), clock-pin slew, equivalence, the RTL comparison, crossings, parasitics, corners, macros, the grid,
   gate-level runs and power.
 - At the top (run r14): setup (+27.5 ps at SS) and hold at every corner in both modes (+3.7 ps at FF), electrical,
-  DRC, LVS, power, the grid, crossings, gate-level runs, equivalence and the RTL comparison.
+  DRC, LVS, power, the grid, clocks, the constraint audits (sdc, constrained, exceptions), macros, crossings,
+  gate-level runs, equivalence and the RTL comparison.
 - Own checks on run r14's final databases: scan flush through every chain of both netlists, gate-level write latency
   of 8 cycles in every bank, utilization, channels and SLVT share (make targets).
 
@@ -110,7 +112,7 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 28.7 minutes at commit 6075d8b with CI_JOBS=4, on a machine
+On a clean checkout with an empty HOME, `.ci/run` took 22.6 minutes at commit a7acd32 with CI_JOBS=6, on a machine
 that was running a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
 
 A whole `make signoff` from a clean checkout has not been timed. The stages of run r14, at 6 threads a level with
