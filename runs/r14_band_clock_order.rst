@@ -147,6 +147,11 @@ others      lock, design, bench, coverage, mutants, gatesim, crossings, placemen
 routing     not reported; the router's own check left the 3 notch-edge markers of section 3
 ==========  ===========================================================================================
 
+Beside this run's start, `signoff run signoff/xbar_tile.toml --only routing,ir,clocks,sdc,constrained,exceptions -j 4`
+ran on run r13's routed top (3 hours). clocks, sdc, constrained, exceptions and ir passed; routing stayed open on run
+r13's 3 notch-edge markers (2 Metal_Spacing items on M5, 1 on M7). Its ir script, like run r11's, gave every xbar_bank
+instance 0 W, which the pending row tile_ir_partitions describes.
+
 The own checks ran on both final databases (make flat-timing, scan-flush-bank-final, scan-flush-tile-final,
 gate-latency, targets and fourstate with the final netlists).
 

@@ -42,7 +42,8 @@ What is open:
 
 - Partition (run r14): 1 router marker at the east channel's mouth (73 in run r12), and port skew of 90.6 ps against
   48.2 on one port register, the far sink of a split clock leaf.
-- Top (run r14): 3 router markers where row-port wires run along the notch's north edge on M6.
+- Top (run r14): 3 router markers where row-port wires run along the notch's north edge on M6. Its whole sign-off run
+  was stopped before ir, routing, levels and goals reported, so it has no verdict, and make ir-split was not run.
 - Flat timing: hold at FF -1.9 ps on 2 input paths (func); every other corner and mode met.
 - Four-state reset simulation of the final netlists: cout_valid reads X after reset (the RTL run passes).
 - The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions).
@@ -67,8 +68,9 @@ estimates.
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r14 (make targets), e4a527c |
 | SLVT share | <= 35% of cells | 0.9% | 0.2% | r14 (make targets), e4a527c |
 | Static IR drop | 0.5% partition, 2.5% top | 0.45% (sign-off) | 2.14% (r11), computed with the partitions at 0 W (signoff/pending) | r14, e4a527c; r11, d01abab |
+| Clock skew at port registers | 48.2 ps | 90.6 ps at SS on 1 of 283 port registers, the far sink of a split leaf (sign-off, open) | met (sign-off clocks) | r14, e4a527c |
 | DRC and LVS | clean | DRC and LVS clean; 1 router marker | DRC and LVS clean; 3 router markers at the notch edge | r14 (sign-off), e4a527c |
-| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2, goal met (sign-off) | 334.152 x 401.760 um box (134,250 um2) less a 66.960 x 79.920 um notch | r14, e4a527c |
+| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2, goal met (sign-off) | 334.152 x 401.760 um box (134,250 um2) less a 66.960 x 79.920 um notch; goal not judged, the top's sign-off run was stopped before goals | r14, e4a527c |
 | Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,883 final | 53,128 final with taps | r14 (sign-off size, final report), e4a527c |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% (passed again in r14's sign-off) | partition: sign-off coverage, r14, e4a527c; top: CI at be9bd28 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 (passed again in r14's sign-off) | partition: sign-off mutants, r14, e4a527c; top: CI at 378302e |
