@@ -76,7 +76,11 @@ module qmgr (
   // ---------------------------------------------------------------------------
   // State
   // ---------------------------------------------------------------------------
-  logic [7:0]  count      [2];
+  // Packed, so that synthesis keeps the reset in front of the counter flops
+  // rather than mapping the pair as a memory and merging the reset into its
+  // logic, which a four-state gate-level run cannot resolve (design
+  // specification, RTL freeze: the failing four-state run of the netlists)
+  logic [1:0][7:0] count;
   logic [6:0]  head_cell  [2];
   logic [6:0]  head_next  [2];
   logic [11:0] head_stamp [2];

@@ -73,6 +73,8 @@ done
 # could fold an unknown. The hierarchy is kept because Icarus takes minutes to
 # compile the flat tile. Processes become multiplexers, so an unknown select
 # gives X as it does in a netlist rather than taking the else branch.
+# A bit-wise multiplexer (from a write to one element of a packed array) has
+# no Verilog primitive, so it is mapped to one multiplexer a bit.
 if [[ -n $rtl ]]; then
   command -v yosys > /dev/null || fail "yosys not found"
   blackbox_args=""
@@ -83,6 +85,7 @@ if [[ -n $rtl ]]; then
     read_slang -j $threads --top xbar_tile --keep-hierarchy --ignore-assertions $blackbox_args ${model_copies[*]} $rtl
     hierarchy -check -top xbar_tile
     proc
+    simplemap t:\$bwmux
     opt_clean
     write_verilog -noattr $out/xbar_tile.v" > /dev/null \
     || { tail -n 20 "$out/convert.log"; fail "Yosys conversion failed"; }
