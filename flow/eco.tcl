@@ -16,7 +16,7 @@ if {[info exists ::env(BLOCK_LIBS_SS)]} {
   read_liberty -corner ss $::env(BLOCK_LIBS_SS)
   read_liberty -corner ff $::env(BLOCK_LIBS_FF)
 }
-read_db $run_dir/8_route.odb
+read_db $run_dir/9_eco_route.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
@@ -127,6 +127,61 @@ foreach name [slew_drivers] {
 }
 set slew_left [llength [slew_drivers]]
 
+# Hold at FF is brought to a margin by swapping data-path cells to a slower Vt
+# where setup at SS keeps its own margin. Flat timing across both levels read
+# hold 4 to 6 ps worse than each level alone (run r14: -1.9 ps on a top input
+# path that the top's own timing met by 3.7 ps), so each level keeps 10 ps.
+set hold_margin  10.0
+set setup_margin 20.0
+proc slower_vt {master} {
+  if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower]} { return $slower }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower]} { return $slower }
+  return ""
+}
+proc setup_slack_through {pin} {
+  set ends [find_timing_paths -path_delay max -scenes ss -through $pin]
+  if {![llength $ends]} { return 1e9 }
+  return [get_property [lindex $ends 0] slack]
+}
+proc pin_named {name} {
+  return [get_pins [string map {[ \\[ ] \\]} $name]]
+}
+
+# Paths are read whole before any swap, since a swap invalidates them.
+set hold_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin \
+    -group_path_count 5000 -endpoint_path_count 1] {
+  set outputs {}
+  foreach point [lrange [get_property $path_end points] 1 end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output"} { lappend outputs [get_full_name $pin] }
+  }
+  lappend hold_ends [list [get_full_name [get_property $path_end endpoint]] $outputs]
+}
+
+set hold_swaps 0
+foreach hold_end $hold_ends {
+  lassign $hold_end endpoint outputs
+  foreach output $outputs {
+    set pin    [pin_named $output]
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set slower [slower_vt $master]
+    if {$slower eq "" || [set slow_cell [lindex [get_lib_cells -quiet */$slower] 0]] eq ""} { continue }
+    replace_cell $cell $slow_cell
+    if {[setup_slack_through $pin] < $setup_margin} {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    incr hold_swaps
+    puts "eco: [get_full_name $cell] $master -> $slower for hold at $endpoint"
+    set ends [find_timing_paths -path_delay min -scenes ff -to [pin_named $endpoint]]
+    if {[llength $ends] && [get_property [lindex $ends 0] slack] >= $hold_margin} { break }
+  }
+}
+set hold_left [llength [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin \
+  -group_path_count 5000 -endpoint_path_count 1]]
+
 set swapped 0
 set swaps {}
 foreach inst [$block getInsts] {
@@ -152,7 +207,9 @@ if {$feed_line ne ""} { puts $report [format "%-26s %s" "clock feed" $feed_line]
 if {$pclk_line ne ""} { puts $report [format "%-26s %s" "APB clock" $pclk_line] }
 puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
 puts $report [format "%-26s %s" "  of them drivers for slew" $slew_swaps]
+puts $report [format "%-26s %s" "  of them for hold" $hold_swaps]
 puts $report [format "%-26s %s" "drivers still over slew" $slew_left]
+puts $report [format "%-26s %s" "endpoints under hold margin" $hold_left]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
 foreach text [timing_lines eco] { puts $report $text }
 close $report

@@ -7,7 +7,7 @@
 source flow/libs.tcl
 set run_dir $::env(RUN_DIR)
 read_lef $TECH_LEF
-read_db $run_dir/8_route.odb
+read_db $run_dir/9_eco_route.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -44,15 +44,16 @@ $(1)/6_cts.odb $(1)/6_cts.insertion &: $$(call hashes,$(1)/5_place.odb flow/cts.
     $$(ROUTE_COMMON) $(3))
 	$$(call openroad_run,flow/cts.tcl,6_cts,$(2))
 
-$(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(3))
+$(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl flow/keepouts.tcl $$(ROUTE_COMMON) $(3))
 	$$(call openroad_run,flow/route.tcl,7_grt_clock,$(2) ROUTE_STEP=global)
 	$$(call openroad_run,flow/route.tcl,7_grt,$(2) ROUTE_STEP=repair)
 
 $(1)/8_route.odb: $$(call hashes,$(1)/7_grt.odb flow/route.tcl)
 	$$(call openroad_run,flow/route.tcl,8_route,$(2) ROUTE_STEP=detail)
 
-$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco.tcl flow/eco_apply.tcl flow/clock_feed.tcl \
-    $$(ROUTE_COMMON) $(5))
+$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco_route.tcl flow/eco.tcl flow/eco_apply.tcl \
+    flow/clock_feed.tcl $$(ROUTE_COMMON) $(5))
+	$$(call openroad_run,flow/eco_route.tcl,9_eco_route,$(4))
 	$$(call openroad_run,flow/eco.tcl,9_eco,$(4))
 	$$(call openroad_run,flow/eco_apply.tcl,9_eco_apply,$(4))
 

@@ -1,0 +1,123 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl : wiring fixes on the routed database
+# -----------------------------------------------------------------------------
+
+source flow/libs.tcl
+set run_dir   $::env(RUN_DIR)
+set design    $::env(DESIGN)
+set top_layer $::env(TOP_LAYER)
+set_thread_count $::env(THREADS)
+
+read_db $run_dir/8_route.odb
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set start [clock seconds]
+set dbu   [$block getDefUnits]
+
+proc um {value} { return [expr {round($value * $::dbu)}] }
+
+# -----------------------------------------------------------------------------
+# Markers of the detailed route
+# -----------------------------------------------------------------------------
+# Each marker as {layer x0 y0 x1 y1 sources}
+set markers {}
+set handle [open $run_dir/8_route_drc.rpt]
+set sources {}
+while {[gets $handle text] >= 0} {
+  if {[regexp {^\s*srcs:\s*(.*)$} $text -> list]} {
+    set sources [regexp -all -inline {\S+:\S*} $list]
+  } elseif {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+      $text -> x0 y0 x1 y1 layer]} {
+    lappend markers [list $layer $x0 $y0 $x1 $y1 $sources]
+  } elseif {[string match "violation type*" $text] || [string trim $text] eq ""} {
+    continue
+  } else {
+    error "eco_route: unread marker line: $text"
+  }
+}
+close $handle
+puts "eco_route: [llength $markers] markers from the detailed route"
+
+# Nets whose wires are routed again
+set reroute {}
+proc reroute_net {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::reroute [$net getName] 1 }
+}
+
+# -----------------------------------------------------------------------------
+# Nets named by the markers
+# -----------------------------------------------------------------------------
+# The keep-outs of the route stage (flow/keepouts.tcl) are in the database
+# already. A marker left by the full route is cleared, where it can be, by
+# routing the nets that it names again while every other wire stays.
+foreach marker $markers {
+  foreach source [lindex $marker 5] {
+    lassign [split $source :] kind name
+    if {$kind eq "net"} { reroute_net [$block findNet $name] }
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Global and detailed route of the changed nets
+# -----------------------------------------------------------------------------
+# The router routes every net that has guides and keeps the wires of the rest
+# as they are, so only the nets to be routed again keep the guides of the
+# route stage, and their old wires are removed.
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set count [dict size $reroute]
+puts "eco_route: $count nets to route again: [lsort [dict keys $reroute]]"
+foreach net [$block getNets] {
+  if {[dict exists $reroute [$net getName]]} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {![llength [$net getGuides]]} { error "eco_route: [$net getName] has no guides" }
+  } else {
+    $net clearGuides
+  }
+}
+
+set drc_report $run_dir/9_eco_route_drc.rpt
+if {$count} {
+  # Ten iterations bound the stage's time; the full route's markers stand if
+  # the reroute does not lower their count (below).
+  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+} else {
+  file copy -force $run_dir/8_route_drc.rpt $drc_report
+}
+
+set left 0
+set handle [open $drc_report]
+while {[gets $handle text] >= 0} {
+  if {[string match "violation type*" $text]} { incr left }
+}
+close $handle
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getITermCount] + [$net getBTermCount] < 2} { continue }
+  if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+
+# -----------------------------------------------------------------------------
+# Database and report
+# -----------------------------------------------------------------------------
+# A reroute that leaves as many markers or more, or an unrouted net, is not
+# kept: the stage then passes the routed database on unchanged.
+set kept [expr {$count == 0 || ($left < [llength $markers] && $unrouted == 0)}]
+if {$kept} {
+  write_db $run_dir/9_eco_route.odb
+} else {
+  file copy -force $run_dir/8_route.odb $run_dir/9_eco_route.odb
+  file copy -force $run_dir/9_eco_route_drc.rpt $run_dir/9_eco_route_drc_trial.rpt
+  file copy -force $run_dir/8_route_drc.rpt $run_dir/9_eco_route_drc.rpt
+}
+
+set report [open $run_dir/9_eco_route.rpt w]
+puts $report "$design wiring fixes on the routed database, $::env(THREADS) threads"
+puts $report ""
+puts $report [format "%-26s %s" "markers before" [llength $markers]]
+puts $report [format "%-26s %s" "nets routed again" $count]
+puts $report [format "%-26s %s" "markers after reroute" $left]
+puts $report [format "%-26s %s" "unrouted after reroute" $unrouted]
+puts $report [format "%-26s %s" "reroute kept" [expr {$kept ? "yes" : "no, routed database passed on"}]]
+puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+close $report
