@@ -47,9 +47,8 @@ proc reroute_net {net} {
 # -----------------------------------------------------------------------------
 # Nets named by the markers
 # -----------------------------------------------------------------------------
-# The keep-outs of the route stage (flow/keepouts.tcl) are in the database
-# already. A marker left by the full route is cleared, where it can be, by
-# routing the nets that it names again while every other wire stays.
+# A marker left by the full route is cleared, where it can be, by routing the
+# nets that it names again while every other wire stays.
 foreach marker $markers {
   foreach source [lindex $marker 5] {
     lassign [split $source :] kind name
@@ -76,10 +75,19 @@ foreach net [$block getNets] {
 }
 
 set drc_report $run_dir/9_eco_route_drc.rpt
+set route_error ""
 if {$count} {
   # Ten iterations bound the stage's time; the full route's markers stand if
-  # the reroute does not lower their count (below).
-  detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1
+  # the reroute does not lower their count (below). The router can stop on a
+  # pin that it finds no access to (DRT-1231 on the top in run r15, on a net
+  # that was not touched); the routed database is then passed on.
+  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} route_error]} {
+    puts "eco_route: the reroute stopped: $route_error"
+    set handle [open $drc_report w]
+    close $handle
+  } else {
+    set route_error ""
+  }
 } else {
   file copy -force $run_dir/8_route_drc.rpt $drc_report
 }
@@ -102,7 +110,7 @@ foreach net [$block getNets] {
 # -----------------------------------------------------------------------------
 # A reroute that leaves as many markers or more, or an unrouted net, is not
 # kept: the stage then passes the routed database on unchanged.
-set kept [expr {$count == 0 || ($left < [llength $markers] && $unrouted == 0)}]
+set kept [expr {$count == 0 || ($route_error eq "" && $left < [llength $markers] && $unrouted == 0)}]
 if {$kept} {
   write_db $run_dir/9_eco_route.odb
 } else {
@@ -116,6 +124,7 @@ puts $report "$design wiring fixes on the routed database, $::env(THREADS) threa
 puts $report ""
 puts $report [format "%-26s %s" "markers before" [llength $markers]]
 puts $report [format "%-26s %s" "nets routed again" $count]
+if {$route_error ne ""} { puts $report [format "%-26s %s" "reroute stopped" $route_error] }
 puts $report [format "%-26s %s" "markers after reroute" $left]
 puts $report [format "%-26s %s" "unrouted after reroute" $unrouted]
 puts $report [format "%-26s %s" "reroute kept" [expr {$kept ? "yes" : "no, routed database passed on"}]]

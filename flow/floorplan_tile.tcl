@@ -196,22 +196,23 @@ proc bit_of {name} {
 
 # Pins on a horizontal edge go on M5, pins on a vertical edge on M4, spread at
 # a whole number of tracks over the span and centred in it.
-proc place_row {pins layer edge_at inside low high} {
+proc place_row {pins layer edge_at inside low high {length ""}} {
   global pin_length track_m4
+  if {$length eq ""} { set length $pin_length }
   set count [llength $pins]
   set step  [expr {max(2, int(floor(($high - $low) / $track_m4 / max(1, $count - 1))))}]
   set span  [expr {($count - 1) * $step * $track_m4}]
   set first [snap_up [expr {($low + $high - $span) / 2.0}] $track_m4 0.012]
-  set depth [expr {$inside * $pin_length / 2.0}]
+  set depth [expr {$inside * $length / 2.0}]
   set index 0
   foreach pin $pins {
     set along [expr {$first + $index * $step * $track_m4}]
     if {$layer eq "M4"} {
       place_pin -pin_name $pin -layer M4 -location [list [expr {$edge_at + $depth}] $along] \
-        -pin_size [list $pin_length 0.024]
+        -pin_size [list $length 0.024]
     } else {
       place_pin -pin_name $pin -layer M5 -location [list $along [expr {$edge_at + $depth}]] \
-        -pin_size [list 0.024 $pin_length]
+        -pin_size [list 0.024 $length]
     }
     incr index
   }
@@ -256,7 +257,14 @@ for {set port 0} {$port < 8} {incr port} {
   }
 }
 place_row $east_pins  M4 $notch_w 1 [expr {$margin + 1.0}] [expr {$notch_h - 3.0}]
-place_row $north_pins M5 $notch_h 1 [expr {$margin + 1.0}] [expr {$notch_w - 3.0}]
+# The north pins are twice as long. At 0.192 um their centre stood on the M6
+# track 96 nm from the edge, and the router took that track for the pin's
+# VIA56 and VIA67, whose M5 and M7 pads then came within spacing of the notch
+# (3 markers in runs r11, r13 and r14 each; barring the cuts along the edge
+# made 9, as the pin access ignored the bar, run r15). At 0.384 um the centre
+# stands at 192 nm, where a via's pad keeps over 130 nm from the edge.
+place_row $north_pins M5 $notch_h 1 [expr {$margin + 1.0}] [expr {$notch_w - 3.0}] \
+  [expr {2 * $pin_length}]
 
 # Clocks, resets, APB and scan on the north edge over the spine, clocks in the middle
 set apb_in  [concat presetn psel penable pwrite [bus_bits paddr*] [bus_bits pwdata*]]

@@ -150,15 +150,6 @@ source flow/clock_slew.tcl
 # quicker and safer than an incremental route over every flipped net (GRT-0232).
 if {$step eq "global"} {
   set start [clock seconds]
-
-  # Cut-layer keep-outs go in before the first route, so that the detailed
-  # route sees them; they are stored in the database.
-  source flow/keepouts.tcl
-  set handle [open $run_dir/7_grt_keepouts.rpt w]
-  puts $handle "$design cut-layer keep-outs (flow/keepouts.tcl)"
-  foreach text [keepouts::add $block $design $top_layer] { puts $handle "  $text" }
-  close $handle
-
   route_afresh
   set first_lines [concat [clock_lines first] [timing_lines first]]
   repair_on_routes 10

@@ -44,7 +44,7 @@ $(1)/6_cts.odb $(1)/6_cts.insertion &: $$(call hashes,$(1)/5_place.odb flow/cts.
     $$(ROUTE_COMMON) $(3))
 	$$(call openroad_run,flow/cts.tcl,6_cts,$(2))
 
-$(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl flow/keepouts.tcl $$(ROUTE_COMMON) $(3))
+$(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(3))
 	$$(call openroad_run,flow/route.tcl,7_grt_clock,$(2) ROUTE_STEP=global)
 	$$(call openroad_run,flow/route.tcl,7_grt,$(2) ROUTE_STEP=repair)
 
