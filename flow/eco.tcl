@@ -179,6 +179,58 @@ foreach hold_end $hold_ends {
     if {[llength $ends] && [get_property [lindex $ends 0] slack] >= $hold_margin} { break }
   }
 }
+
+# A hold miss that no data-path swap clears is a capture clock that comes late:
+# in run r15 a scan path into the far sink of a split leaf (clkbuf_split_13,
+# fed over 50 um of its parent's wire, 102 ps of delay at FF) missed by 16.5 ps
+# behind the largest delay cell. The buffer that clocks the endpoint is then
+# swapped to a faster Vt, which takes its sinks' clock earlier, and kept only
+# if the worst hold slack at FF rises and the worst setup slack at SS stays at
+# or above the lower of its value before and the setup margin. It changes no
+# wire, so the routing stands.
+proc worst_slack_of {delay scene} {
+  set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1]
+  if {![llength $ends]} { return 1e9 }
+  return [get_property [lindex $ends 0] slack]
+}
+proc faster_vt {master} {
+  if {[regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L} faster]} { return $faster }
+  if {[regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} { return $faster }
+  return ""
+}
+set clock_swaps {}
+set miss_ends {}
+foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max 0 \
+    -group_path_count 100 -endpoint_path_count 1] {
+  lappend miss_ends [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint $miss_ends {
+  set cell [get_cells -of_objects [pin_named $endpoint]]
+  set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
+  if {$clock_pin eq ""} { continue }
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
+  if {$driver eq ""} { continue }
+  set buffer [get_cells -of_objects $driver]
+  while {1} {
+    set master [get_property $buffer ref_name]
+    set faster [faster_vt $master]
+    if {$faster eq "" || [set fast_cell [lindex [get_lib_cells -quiet */$faster] 0]] eq ""} { break }
+    set hold_before  [worst_slack_of min ff]
+    set setup_before [worst_slack_of max ss]
+    replace_cell $buffer $fast_cell
+    set hold_after  [worst_slack_of min ff]
+    set setup_after [worst_slack_of max ss]
+    if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+      break
+    }
+    lappend clock_swaps [format "%s %s -> %s (hold at FF %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps)" \
+      [get_full_name $buffer] $master $faster $hold_before $hold_after $setup_before $setup_after]
+    puts "eco: [lindex $clock_swaps end]"
+    if {$hold_after >= 0} { break }
+  }
+}
+
 set hold_left [llength [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin \
   -group_path_count 5000 -endpoint_path_count 1]]
 
@@ -208,6 +260,8 @@ if {$pclk_line ne ""} { puts $report [format "%-26s %s" "APB clock" $pclk_line] 
 puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
 puts $report [format "%-26s %s" "  of them drivers for slew" $slew_swaps]
 puts $report [format "%-26s %s" "  of them for hold" $hold_swaps]
+puts $report [format "%-26s %s" "clock buffers for hold" [llength $clock_swaps]]
+foreach text $clock_swaps { puts $report "  $text" }
 puts $report [format "%-26s %s" "drivers still over slew" $slew_left]
 puts $report [format "%-26s %s" "endpoints under hold margin" $hold_left]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
