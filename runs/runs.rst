@@ -29,6 +29,8 @@ r12    0e22249  bank       final       +1.5        0           -11.4 (FF) 0     
 r13    c05c6c0  tile       final       +12.4       0           -3.6 (FF)  0         3      6,519 cells
 r14    e4a527c  bank       final       +1.2        0           +5.9 (FF)  0         1      1,989 cells
 r14    e4a527c  tile       final       +7.2        0           +3.7 (FF)  0         3      6,521 cells
+r15    724dec0  bank       final       +1.3        0           -16.5 (FF) 0         2      2,003 cells
+r15    fa59c41  tile       route       -           -           -          0         5      -
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.
