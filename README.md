@@ -19,6 +19,8 @@ reported; every other group passed, the slack group failing only on a pending ro
 removed (section 4 of the run record). The misses stand in signoff/pending with their figures and causes. The RTL is frozen at
 commit 6e4e408 (design specification, RTL freeze); the changes since then reach only simulation.
 
+Run r15 (record in runs/) rebuilt both levels with packed queue counters (commit f67345c): the partition reached GDS and a whole sign-off run (SIGNOFF FAIL: FF hold -16.5 ps on one scan path, IR drop 0.59%, 2 router markers; port skew met), and the top reached detailed routing only, with 5 notch-edge markers. The targets table below still gives run r14's figures.
+
 What is closed:
 
 - RTL of xbar_tile and xbar_bank (TRANSIT_DEPTH = 3), the specification documents, the protocol models, the reference
