@@ -42,9 +42,9 @@ What is closed:
 
 What is open:
 
-- Partition (run r14): 1 router marker at the east channel's mouth (73 in run r12), and port skew of 90.6 ps against
+- Partition (run r15, rebuilt): FF hold -16.5 ps on one scan path, static drop 0.59% against 0.5%, 2 router markers; port skew met. In run r14: 1 router marker at the east channel's mouth (73 in run r12), and port skew of 90.6 ps against
   48.2 on one port register, the far sink of a split clock leaf.
-- Top (run r14): 3 router markers where row-port wires run along the notch's north edge on M6. Its whole sign-off run
+- Top (run r15): 5 router markers at the notch's north edge after detailed route, with longer pins (9 with a cut bar); its ECO, final stage and sign-off were not reached. In run r14: 3 router markers where row-port wires run along the notch's north edge on M6. Its whole sign-off run
   was stopped before ir, routing, levels and goals reported, so it has no verdict, and make ir-split was not run.
 - Flat timing: hold at FF -1.9 ps on 2 input paths (func); every other corner and mode met.
 - Four-state reset simulation of the final netlists: cout_valid reads X after reset (the RTL run passes).
