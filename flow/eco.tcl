@@ -211,12 +211,12 @@ foreach endpoint $miss_ends {
   set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
   if {$driver eq ""} { continue }
   set buffer [get_cells -of_objects $driver]
+  set hold_before  [worst_slack_of min ff]
+  set setup_before [worst_slack_of max ss]
   while {1} {
     set master [get_property $buffer ref_name]
     set faster [faster_vt $master]
     if {$faster eq "" || [set fast_cell [lindex [get_lib_cells -quiet */$faster] 0]] eq ""} { break }
-    set hold_before  [worst_slack_of min ff]
-    set setup_before [worst_slack_of max ss]
     replace_cell $buffer $fast_cell
     set hold_after  [worst_slack_of min ff]
     set setup_after [worst_slack_of max ss]
@@ -228,6 +228,8 @@ foreach endpoint $miss_ends {
       [get_full_name $buffer] $master $faster $hold_before $hold_after $setup_before $setup_after]
     puts "eco: [lindex $clock_swaps end]"
     if {$hold_after >= 0} { break }
+    set hold_before  $hold_after
+    set setup_before $setup_after
   }
 }
 

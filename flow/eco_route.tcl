@@ -10,11 +10,7 @@ set_thread_count $::env(THREADS)
 
 read_db $run_dir/8_route.odb
 set block [ord::get_db_block]
-set tech  [[ord::get_db] getTech]
 set start [clock seconds]
-set dbu   [$block getDefUnits]
-
-proc um {value} { return [expr {round($value * $::dbu)}] }
 
 # -----------------------------------------------------------------------------
 # Markers of the detailed route
