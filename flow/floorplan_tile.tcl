@@ -266,6 +266,21 @@ place_row $east_pins  M4 $notch_w 1 [expr {$margin + 1.0}] [expr {$notch_h - 3.0
 place_row $north_pins M5 $notch_h 1 [expr {$margin + 1.0}] [expr {$notch_w - 3.0}] \
   [expr {2 * $pin_length}]
 
+# The first M6 track above the notch's north edge (y = 80.016 um) puts a VIA56
+# or VIA67 pad 69 nm from the edge, where the M5 and M7 spacing to the region
+# outside the die is 72 nm (the wide-metal row of the layers' spacing tables).
+# Pin access takes the pins by planar M5 access at their ends, and the detailed
+# router then chose that first track for the step up (5 markers in run r15
+# with the pins above). An M6 routing obstruction 70 nm deep along the edge
+# takes that track from the router: a wire on it would stand 10 nm from the
+# obstruction, and one on the next track (80.080 um) stands 74 nm from it, over
+# the 72 nm that the obstruction's width asks for.
+set guard_h 0.070
+odb::dbObstruction_create $block [[$block getTech] findLayer M6] 0 [expr {round($notch_h * 1000)}] \
+  [expr {round($notch_w * 1000)}] [expr {round(($notch_h + $guard_h) * 1000)}]
+puts [format "notch guard    M6 %.3f to %.3f um over x 0 to %.3f um" $notch_h \
+  [expr {$notch_h + $guard_h}] $notch_w]
+
 # Clocks, resets, APB and scan on the north edge over the spine, clocks in the middle
 set apb_in  [concat presetn psel penable pwrite [bus_bits paddr*] [bus_bits pwdata*]]
 set apb_out [concat [bus_bits prdata*] pready pslverr]

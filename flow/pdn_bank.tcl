@@ -64,6 +64,84 @@ set strap_starts [lsort -integer -unique $strap_starts]
 if {[lindex $strap_starts 0] != 1872 || [lindex $strap_starts 1] - [lindex $strap_starts 0] != 5400} {
   error "pdn_bank: VDD straps start at [lrange $strap_starts 0 1] (dbu), the floorplan assumes 1872 and 7272"
 }
+# -----------------------------------------------------------------------------
+# Strap pairs at the channels' outer row ends
+# -----------------------------------------------------------------------------
+# The channel rows between facing SRAMs start 66.906 um (east) and 18.360 um
+# (west) from the core's west side, where the nearest strap pair of the regular
+# grid lies over the SRAM halo, outside the rows, and the next one 5 um in. The
+# cells at that row end drew their current over 5 um of 18 nm M1 and M2 rail:
+# in run r15 the partition's worst static drop, 0.59% of VDD against 0.5%, was
+# at a clock buffer there (67.5, 33.21 um), 5.1 um from the strap that reaches
+# its rail. One more VSS and VDD pair, in the regular pair's width and spacing,
+# stands 0.09 um inside each such row end over the channel's height, with the
+# via stacks of the regular pair 5.4 um east copied onto it.
+proc channel_straps {block} {
+  set rows {}
+  foreach row [$block getRows] {
+    set b [$row getBBox]
+    dict lappend rows [list [$b xMin] [$b xMax]] [$b yMin] [$b yMax]
+  }
+  set added 0
+  dict for {span ys} $rows {
+    lassign $span x0 x1
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    # Channel segments only: those that neither start at the core's west edge
+    # nor run under the SRAM row.
+    if {[llength $ys] < 200 || $x0 <= 1000} { continue }
+    # Regular pair that reaches this row segment first (its VSS strap inside it)
+    set ref {}
+    foreach net {VSS VDD} {
+      foreach sw [[$block findNet $net] getSWires] {
+        foreach box [$sw getWires] {
+          if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] == 120
+              && [$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] <= $y0 && [$box yMax] >= $y1} {
+            dict lappend ref $net [$box xMin]
+            set strap_top [$box yMax]
+          }
+        }
+      }
+    }
+    set ref_vss [tcl::mathfunc::min {*}[dict get $ref VSS]]
+    set ref_vdd [tcl::mathfunc::min {*}[dict get $ref VDD]]
+    if {$ref_vss - $x0 < 3000} { continue }
+    set new_vss [expr {$x0 + 90}]
+    set shift   [expr {$new_vss - $ref_vss}]
+    foreach net {VSS VDD} ref_x [list $ref_vss $ref_vdd] {
+      set dbnet [$block findNet $net]
+      set copies {}
+      foreach sw [$dbnet getSWires] {
+        foreach box [$sw getWires] {
+          if {[$box isVia] && [$box xMin] >= $ref_x && [$box xMax] <= $ref_x + 120
+              && [$box yMin] >= $y0 - 100 && [$box yMax] <= $y1 + 100} {
+            set xy [$box getViaXY]
+            lappend copies [list [$box getBlockVia] [lindex $xy 0] [lindex $xy 1] [$box getWireShapeType]]
+          }
+        }
+      }
+      if {[llength $copies] == 0} { error "channel_straps: no vias on the $net strap at $ref_x" }
+      set sw [odb::dbSWire_create $dbnet ROUTED]
+      # From below the bottom rail's via pads to the regular straps' top end
+      odb::dbSBox_create $sw [[$block getTech] findLayer M5] [expr {$ref_x + $shift}] [expr {$y0 - 60}] \
+        [expr {$ref_x + $shift + 120}] $strap_top STRIPE
+      foreach c $copies {
+        lassign $c via x y type
+        odb::dbSBox_create $sw $via [expr {$x + $shift}] $y $type
+      }
+      puts [format "channel strap %s at %.3f um, %.3f to %.3f um, %d vias" $net \
+        [expr {($ref_x + $shift) / 1000.0}] [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}] [llength $copies]]
+      incr added
+    }
+  }
+  return $added
+}
+
+set added [channel_straps [ord::get_db_block]]
+if {$added != 4} {
+  error "pdn_bank: $added channel straps added, the floorplan gives two channels (4)"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
