@@ -204,32 +204,48 @@ foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max 0 \
     -group_path_count 100 -endpoint_path_count 1] {
   lappend miss_ends [get_full_name [get_property $path_end endpoint]]
 }
+# Where the buffer at the endpoint has no faster Vt left, the clock buffers and
+# the clock gate above it are tried the same way, up to four levels (run r16:
+# the split buffer went from R to SL and left -14.7 ps; its input slew comes
+# from its parent's 49 fF of load; its parent and grandparent left -2.9 ps).
+proc clock_driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} { return "" }
+  set cell [get_cells -of_objects $driver]
+  if {![string match clkbuf_* [get_full_name $cell]] && ![string match ICG* [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
 foreach endpoint $miss_ends {
   set cell [get_cells -of_objects [pin_named $endpoint]]
   set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
   if {$clock_pin eq ""} { continue }
-  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] 0]
-  if {$driver eq ""} { continue }
-  set buffer [get_cells -of_objects $driver]
+  set buffer [clock_driver_of $clock_pin]
   set hold_before  [worst_slack_of min ff]
   set setup_before [worst_slack_of max ss]
-  while {1} {
-    set master [get_property $buffer ref_name]
-    set faster [faster_vt $master]
-    if {$faster eq "" || [set fast_cell [lindex [get_lib_cells -quiet */$faster] 0]] eq ""} { break }
-    replace_cell $buffer $fast_cell
-    set hold_after  [worst_slack_of min ff]
-    set setup_after [worst_slack_of max ss]
-    if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
-      replace_cell $buffer [lindex [get_lib_cells */$master] 0]
-      break
+  for {set level 0} {$level < 4 && $buffer ne "" && $hold_before < 0} {incr level} {
+    while {1} {
+      set master [get_property $buffer ref_name]
+      set faster [faster_vt $master]
+      if {$faster eq "" || [set fast_cell [lindex [get_lib_cells -quiet */$faster] 0]] eq ""} { break }
+      replace_cell $buffer $fast_cell
+      set hold_after  [worst_slack_of min ff]
+      set setup_after [worst_slack_of max ss]
+      if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+        replace_cell $buffer [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      lappend clock_swaps [format "%s %s -> %s (hold at FF %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps)" \
+        [get_full_name $buffer] $master $faster $hold_before $hold_after $setup_before $setup_after]
+      puts "eco: [lindex $clock_swaps end]"
+      set hold_before  $hold_after
+      set setup_before $setup_after
+      if {$hold_after >= 0} { break }
     }
-    lappend clock_swaps [format "%s %s -> %s (hold at FF %.1f -> %.1f ps, setup at SS %.1f -> %.1f ps)" \
-      [get_full_name $buffer] $master $faster $hold_before $hold_after $setup_before $setup_after]
-    puts "eco: [lindex $clock_swaps end]"
-    if {$hold_after >= 0} { break }
-    set hold_before  $hold_after
-    set setup_before $setup_after
+    set buffer [clock_driver_of [lindex [get_pins -of_objects $buffer -filter "direction == input"] 0]]
   }
 }
 

@@ -61,6 +61,16 @@ foreach marker $markers {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set count [dict size $reroute]
 puts "eco_route: $count nets to route again: [lsort [dict keys $reroute]]"
+# The guides of every net are kept aside, so that a net that the router later
+# names can be given its own back.
+set guides {}
+foreach net [$block getNets] {
+  set boxes {}
+  foreach guide [$net getGuides] {
+    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+  }
+  if {[llength $boxes]} { dict set guides [$net getName] $boxes }
+}
 foreach net [$block getNets] {
   if {[dict exists $reroute [$net getName]]} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -72,18 +82,51 @@ foreach net [$block getNets] {
 
 set drc_report $run_dir/9_eco_route_drc.rpt
 set route_error ""
+set attempts 0
 if {$count} {
   # Ten iterations bound the stage's time; the full route's markers stand if
   # the reroute does not lower their count (below). The router can stop on a
-  # pin that it finds no access to (DRT-1231 on the top in run r15, on a net
-  # that was not touched); the routed database is then passed on.
-  if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} route_error]} {
+  # pin that it finds no access to (DRT-1231, on nets that were not touched:
+  # the top in run r15, the partition in run r16). The net of that pin then
+  # loses its wires too and gets its guides back, and the route starts again,
+  # up to three times; after that the routed database is passed on.
+  while {1} {
+    incr attempts
+    # The router's messages are copied into a string as they are printed, since
+    # the error that it raises names only the message number.
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 10 -verbose 1} route_error]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      set route_error ""
+      break
+    }
     puts "eco_route: the reroute stopped: $route_error"
-    set handle [open $drc_report w]
-    close $handle
-  } else {
-    set route_error ""
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    set added 0
+    foreach {match name} $pins {
+      set iterm [$block findITerm $name]
+      if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {\\ ""} $name]] }
+      if {$iterm eq "NULL"} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $reroute [$net getName]] || ![dict exists $guides [$net getName]]} { continue }
+      dict set reroute [$net getName] 1
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      foreach box [dict get $guides [$net getName]] {
+        lassign $box layer via_layer rect congested
+        if {$via_layer eq "NULL"} { set via_layer $layer }
+        odb::dbGuide_create $net $layer $via_layer $rect $congested
+      }
+      incr added
+      puts "eco_route: [$net getName] (pin $name) routed again too"
+    }
+    if {!$added || $attempts >= 3} {
+      set handle [open $drc_report w]
+      close $handle
+      break
+    }
   }
+  set count [dict size $reroute]
 } else {
   file copy -force $run_dir/8_route_drc.rpt $drc_report
 }
@@ -120,6 +163,7 @@ puts $report "$design wiring fixes on the routed database, $::env(THREADS) threa
 puts $report ""
 puts $report [format "%-26s %s" "markers before" [llength $markers]]
 puts $report [format "%-26s %s" "nets routed again" $count]
+puts $report [format "%-26s %s" "route attempts" $attempts]
 if {$route_error ne ""} { puts $report [format "%-26s %s" "reroute stopped" $route_error] }
 puts $report [format "%-26s %s" "markers after reroute" $left]
 puts $report [format "%-26s %s" "unrouted after reroute" $unrouted]

@@ -74,8 +74,14 @@ if {[lindex $strap_starts 0] != 1872 || [lindex $strap_starts 1] - [lindex $stra
 # in run r15 the partition's worst static drop, 0.59% of VDD against 0.5%, was
 # at a clock buffer there (67.5, 33.21 um), 5.1 um from the strap that reaches
 # its rail. One more VSS and VDD pair, in the regular pair's width and spacing,
-# stands 0.09 um inside each such row end over the channel's height, with the
-# via stacks of the regular pair 5.4 um east copied onto it.
+# stands just inside each such row end, with the via stacks of the regular pair
+# 4.608 um east copied onto it. The shift is a whole number of 0.144 um steps,
+# the common pitch of M3 (0.036) and M5 (0.048), so that the copied vias keep
+# the regular stacks' place on the tracks; it puts the pair 0.31 to 0.37 um in
+# from the row end. The pair leaves out the channel's first 2.7 um above the
+# band: a first pair 90 nm from the row end and off the track grid, over the
+# whole channel, left 17 router markers (shorts and spacing on M3 against its
+# via stacks) in the west channel's mouth beside SRAM0's pins.
 proc channel_straps {block} {
   set rows {}
   foreach row [$block getRows] {
@@ -106,15 +112,16 @@ proc channel_straps {block} {
     set ref_vss [tcl::mathfunc::min {*}[dict get $ref VSS]]
     set ref_vdd [tcl::mathfunc::min {*}[dict get $ref VDD]]
     if {$ref_vss - $x0 < 3000} { continue }
-    set new_vss [expr {$x0 + 90}]
-    set shift   [expr {$new_vss - $ref_vss}]
+    set step    144
+    set shift   [expr {-(($ref_vss - $x0 - 300) / $step) * $step}]
+    set y_from  [expr {$y0 + 2700}]
     foreach net {VSS VDD} ref_x [list $ref_vss $ref_vdd] {
       set dbnet [$block findNet $net]
       set copies {}
       foreach sw [$dbnet getSWires] {
         foreach box [$sw getWires] {
           if {[$box isVia] && [$box xMin] >= $ref_x && [$box xMax] <= $ref_x + 120
-              && [$box yMin] >= $y0 - 100 && [$box yMax] <= $y1 + 100} {
+              && [$box yMin] >= $y_from - 100 && [$box yMax] <= $y1 + 100} {
             set xy [$box getViaXY]
             lappend copies [list [$box getBlockVia] [lindex $xy 0] [lindex $xy 1] [$box getWireShapeType]]
           }
@@ -122,15 +129,15 @@ proc channel_straps {block} {
       }
       if {[llength $copies] == 0} { error "channel_straps: no vias on the $net strap at $ref_x" }
       set sw [odb::dbSWire_create $dbnet ROUTED]
-      # From below the bottom rail's via pads to the regular straps' top end
-      odb::dbSBox_create $sw [[$block getTech] findLayer M5] [expr {$ref_x + $shift}] [expr {$y0 - 60}] \
+      # From below the lowest copied via's pads to the regular straps' top end
+      odb::dbSBox_create $sw [[$block getTech] findLayer M5] [expr {$ref_x + $shift}] [expr {$y_from - 60}] \
         [expr {$ref_x + $shift + 120}] $strap_top STRIPE
       foreach c $copies {
         lassign $c via x y type
         odb::dbSBox_create $sw $via [expr {$x + $shift}] $y $type
       }
       puts [format "channel strap %s at %.3f um, %.3f to %.3f um, %d vias" $net \
-        [expr {($ref_x + $shift) / 1000.0}] [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}] [llength $copies]]
+        [expr {($ref_x + $shift) / 1000.0}] [expr {$y_from / 1000.0}] [expr {$y1 / 1000.0}] [llength $copies]]
       incr added
     }
   }
