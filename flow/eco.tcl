@@ -143,8 +143,17 @@ proc setup_slack_through {pin} {
   if {![llength $ends]} { return 1e9 }
   return [get_property [lindex $ends 0] slack]
 }
+# A pin by its full name: the instance part is matched literally, and the pin
+# by its port name, which may be a bus bit (an SRAM's raddr_in[0] at the top).
 proc pin_named {name} {
-  return [get_pins [string map {[ \\[ ] \\]} $name]]
+  set slash [string last / $name]
+  if {$slash < 0} { return [get_ports $name] }
+  set cell [get_cells [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]]
+  set port [string range $name [expr {$slash + 1}] end]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $port} { return $pin }
+  }
+  error "eco: no pin $name"
 }
 
 # Paths are read whole before any swap, since a swap invalidates them.
@@ -220,6 +229,7 @@ proc clock_driver_of {pin} {
   return $cell
 }
 foreach endpoint $miss_ends {
+  if {[string first / $endpoint] < 0} { continue }
   set cell [get_cells -of_objects [pin_named $endpoint]]
   set clock_pin [lindex [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] 0]
   if {$clock_pin eq ""} { continue }
