@@ -60,7 +60,21 @@ _18089_ (ICGx4) R -> L                       -2.9 -> +0.4     +1.1
 The cause stays in the tree stage: a leaf split whose far group is one register puts the copy at that register and
 hangs it on the parent's net. Placing the copy beside the original buffer, so that it drives the long wire itself,
 would take the load and the slow edge off the parent; that change reaches the partition's tree and so the top's early
-views, and was not made in this run.
+views, and was not kept. It was tried on this run's placed partition in a separate build folder, judged at global
+route (flow/clock_split.tcl with the copy left at the buffer's old place and the buffer moved to its near group):
+
+=====================================  ==============================  ==============================
+Last global-route figures              Kept (copy at the far group)    Trial (copy at the old place)
+=====================================  ==============================  ==============================
+Clock at SS: max, skew                 416.2 ps, 148.5 ps              445.6 ps, 176.0 ps
+Setup at SS                            -32.7 ps on 4                   -85.5 ps on 3
+Hold at FF                             -43.4 ps on 1                   -23.3 ps on 4
+Worst clock sink slew                  40.5 ps at SS                   229.8 ps at SS (a split leaf)
+=====================================  ==============================  ==============================
+
+The trial moved the miss rather than removing it, cost 53 ps of setup and left a split leaf far over the clock
+slew limit, so it was stopped before detailed route and
+the flow keeps the split as it was; the ECO's clock-path step above closes the hold miss on the routed database.
 
 2.3 Sign-off
 ------------

@@ -31,6 +31,8 @@ r14    e4a527c  bank       final       +1.2        0           +5.9 (FF)  0     
 r14    e4a527c  tile       final       +7.2        0           +3.7 (FF)  0         3      6,521 cells
 r15    724dec0  bank       final       +1.3        0           -16.5 (FF) 0         2      2,003 cells
 r15    fa59c41  tile       route       -           -           -          0         5      -
+r16    f5852bc  bank       final       +1.1        0           +0.4 (FF)  0         5      1,996 cells
+r16    e0913fc  tile       final       +5.9        0           +3.4 (FF)  0         0      6,519 cells
 =====  =======  =========  ==========  ==========  ==========  =========  ========  =====  ==================
 
 Each record is named after its run.
