@@ -129,7 +129,27 @@ ECO stage with the same result. Final: 53,142 cells with 13,729 taps, cell area 
 4 Sign-off of the top
 =====================
 
-TOP_SIGNOFF
+The top's sign-off first ran as four `signoff run --only` runs side by side, each with its own --out (routing at -j 2,
+ir at -j 2, sdc/constrained/exceptions/clocks at -j 3, the rest at -j 6). routing passed in 1,294 s and ir in 1,445
+s. Its ir script gave every xbar_bank instance 0 W again (signoff 1.6d; the pending row tile_ir_partitions). The other
+two were stopped once routing and ir had passed, and a whole run was started in their place:
+
+`signoff run signoff/xbar_tile.toml -j 12 --record` on the final database, with the partition's views and its whole
+run's report: SIGNOFF FAIL after 98 minutes, 27 groups passed.
+
+- clocks failed on clock pin slew: 78.9 ps at TT against 60 on 2 of 7,214 pins (u_apb_regs.event_any[57] the worst),
+  in both modes. Port skew passed (41.6 ps at SS on 550 port registers against 48.2). The global-route stage had
+  reported its worst clock sink slew on clknet_5_17_0_clk_regs (93.2 ps at SS after its driver went to BUFx24), a
+  fifth-level tree net that drives registers directly; the leaf split takes only nets named as leaves. The net that
+  clocks u_apb_regs.event_any[57] was not traced in this run. Listed as xbar_tile:clocks.
+- levels failed only on the pending row xbar_tile:levels, which the run read at its start and reported as having
+  nothing failing under it; the row is removed.
+- Passed: slack (setup +5.9 ps at SS; hold +28.1, +15.6 and +3.4 ps at SS, TT and FF in both modes), electrical,
+  routing (no marker), drc, lvs, ir (1.42% on VDD, 2.13% on VSS), power (72.75 mW of the top's own cells at TT),
+  grid, macros, sdc, constrained, exceptions, goals (die area 134,250 um2 against 137,000), and the function and
+  logic groups. The figures were recorded in runs/signoff.csv.
+
+The excerpt is runs/excerpts/r16_xbar_tile_signoff.txt.
 
 5 Flat timing and own checks
 ============================
@@ -149,8 +169,8 @@ make targets                    partition utilization 63.6% of row area; top log
                                 17 channels, widest 10.80 um (limit 12); SLVT 0.8% and 0.2%
 make fourstate, final netlists  passes (47 s): the packed queue counters (commit f67345c) cleared run r14's X on
                                 cout_valid
-make ir-split                   partition 0.454%, top 2.134%, together 2.588% (limit 3.0%), read from the
-                                partition's whole run and the top's ir run (section 4)
+make ir-split                   partition 0.454%, top 2.134%, together 2.588% (limit 3.0%), from the
+                                top's ir run and again from its whole run (section 4), same figures
 ==============================  ==============================================================================
 
 The flat FF hold miss is on top input paths: row_data[135] into g_port[2].u_port.in_data[7] (-10.1 ps), 15 more row

@@ -11,15 +11,21 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 ## Status
 
 Both levels are routed to GDS at full size: the top with its eight partitions, eight input buffers and the M8 and M9
-supply mesh, and the partition with its six SRAMs. The last complete build is run r14, both levels from synthesis
-(flow commits 4d9fe53 for placement to routing and e4a527c for the ECO and final stages), made from committed files.
-**The design is not signed off.** The partition's whole `signoff` run on run r14 ended in SIGNOFF OPEN with 26 groups
-passed. The top's whole run on run r14 was stopped after three and a half hours, before its ir and routing groups
-reported; every other group passed, the slack group failing only on a pending row that the run had read before it was
-removed (section 4 of the run record). The misses stand in signoff/pending with their figures and causes. The RTL is frozen at
-commit 6e4e408 (design specification, RTL freeze); the changes since then reach only simulation.
+supply mesh, and the partition with its six SRAMs. The last complete build is run r16 (record in runs/), both levels
+from synthesis on an empty build folder, made from committed files (flow commits 2293b9a to e0913fc).
+**The design is not signed off.** The RTL is frozen at commit 6e4e408 (design specification, RTL freeze); since then
+only commit f67345c changed it (u_qmgr's queue counters packed, for the four-state check of the final netlists).
 
-Run r15 (record in runs/) rebuilt both levels with packed queue counters (commit f67345c): the partition reached GDS and a whole sign-off run (SIGNOFF FAIL: FF hold -16.5 ps on one scan path, IR drop 0.59%, 2 router markers; port skew met), and the top reached detailed routing only, with 5 notch-edge markers. The targets table below still gives run r14's figures.
+- Partition, run r16, whole `signoff` run: SIGNOFF OPEN, 25 groups passed; open under pending rows: routing (5 router
+  markers at SRAM pin edges), lvs (one short, the same marker) and electrical (one pin at 326.5 ps of slew against
+  320). Slack, clocks (port skew 41.0 ps against 48.2) and IR (0.38% on VDD, 0.45% on VSS, against 0.5) pass.
+- Top, run r16, whole `signoff` run with --record at -j 12 (98 minutes): SIGNOFF FAIL, 27 groups passed; failed:
+  clocks (clock pin slew 78.9 ps at TT against 60 on 2 of 7,214 pins, now listed under xbar_tile:clocks) and levels
+  (only on a pending row that the run read at its start, now removed: the check reported that nothing failed under it). Setup +5.9 ps at SS, hold +3.4 ps at FF, routing with no marker, DRC, LVS, IR (1.42% on VDD,
+  2.13% on VSS), port skew and the outline goal (134,250 um2) pass.
+- Own checks on run r16's final databases: scan flush through every chain of both netlists, gate-level write latency
+  of 8 cycles in every bank, make targets, four-state reset of the final netlists and the IR split pass; flat timing
+  fails on FF hold (-10.1 ps on 17 top input paths, signoff/pending row flat_timing).
 
 What is closed:
 
@@ -27,30 +33,26 @@ What is closed:
   model, the self-checking bench (eleven runs) and a partition bench at its own pins (two runs), with coverage and
   mutants of both levels in continuous integration. The minimum rst_n width (two clk edges) is in the specification
   and checked by the bench (make reset-width-selftest shows a one-edge pulse failing).
-- Synthesis, scan replacement, scan stitching by location, floorplan, power grid, placement, clock trees with the
-  partition trunk, the pclk delay chain, split wide leaves and repeated SRAM clock feeds, repair on the global routes
-  in two sessions (the last hold repair on the final tree), routing, a Vt-swap ECO, fill and GDS of both levels, and
-  hand-off views (make handoff), driven by make from committed files.
-- At the partition (run r14): setup and hold at every corner in both modes, slew, DRC, LVS, the static drop (0.45%
-  against 0.5%), clock-pin slew, equivalence, the RTL comparison, crossings, parasitics, corners, macros, the grid,
-  gate-level runs and power.
-- At the top (run r14): setup (+27.5 ps at SS) and hold at every corner in both modes (+3.7 ps at FF), electrical,
-  DRC, LVS, power, the grid, clocks, the constraint audits (sdc, constrained, exceptions), macros, crossings,
-  gate-level runs, equivalence and the RTL comparison.
-- Own checks on run r14's final databases: scan flush through every chain of both netlists, gate-level write latency
-  of 8 cycles in every bank, utilization, channels and SLVT share (make targets).
+- Synthesis, scan replacement, scan stitching by location, floorplan, power grid (with strap pairs at the partition's
+  channel row ends), placement, clock trees with the partition trunk, the pclk delay chain, split wide leaves and
+  repeated SRAM clock feeds, repair on the global routes, routing, a reroute stage for router markers, a Vt-swap ECO
+  (slew, setup, hold, and the clock path of a late capture), fill and GDS of both levels, and hand-off views (make
+  handoff), driven by make from committed files.
+- The top's notch-edge router markers (3 to 5 in runs r11 to r15): an M6 routing obstruction along the notch's north
+  edge left 0 markers in run r16, and the top's routing group passes.
+- The partition's static drop (0.59% in run r15) and its FF hold miss (-16.5 ps in run r15): 0.38% and +0.4 ps in
+  run r16.
+- Four-state reset simulation of the final netlists (cout_valid read X in run r14): passes on run r16.
 
-What is open:
+What is open (each with its figure and cause in signoff/pending):
 
-- Partition (run r15, rebuilt): FF hold -16.5 ps on one scan path, static drop 0.59% against 0.5%, 2 router markers; port skew met. In run r14: 1 router marker at the east channel's mouth (73 in run r12), and port skew of 90.6 ps against
-  48.2 on one port register, the far sink of a split clock leaf.
-- Top (run r15): 5 router markers at the notch's north edge after detailed route, with longer pins (9 with a cut bar); its ECO, final stage and sign-off were not reached. In run r14: 3 router markers where row-port wires run along the notch's north edge on M6. Its whole sign-off run
-  was stopped before ir, routing, levels and goals reported, so it has no verdict, and make ir-split was not run.
-- Flat timing: hold at FF -1.9 ps on 2 input paths (func); every other corner and mode met.
-- Four-state reset simulation of the final netlists: cout_valid reads X after reset (the RTL run passes).
-- The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions).
-- A hold repair with new cells on the routed database: tried, not landed (run r14's record, section 5).
-- Every row of signoff/pending.
+- Partition: 5 router markers and one short at the SRAMs' pin edges; slew 326.5 ps at one pin.
+- Top: clock pin slew 78.9 ps at TT on 2 pins, from tree nets of the fifth level that drive registers directly and
+  that the leaf split does not take.
+- Flat timing: FF hold -10.1 ps on top input paths, from the input delays' reference pin over both levels' registers.
+- The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions; retried
+  on run r16 with signoff 1.6d); make ir-split adds the partition's own drop (2.588% against 3.0%).
+- No `make signoff` from a clean checkout has been run end to end, and no release has been made.
 
 ## Targets and results
 
@@ -60,24 +62,24 @@ estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Run, commit |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps (sign-off) | +27.5 ps in func (sign-off) | r14, e4a527c |
-| Hold at SS, TT and FF | >= 0 | +33.6, +17.8 and +5.9 ps (sign-off) | +29.4, +14.5 and +3.7 ps, both modes (sign-off) | r14, e4a527c |
-| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +17.9 ps at SS, +6.5 ps at TT, -1.9 ps at FF on 2 input paths; shift: hold +12.0, +9.6 and +2.4 ps | r14 (make flat-timing), e4a527c |
-| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r14, e4a527c |
-| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench and make gate-latency, r14, e4a527c |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.1 ps (sign-off) | +5.9 ps in func (sign-off) | r16, e0913fc |
+| Hold at SS, TT and FF | >= 0 | +14.7, +6.9 and +0.4 ps, both modes (sign-off) | +28.1, +15.6 and +3.4 ps, both modes (sign-off) | r16, e0913fc |
+| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.1 ps at SS, hold +13.2 ps at SS, +4.1 ps at TT, -10.1 ps at FF on 17 input paths; shift: hold +14.7, +6.9 and +0.4 ps | r16 (make flat-timing), e0913fc |
+| Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench, r16, e0913fc |
+| Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench and make gate-latency, r16, e0913fc |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 51.9% at the floorplan, 62.5% final | 54.1% final | r14 (make targets), e4a527c |
-| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r14 (make targets), e4a527c |
-| SLVT share | <= 35% of cells | 0.9% | 0.2% | r14 (make targets), e4a527c |
-| Static IR drop | 0.5% partition, 2.5% top | 0.45% (sign-off) | 2.14% (r11), computed with the partitions at 0 W (signoff/pending) | r14, e4a527c; r11, d01abab |
-| Clock skew at port registers | 48.2 ps | 90.6 ps at SS on 1 of 283 port registers, the far sink of a split leaf (sign-off, open) | met (sign-off clocks) | r14, e4a527c |
-| DRC and LVS | clean | DRC and LVS clean; 1 router marker | DRC and LVS clean; 3 router markers at the notch edge | r14 (sign-off), e4a527c |
-| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2, goal met (sign-off) | 334.152 x 401.760 um box (134,250 um2) less a 66.960 x 79.920 um notch; goal not judged, the top's sign-off run was stopped before goals | r14, e4a527c |
-| Cells | 20,000 partition, 16,000 top planned | 10,443 synthesized, 13,883 final | 53,128 final with taps | r14 (sign-off size, final report), e4a527c |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% (passed again in r14's sign-off) | partition: sign-off coverage, r14, e4a527c; top: CI at be9bd28 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 (passed again in r14's sign-off) | partition: sign-off mutants, r14, e4a527c; top: CI at 378302e |
-| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r14, e4a527c |
-| Four-state reset, final netlists | no unknown control output | - | fails: cout_valid X after reset in every bank | make fourstate with the final netlists, r14, e4a527c |
+| Utilization | partition 52%, top logic 55% starting | 63.6% final | 54.8% final | r16 (make targets), e0913fc |
+| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | r16 (make targets), e0913fc |
+| SLVT share | <= 35% of cells | 0.8% | 0.2% | r16 (make targets), e0913fc |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS (sign-off) | 1.42% on VDD, 2.13% on VSS, computed with the partitions at 0 W (signoff/pending); 2.588% with the partition's own drop (make ir-split, limit 3.0%) | r16, e0913fc |
+| Clock skew at port registers | 48.2 ps | 41.0 ps at SS (sign-off clocks) | 41.6 ps at SS on 550 port registers (sign-off clocks; the group fails on clock pin slew) | r16, e0913fc |
+| DRC and LVS | clean | DRC clean; LVS one short; 5 router markers at SRAM pin edges (open) | DRC and LVS clean; 0 router markers (sign-off routing) | r16 (sign-off), e0913fc |
+| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2, goal met (sign-off) | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,250 um2, goal met (sign-off) | r16, e0913fc |
+| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 53,142 final with 13,729 taps | r16 (sign-off size, final report), e0913fc |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | passed (sign-off coverage) | r16 (sign-off), e0913fc |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | passed (sign-off mutants) | r16 (sign-off), e0913fc |
+| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final and -tile-final, r16, e0913fc |
+| Four-state reset, final netlists | no unknown control output | - | passes | make fourstate with the final netlists, r16, e0913fc |
 
 ## Tools
 
@@ -116,13 +118,15 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 22.6 minutes at commit a7acd32 with CI_JOBS=6, on a machine
-that was running a sign-off of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
+On a clean checkout with an empty HOME, `.ci/run` took 14.0 minutes at commit 09a7d89 with CI_JOBS=6, on a machine
+that was running sign-off runs of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
 
-A whole `make signoff` from a clean checkout has not been timed. The stages of run r14, at 6 threads a level with
-the levels side by side, took 1 h 51 min for the partition from floorplan to GDS (detailed route 97 min) and
-2 h 35 min for the top (global placement 35 min, detailed route 80 min); the partition's sign-off took 20 minutes
-at -j 6 and the top's more than three hours at -j 10, so the whole target needs about six hours.
+A whole `make signoff` from a clean checkout has not been timed. The stages of run r16, with the levels side by side
+(partition at 7 threads, top at 8), took about 30 minutes for the partition from synthesis to its timing views
+(detailed route 947 s) and about 50 minutes for the top from floorplan to GDS (global placement 546 s, detailed route
+1,282 s), the top starting once the partition was placed. The partition's whole sign-off run took 12 minutes at -j 5
+and the top's 98 minutes at -j 12 (ir, routing and the constraint audits last), so the whole target needs about
+three hours, with the own checks (about 15 minutes).
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes. `make BUILD=FOLDER ...` builds in another folder, and the sign-off configurations
