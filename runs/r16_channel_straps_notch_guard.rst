@@ -140,8 +140,11 @@ run's report: SIGNOFF FAIL after 98 minutes, 27 groups passed.
 - clocks failed on clock pin slew: 78.9 ps at TT against 60 on 2 of 7,214 pins (u_apb_regs.event_any[57] the worst),
   in both modes. Port skew passed (41.6 ps at SS on 550 port registers against 48.2). The global-route stage had
   reported its worst clock sink slew on clknet_5_17_0_clk_regs (93.2 ps at SS after its driver went to BUFx24), a
-  fifth-level tree net that drives registers directly; the leaf split takes only nets named as leaves. The net that
-  clocks u_apb_regs.event_any[57] was not traced in this run. Listed as xbar_tile:clocks.
+  fifth-level tree net. A trial on this run's placed top, in a separate build folder, let the leaf split take every
+  buffer-driven clock net whose sinks are all standard cells: the tree and global-route stages came out the same
+  (the same six splits; worst clock sink slew 92.6 ps at SS on clknet_5_21_0_clk_regs), so those nets are not what the
+  split misses. The net that clocks u_apb_regs.event_any[57] was not traced in this run, and the cause is open.
+  Listed as xbar_tile:clocks.
 - levels failed only on the pending row xbar_tile:levels, which the run read at its start and reported as having
   nothing failing under it; the row is removed.
 - Passed: slack (setup +5.9 ps at SS; hold +28.1, +15.6 and +3.4 ps at SS, TT and FF in both modes), electrical,

@@ -47,8 +47,7 @@ What is closed:
 What is open (each with its figure and cause in signoff/pending):
 
 - Partition: 5 router markers and one short at the SRAMs' pin edges; slew 326.5 ps at one pin.
-- Top: clock pin slew 78.9 ps at TT on 2 pins, from tree nets of the fifth level that drive registers directly and
-  that the leaf split does not take.
+- Top: clock pin slew 78.9 ps at TT on 2 pins; the cause is open (a trial on the leaf split changed nothing).
 - Flat timing: FF hold -10.1 ps on top input paths, from the input delays' reference pin over both levels' registers.
 - The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions; retried
   on run r16 with signoff 1.6d); make ir-split adds the partition's own drop (2.588% against 3.0%).
