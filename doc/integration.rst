@@ -59,7 +59,9 @@ Vertex  x          y
 
 The bounding box is 334.152 x 401.760 um and the notch 66.960 x 79.920 um, which leaves a die area of 128,897 um2. The
 derivation of both levels' outlines is given in "Pokeweed-XBAR floorplan" (Partition, Outline and Top level,
-Outline). The notch holds no shape of the tile on any layer.
+Outline). The notch holds no shape of the tile on any layer. Inside the die, an M6 routing obstruction 70 nm deep runs
+along the notch's north edge (y 79.920 to 79.990 um), so that the tile's own via pads keep the 72 nm of M5 to M7
+spacing that the edge asks; a row station's wires reach the north pins on M5 from below the edge.
 
 3 Pins
 ======
