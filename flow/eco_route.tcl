@@ -61,15 +61,17 @@ foreach marker $markers {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set count [dict size $reroute]
 puts "eco_route: $count nets to route again: [lsort [dict keys $reroute]]"
-# The guides of every net are kept aside, so that a net that the router later
-# names can be given its own back.
+# Where there is something to route again, the guides of every net are kept
+# aside, so that a net that the router later names can be given its own back.
 set guides {}
-foreach net [$block getNets] {
-  set boxes {}
-  foreach guide [$net getGuides] {
-    lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+if {$count} {
+  foreach net [$block getNets] {
+    set boxes {}
+    foreach guide [$net getGuides] {
+      lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
+    }
+    if {[llength $boxes]} { dict set guides [$net getName] $boxes }
   }
-  if {[llength $boxes]} { dict set guides [$net getName] $boxes }
 }
 foreach net [$block getNets] {
   if {[dict exists $reroute [$net getName]]} {
