@@ -191,3 +191,10 @@ Partition (7 threads, the last build of each stage): floorplan and grid 12 s, pl
 signal global routes 182 and 98 s, detailed route 947 s, reroute 219 s, ECO 30 s, final 24 s, views 32 s. Top (8 threads): floorplan 8 s, grid
 205 s, global placement 546 s, tree 209 s, clock and signal global routes 260 and 138 s, detailed route 1,282 s, ECO
 83 s, final 127 s, GDS 37 s.
+
+7 After the run
+===============
+
+Commit 38defac sets the reroute stage's guides aside only when there are nets to route again. Run again on this run's
+routed databases (flow/eco_route.tcl alone, 7 threads, in a scratch folder), it gave the same reports and marker files
+as in the run: 6 markers to 5 at the partition (259 s), none at the top (1 s, 3 s before).
