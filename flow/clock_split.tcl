@@ -148,3 +148,76 @@ proc clock_split::split {limit_um {passes 3}} {
   puts "clock_split: [llength $lines] leaf nets split at a half-perimeter of $limit_um um"
   return $lines
 }
+
+# -----------------------------------------------------------------------------
+# Far sinks on the tree's upper nets
+# -----------------------------------------------------------------------------
+# The tree builder hangs a few registers straight on its upper-level nets,
+# beside the buffers of the next level. At the top of run r16, four such
+# registers stood 28 to 62 um from the BUFx24 or BUFx12f that drove them
+# (u_apb_regs.event_any[57] 62 um from clkbuf_5_17_0_clk_regs): on the global
+# routes those nets reached 98.6 and 100.4 ps of sink slew at SS, a larger
+# driver left them at 93 ps, and sign-off measured 78.9 ps at TT against 60 on
+# two clock pins. The wide-leaf split passes these nets by, since they are no
+# leaves. Each register or clock gate on an upper-level net (one that also
+# drives clock buffers) that stands more than limit_um from the driver moves to
+# a new leaf buffer at the centre of such sinks, fed from the same net; the
+# wide-leaf split then treats that leaf like any other. The caller legalizes.
+proc clock_split::is_tree_buffer {inst} {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(clkbuf|clkload|delaybuf)} $name] || [regexp {^(BUF|INV|HB|CKINV)} $master]}]
+}
+
+proc clock_split::shed_far_sinks {limit_um {master_name BUFx8_ASAP7_75t_R}} {
+  set block  [ord::get_db_block]
+  set limit  [ord::microns_to_dbu $limit_um]
+  set master [[ord::get_db] findMaster $master_name]
+  set lines  {}
+  set index  0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_* $name] || [string match *leaf* $name]} { continue }
+    set driver ""
+    set buffers 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} { continue }
+      if {[is_tree_buffer [$iterm getInst]]} { incr buffers; continue }
+      lappend sinks $iterm
+    }
+    if {$driver eq "" || !$buffers || ![llength $sinks]} { continue }
+    if {![is_tree_buffer [$driver getInst]]} { continue }
+    lassign [$driver getAvgXY] found dx dy
+    set far {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $dx) + abs($y - $dy) > $limit} { lappend far [list $iterm $x $y] }
+    }
+    if {![llength $far]} { continue }
+    while {[$block findInst clkbuf_shed_$index] ne "NULL"} { incr index }
+    set buffer [odb::dbInst_create $block $master clkbuf_shed_$index]
+    set leaf   [odb::dbNet_create $block clknet_shed_${index}_leaf]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set sx 0; set sy 0; set worst 0
+    foreach sink $far {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sx $x; incr sy $y
+      set worst [expr {max($worst, abs($x - $dx) + abs($y - $dy))}]
+    }
+    $buffer setLocation [expr {$sx / [llength $far]}] [expr {$sy / [llength $far]}]
+    $buffer setPlacementStatus PLACED
+    lappend lines [format "%s: %d of %d sinks over %.0f um from %s (farthest %.1f um) moved to %s" \
+      $name [llength $far] [expr {[llength $sinks] + $buffers}] $limit_um \
+      [[$driver getInst] getName] [ord::dbu_to_microns $worst] [$leaf getName]]
+    incr index
+  }
+  foreach text $lines { puts "clock_split: $text" }
+  puts "clock_split: [llength $lines] upper-level nets shed far sinks past $limit_um um"
+  return $lines
+}

@@ -193,8 +193,11 @@ foreach {iterm net_name} $sram_clocks {
 # A leaf whose registers stand in both channels runs its wire round the SRAM
 # row: with the partition's band held near 47%, three such leaves of three to
 # six sinks over 36 to 41 um reached 128 to 298 ps of slew at SS on the global
-# routes. Leaves of two sinks or more are split past 40 um.
+# routes. Leaves of two sinks or more are split past 40 um. Registers that the
+# tree builder hung on its upper-level nets more than 25 um from the driver go
+# to a leaf of their own first (clock_split.tcl, shed_far_sinks).
 source flow/clock_split.tcl
+set shed_lines  [clock_split::shed_far_sinks 25]
 set split_lines [clock_split::split 40]
 
 # -----------------------------------------------------------------------------
@@ -232,6 +235,8 @@ set report [open $run_dir/6_cts.rpt w]
 puts $report "$design clock tree, SS and FF, propagated clocks, placement parasitics"
 puts $report ""
 puts $report [format "%-26s %s" "tree build (s)" $tree_time]
+puts $report [format "%-26s %s" "far sinks shed" [llength $shed_lines]]
+foreach text $shed_lines { puts $report "  $text" }
 puts $report [format "%-26s %s" "wide leaves split" [llength $split_lines]]
 foreach text $split_lines { puts $report "  $text" }
 foreach text [clock_lines tree] { puts $report $text }
