@@ -12,6 +12,28 @@ read_db $run_dir/8_route.odb
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# Nets whose wires are routed again
+set reroute {}
+proc reroute_net {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::reroute [$net getName] 1 }
+}
+
+# -----------------------------------------------------------------------------
+# Drivers over the slew limit
+# -----------------------------------------------------------------------------
+# The ECO's Vt swap to SLVT left one pin of the partition at 326.5 ps at SS
+# against 320 in run r16 (a NAND2x1 driving a two-pin net from the west channel
+# to the east one, which the router took round the band), and the global-route
+# repair cannot see the router's detours. The session before this one
+# (eco_resize.tcl) extracted the routed wires and chose, for the driver of each
+# pin over its limit at SS, the next drive strength of its function and Vt;
+# the swaps are made here. Only the resized cells may move when the placement is
+# legalized; their nets lose their wires and are routed again below, in the
+# guides of the route stage, with the nets of the markers.
+source flow/eco_resize.tcl
+set resized [eco_resize::apply $run_dir]
+foreach name [lindex $resized 1] { reroute_net [$block findNet $name] }
+
 # -----------------------------------------------------------------------------
 # Markers of the detailed route
 # -----------------------------------------------------------------------------
@@ -34,12 +56,6 @@ while {[gets $handle text] >= 0} {
 close $handle
 puts "eco_route: [llength $markers] markers from the detailed route"
 
-# Nets whose wires are routed again
-set reroute {}
-proc reroute_net {net} {
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::reroute [$net getName] 1 }
-}
-
 # -----------------------------------------------------------------------------
 # Nets named by the markers
 # -----------------------------------------------------------------------------
@@ -51,6 +67,7 @@ foreach marker $markers {
     if {$kind eq "net"} { reroute_net [$block findNet $name] }
   }
 }
+
 
 # -----------------------------------------------------------------------------
 # Global and detailed route of the changed nets
@@ -150,8 +167,11 @@ foreach net [$block getNets] {
 # Database and report
 # -----------------------------------------------------------------------------
 # A reroute that leaves as many markers or more, or an unrouted net, is not
-# kept: the stage then passes the routed database on unchanged.
-set kept [expr {$count == 0 || ($route_error eq "" && $left < [llength $markers] && $unrouted == 0)}]
+# kept: the stage then passes the routed database on unchanged. With resized
+# drivers, a reroute that leaves no more markers than before is kept.
+set resize_count [lindex $resized 2]
+set fewer [expr {$resize_count ? $left <= [llength $markers] : $left < [llength $markers]}]
+set kept [expr {$count == 0 || ($route_error eq "" && $fewer && $unrouted == 0)}]
 if {$kept} {
   write_db $run_dir/9_eco_route.odb
 } else {
@@ -163,6 +183,8 @@ if {$kept} {
 set report [open $run_dir/9_eco_route.rpt w]
 puts $report "$design wiring fixes on the routed database, $::env(THREADS) threads"
 puts $report ""
+puts $report [format "%-26s %s" "slew drivers resized" $resize_count]
+foreach line [lindex $resized 0] { puts $report "  $line" }
 puts $report [format "%-26s %s" "markers before" [llength $markers]]
 puts $report [format "%-26s %s" "nets routed again" $count]
 puts $report [format "%-26s %s" "route attempts" $attempts]

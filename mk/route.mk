@@ -51,8 +51,9 @@ $(1)/7_grt.odb: $$(call hashes,$(1)/6_cts.odb flow/route.tcl $$(ROUTE_COMMON) $(
 $(1)/8_route.odb: $$(call hashes,$(1)/7_grt.odb flow/route.tcl)
 	$$(call openroad_run,flow/route.tcl,8_route,$(2) ROUTE_STEP=detail)
 
-$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco_route.tcl flow/eco.tcl flow/eco_apply.tcl \
+$(1)/9_eco.odb: $$(call hashes,$(1)/8_route.odb flow/eco_route.tcl flow/eco_resize.tcl flow/eco.tcl flow/eco_apply.tcl \
     flow/clock_feed.tcl $$(ROUTE_COMMON) $(5))
+	$$(call openroad_run,flow/eco_resize.tcl,9_eco_resize,$(4) ECO_RESIZE_FIND=1)
 	$$(call openroad_run,flow/eco_route.tcl,9_eco_route,$(4))
 	$$(call openroad_run,flow/eco.tcl,9_eco,$(4))
 	$$(call openroad_run,flow/eco_apply.tcl,9_eco_apply,$(4))
