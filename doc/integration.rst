@@ -11,10 +11,9 @@ neighbour-only links: cell out and transit in carry cells down the column, and N
 xbar_tile, which holds eight copies of the hardened partition xbar_bank (u_bank0 to u_bank7, bank i serving output
 column link i) and 56 SRAM macros in all. It runs at 1.0375 GHz (clk, 963.8 ps) with APB on pclk at 200 MHz.
 
-The figures below come from the last complete builds, run r12 for the partition (flow commit 0e22249) and run r13 for
-the top (flow commit c05c6c0), unless another run is named. Figures that rest on the SRAMs' typical-only timing views
-or on the statement of work's SRAM power estimates are estimates. The design is not signed off, and its open items
-are listed in section 10.
+The figures below come from release 1.0, run r18 (flow commit c99bae9, one make signoff from a clean checkout), unless
+another run is named. Figures that rest on the SRAMs' typical-only timing views or on the statement of work's SRAM
+power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10.
 
 .. image:: img/xbar_tile_routed.png
 
@@ -43,7 +42,7 @@ databases into the two pin tables under doc/.
 =========
 
 The outline is a rectangle 1.2 times as tall as wide, less a notch at its southwest corner that holds the chip's row
-retiming station. The die polygon of run r13 is listed below (um, counterclockwise from the south end of the
+retiming station. The die polygon of runs r13 to r18 is listed below (um, counterclockwise from the south end of the
 notch's east edge).
 
 ======  =========  =========
@@ -133,7 +132,7 @@ tile's output to the next tile's input, and each tile may use its whole share. T
 less the period, plus the one uncertainty that the two shares count twice, for the wire between the tiles and for
 any clock skew between them. For cell out and transit in
 that is 26.2 ps for a wire of about one tile height (section 3.2). The pin-to-register delays that the tiles of run
-r13 actually use on these ports are not measured yet, so the chip cannot yet count on more. NACK leaves 126.2 ps.
+r18 actually use on these ports are not measured, so the chip cannot yet count on more. NACK leaves 126.2 ps.
 
 In shift mode both clocks run at 10 ns and every port takes 40% of the period (4,000 ps), counted from clk's mean
 register arrival for the clk ports and from pclk's for the APB ports.
@@ -141,38 +140,39 @@ register arrival for the clk ports and from pclk's for the APB ports.
 4.2 Timing met
 --------------
 
-The top's sign-off timing of run r13, with the budgets above and the partition's timing views of run r12, met setup
-at SS with +11.3 ps in functional mode and hold in shift mode with +20.5 ps at SS and +11.5 ps at TT. Hold at FF
-missed by 3.6 ps on four input-buffer SRAM inputs in both modes (section 10). Flat timing across both levels, with the
-partition's netlist and SPEF in all eight copies, was last run on runs r08 and r09. It met in functional mode (setup
-+2.0 ps at SS, hold +2.2 ps at FF) and missed hold in shift mode by 86.6 ps at SS on one endpoint (scan_in[15] into a
-pclk register), a path whose hold the top's own sign-off met in run r13. Flat timing has not been run on runs r12 and
-r13.
+The top's whole sign-off run of run r18, with the budgets above and the partition's timing views of the same run,
+met setup at SS with +7.9 ps and hold with +31.7, +16.1 and +2.8 ps at SS, TT and FF, in both modes; the partition's
+own run met setup with +1.1 ps and hold with +0.4 ps at FF. Flat timing across both levels (make flat-timing), with
+the partition's netlist and SPEF in all eight copies and the top's SPEF, met every corner and mode of run r18: setup
++1.1 ps at SS, hold +14.7, +6.9 and +0.4 ps at SS, TT and FF. The worst hold path at FF is the partition's own worst
+scan path, in each bank; the top's worst input path is tin_data[58] into u_bank0 at +0.6 ps.
 
 5 Clocks
 ========
 
 clk and pclk enter on the north edge and are asynchronous to each other. The chip must deliver clk to every tile so
 that the tiles' register arrivals line up with the row station's registers and with each other, since the budgets of
-section 4 count from those arrivals. The insertion delays of run r13, from the clock pin driven by BUFx4_ASAP7_75t_R
-to the mean arrival at the top's registers, are listed below (ps, extracted parasitics).
+section 4 count from those arrivals. The insertion delays of run r18, from the clock pin driven by BUFx4_ASAP7_75t_R
+to the arrival at the top's registers, are listed below (ps, extracted parasitics, flat timing of make flat-timing).
 
 =====  ======  ======  ======  ======  ==================================
 Clock  Corner  Mean    Min     Max     Note
 =====  ======  ======  ======  ======  ==================================
-clk    SS      503.2   455.7   537.3   7,147 registers, skew 81.6
-clk    FF      306.1   280.6   334.2   skew 53.5
-pclk   SS      482.9   -       -       20.3 ps ahead of clk's mean
+clk    SS      539.0   507.2   579.7   7,147 registers, skew 72.5
+clk    FF      324.7   302.5   354.3   skew 51.9
+pclk   SS      507.8   490.7   578.4   67 registers, 31.2 ps ahead of clk's mean
+pclk   FF      265.5   261.4   282.1
 =====  ======  ======  ======  ======  ==================================
 
-The pclk insertion at FF and both clocks at TT have not been measured on run r13.
+At TT, sign-off's clocks group read clk's mean register arrival at 402.9 ps and pclk's at 353.3 ps
+(port skew 20.9 and 8.9 ps), and a clock pin slew of 29.2 ps at worst.
 
 Inside the tile the partitions' clock pins hang on a trunk of their own, and the top's register tree starts behind a
 chain of delay buffers, so that the partition pins plus the partition's own insertion delay meet the top's mean
-arrival. The partition's insertion delay from its clock pin is 255.4 ps at SS in its timing view (run r12). On run
-r13's routed database the ECO stage measured the partitions' mean register arrival at +2.8 ps against the top's at
-SS (runs r11 and r09: +0.7 and -0.6 ps). The spread over the eight placements was last measured by flat timing in run
-r09, from 475.9 ps (u_bank7) to 496.3 ps (u_bank2) against 482.2 ps at the top, at SS.
+arrival. The partition's insertion delay from its clock pin is 257.7 ps at SS in its timing view (run r18). On run
+r18's routed database the ECO stage measured the partitions' mean register arrival at -25.6 ps against the top's at
+SS. Flat timing of run r18 read the banks' mean register arrival from 507.7 ps (u_bank7) to 529.9 ps (u_bank0)
+against 539.0 ps at the top, at SS; the 1,638 port registers of both levels spread over 42.0 ps at FF.
 
 6 Resets
 ========
@@ -209,24 +209,22 @@ leave an event counter at 1 (section 10), so the chip should hold rst_n low for 
 
 The tile has sixteen scan chains, stitched by location after global placement, each passing through the top's
 flops and then through one chain of a partition. Chain 2i + k enters at scan_in[2i + k], runs through top flops,
-continues through chain k of u_bank<i> and leaves at scan_out[2i + k]. The chains of run r13 (top) and run r12
-(partition) are listed below.
+continues through chain k of u_bank<i> and leaves at scan_out[2i + k]. The chains of run r18 are listed below.
 
 =======  =========  ===============  =====  ==============================================================
 Chains   Top flops  Partition flops  Total  Note
 =======  =========  ===============  =====  ==============================================================
 0 to 12  451        1,191            1,642
 13, 14   450        1,191            1,641
-15       450        1,191            1,641  One lockup latch where the chain passes from pclk to clk flops
+15       451        1,191            1,642  One lockup latch where the chain passes from pclk to clk flops
 =======  =========  ===============  =====  ==============================================================
 
 In shift mode scan_en and test_mode are 1, and clk and pclk both run at 10 ns (100 MHz), in phase from one tester
 source. A load of the longest chain takes 1,642 shift cycles. The clock gates are ICGx1 cells whose SE pin is driven
 by scan_en. In functional mode scan_en and test_mode must be held at 0.
 
-A marked pattern was shifted through every chain of the final netlists of runs r08 and r09 (make
-scan-flush-bank-final and make scan-flush-tile-final). The final netlists of runs r12 and r13 have not been flushed
-yet.
+A marked pattern was shifted through every chain of the final netlists of run r18 (make scan-flush-bank-final and
+make scan-flush-tile-final): 2 chains of the partition and all 16 of the tile pass.
 
 8 Supply
 ========
@@ -236,7 +234,7 @@ yet.
 
 The tile is fed from VDD and VSS bumps on the M9 straps of its supply mesh. Each rail has bumps on a 50 um square
 grid, the VSS grid offset by 25 um in x and y from the VDD grid, and a bump is kept where its 16 um pad lies inside the
-die and clear of the notch. Run r13 has 54 VDD and 41 VSS bumps, fed at 285 points on the M9 straps under their pads
+die and clear of the notch. Runs r13 to r18 have 54 VDD and 41 VSS bumps, fed at 285 points on the M9 straps under their pads
 (signoff/xbar_tile.bumps.toml, generated from build/xbar_tile/bumps.csv). M8 (horizontal) and M9 (vertical) straps
 are 1.6 um wide, each rail's straps are 6 um apart, and the two rails 3 um apart. The mesh reaches each partition's M5
 straps and each input buffer's own M5 straps by via stacks.
@@ -250,13 +248,12 @@ bench's sustained workload.
 =========================  ============  ==========  ====================================================
 Part                       Power (mW)    Run         Note
 =========================  ============  ==========  ====================================================
-Top's own cells and SRAMs  72.9          r11         Partitions draw nothing in the top's analysis
-One partition              30.6          r12
-Tile                       about 318     r11, r12    72.9 + 8 x 30.6, an estimate
+Top's own cells and SRAMs  72.8          r18         Partitions draw nothing in the top's analysis
+One partition              30.6          r18
+Tile                       about 318     r18         72.8 + 8 x 30.6, an estimate
 =========================  ============  ==========  ====================================================
 
-At 0.7 V the tile draws about 454 mA on each rail, on average about 8.4 mA a VDD bump and 11.1 mA a VSS bump. The
-power of run r13's top has not been recorded. SRAM power includes the statement of work's estimates (2.0 mW per
+At 0.7 V the tile draws about 454 mA on each rail, on average about 8.4 mA a VDD bump and 11.1 mA a VSS bump. SRAM power includes the statement of work's estimates (2.0 mW per
 256x64, 0.4 mW per 64x28 and 1.0 mW per 64x64), so the figures are estimates.
 
 8.3 Static drop
@@ -268,13 +265,11 @@ The static drop limit of 3% per rail is shared between the levels, since their d
 =========  ============================  ==========  =====================================================
 Level      Drop                          Limit       Run
 =========  ============================  ==========  =====================================================
-xbar_bank  0.42% VDD, 0.45% VSS          0.5%        r12 (sign-off ir)
-xbar_tile  2.14% (15.0 mV)               2.5%        r11 (sign-off ir, on run r10's partitions)
+xbar_bank  0.38% VDD, 0.45% VSS          0.5%        r18 (sign-off ir)
+xbar_tile  1.42% VDD, 2.14% VSS (15 mV)  2.5%        r18 (sign-off ir)
 =========  ============================  ==========  =====================================================
 
-The worst drops add to 2.59% against 3%. The project's split check (make ir-split) has not been run on these two
-reports, and the drop of run r13's top was not measured, since its sign-off run was stopped before the ir group
-reported. The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
+The worst drops add to 2.593% against 3% (make ir-split on run r18's two reports). The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
 The top's analysis draws no current for the partitions (section 10).
 
 9 Layers
@@ -303,35 +298,35 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending for the release databases are listed below.
+The misses that stand in signoff/pending for the release databases (run r18) are listed below.
 
 =======================  ===============================================================================
 Item                     Miss
 =======================  ===============================================================================
-Partition routing        73 router markers, 8 DRC faults and 13 LVS shorts, all within 10 um of (55, 18) um,
-                         where the west SRAMs' read data crosses the strap via stacks (run r12)
-Partition slew           337.3 ps against 320 ps at SS on 2 pins (run r12)
-Partition hold           -11.4 ps at FF on 9 scan paths of the transit buffer, -2.7 ps at TT on 1 (run r12)
-Top routing              3 router markers, M5 and M7 spacing between row_data wires of ports 6 and 7 and the
-                         notch's north edge (run r13)
-Top hold                 -3.6 ps at FF on 4 input-buffer SRAM inputs in both modes (run r13)
-Reset width              A one-cycle rst_n pulse in mid-traffic may leave an event counter at 1. Found by
-                         reasoning, not simulated.
+Partition routing        5 router markers at the SRAM pin edges: M2 and M4 spacing and an M4 end-of-line
+                         at u_cell_sram0's pin edge near (17.26, 32.1 to 32.8) um, and an M3 short
+                         between two write-data nets at (65.89, 25.42) um beside u_cell_sram2
+Partition LVS            The one short among those markers
+Partition slew           326.5 ps against 320 ps at SS on one pin (_15496_/B); a later flow commit clears
+                         it on a trial, not on the release databases
+Top IR analysis          The partitions draw no current in the top's analysis (section 10.2)
 =======================  ===============================================================================
+
+The top's own verdict in run r18 was SIGNOFF FAIL only on a pending row of run r16 with nothing left under it
+(clock pin slew, 29.2 ps against 60 in run r18); every check of the top passed.
 
 10.2 Gaps in the analysis
 -------------------------
 
 The following are not covered by the figures above.
 
-* The top's drop analysis draws no current for the partitions, because their timing views carry no power (run r13's
-  sign-off power table lists every u_bank at 0 W). Its 2.14% therefore leaves out about 245 mW of the tile's
+* The top's drop analysis draws no current for the partitions, because their timing views carry no power (run r18's
+  sign-off ir script lists every u_bank at 0 W). Its 2.14% therefore leaves out about 245 mW of the tile's
   318 mW, all of which flows through the top's mesh to reach the partitions.
 * The tile's pin-to-register delays on the column links, and so the slack left to the chip's link wire beyond the
   26.2 ps of section 4.1, are not measured.
-* Flat timing, the IR split check, the scan flush and the gate-level write latency check (make gate-latency) have not
-  been run on the final databases of runs r12 and r13. Sign-off's gate-level runs of run r13, with the top's final
-  netlist and the partitions compiled from RTL, wrote beat 0 eight cycles after its row pin in every bank.
+* The reset-width rule (two clk edges, section 6) is the specification's; a one-edge pulse is refused by the bench,
+  not by the design.
 * The SRAMs have typical-only timing views, which take a 10% derate at every corner.
 
 10.3 Limits of the design

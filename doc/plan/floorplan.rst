@@ -480,22 +480,22 @@ database is 63.1% (rows), the top's 54.1% (logic), and the SLVT shares 0.4% and 
 
 Each bank's plane-0 write latency on the final netlists is listed below, in cycles from the edge that samples beat 0
 at the row pin to the edge that writes it into cell SRAM 0, both counted. `make gate-latency` simulates the top's
-final netlist with the partition's final netlist in every bank; it ran on runs r08 and r09 and on run r14. Sign-off's
-gate-level runs of run r13 simulate the top's final netlist with the partitions compiled from their RTL, and their
-latency run printed the figure of each bank.
+final netlist with the partition's final netlist in every bank; it ran on runs r08 and r09, on run r14 and on run r18,
+the release run of release 1.0. Sign-off's gate-level runs of run r13 simulate the top's final netlist with the
+partitions compiled from their RTL, and their latency run printed the figure of each bank.
 
-====  ===========  ==========================  ===============================  =======================
-Bank  Row, column  Runs r08 and r09            Run r13, sign-off gate level     Run r14
-                   (make gate-latency)         (top netlist, partition RTL)     (make gate-latency)
-====  ===========  ==========================  ===============================  =======================
-0     0, left      8                           8                                8
-1     0, right     8                           8                                8
-2     1, left      8                           8                                8
-3     1, right     8                           8                                8
-4     2, left      8                           8                                8
-5     2, right     8                           8                                8
-6     3, left      8                           8                                8
-7     3, right     8                           8                                8
-====  ===========  ==========================  ===============================  =======================
+====  ===========  ==========================  ===============================  =======================  ======================
+Bank  Row, column  Runs r08 and r09            Run r13, sign-off gate level     Run r14                  Run r18, release 1.0
+                   (make gate-latency)         (top netlist, partition RTL)     (make gate-latency)      (make gate-latency)
+====  ===========  ==========================  ===============================  =======================  ======================
+0     0, left      8                           8                                8                        8
+1     0, right     8                           8                                8                        8
+2     1, left      8                           8                                8                        8
+3     1, right     8                           8                                8                        8
+4     2, left      8                           8                                8                        8
+5     2, right     8                           8                                8                        8
+6     3, left      8                           8                                8                        8
+7     3, right     8                           8                                8                        8
+====  ===========  ==========================  ===============================  =======================  ======================
 
 Every bank is within the limit of 10 cycles, and the spread over the banks is 0 in every run.
