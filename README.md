@@ -116,8 +116,9 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 14.0 minutes at commit 09a7d89 with CI_JOBS=6, on a machine
-that was running sign-off runs of the top at the same time (12.5 minutes at commit 6e4e408 on an idle one).
+On a clean checkout with an empty HOME, `.ci/run` took 15.6 minutes at commit b2c5d11 with CI_JOBS=6, on a machine
+that was running a whole sign-off run of the top at -j 10 at the same time (10.3 minutes at commit 5882b42 on an idle
+one).
 
 A whole `make signoff` from a clean checkout took 11,380 s (3 h 10 min) in run r18 at THREADS=8 and SIGNOFF_JOBS=12,
 the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 34 minutes and its
