@@ -98,4 +98,8 @@ route read 67.9 ps of register skew at SS and a worst clock sink slew of 44.9 ps
 7 Second sign-off run of the top
 ================================
 
-See the addendum below, written when the run ended.
+A second whole `signoff run` of the top on run r18's databases, with the corrected pending list (xbar_tile:clocks and
+flat_timing removed) and --record, started at 03:33 UTC at -j 10, beside the hand-off views and a CI run. By 04:29
+its groups lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, rtl, crossings, grid, placement,
+macros, drc, parasitics, electrical, slack, corners and power had passed; clocks, ir, routing, sdc, constrained,
+exceptions, goals and record had not reported. The release run's own results for those groups stand in section 4.

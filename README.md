@@ -25,8 +25,8 @@ queue counters packed, for the four-state check of the final netlists).
   fails under the pending row xbar_tile:clocks: remove the row". The clock pin slew that the row listed (78.9 ps in
   run r16) measured 29.2 ps against 60 in this run, and the row was removed after it. Setup +7.9 ps at SS, hold +2.8 ps
   at FF, port skew 25.8 ps, routing with no marker, DRC, LVS, IR (1.42% on VDD, 2.14% on VSS) and the outline goal
-  (134,250 um2) pass. The result of a second whole run of the top on the same databases with the corrected pending
-  list is in the run r18 record (section 7).
+  (134,250 um2) pass. A second whole run of the top on the same databases with the corrected pending list is
+  recorded, as far as it reported, in the run r18 record (section 7).
 - Own checks on run r18's final databases, all pass: flat timing across both levels at SS, TT and FF in both modes
   (worst hold +0.4 ps at FF, inside the partitions; the top's input paths, -10.1 ps in run r16, now +0.6 ps), scan
   flush of every chain, gate-level write latency of 8 cycles in every bank, make targets, four-state reset of the
