@@ -99,7 +99,7 @@ route read 67.9 ps of register skew at SS and a worst clock sink slew of 44.9 ps
 ================================
 
 A second whole `signoff run` of the top on run r18's databases, with the corrected pending list (xbar_tile:clocks and
-flat_timing removed) and --record, started at 03:33 UTC at -j 10, beside the hand-off views and a CI run. By 04:29
-its groups lock, design, size, structure, equiv, bench, coverage, gatesim, mutants, rtl, crossings, grid, placement,
-macros, drc, parasitics, electrical, slack, corners and power had passed; clocks, ir, routing, sdc, constrained,
-exceptions, goals and record had not reported. The release run's own results for those groups stand in section 4.
+flat_timing removed) and --record, ran from 03:33 to 05:23 UTC at -j 10, beside the hand-off views and two CI runs.
+Its verdict: **SIGNOFF PASS xbar_tile: 28 passed**; not applicable: frozen, antenna, rebuilt, levels, faults and
+record (record is not judged in a recording run). Its figures equal the release run's (setup +7.9 ps, hold +2.8 ps,
+72.829 mW, 134,250 um2). The partition stays SIGNOFF OPEN, so release 1.0 as a whole is not signed off.

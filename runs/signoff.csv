@@ -19,16 +19,16 @@ xbar_tile,bench_cycles,5515
 xbar_tile,bench_tile_gbps,531.2
 xbar_tile,bench_write_latency_cycles,8
 xbar_tile,bench_write_latency_spread,0
-xbar_tile,cell_area_um2,6118.86
+xbar_tile,cell_area_um2,6132.46
 xbar_tile,core_area_um2,133455
 xbar_tile,die_area_um2,134249
 xbar_tile,excepted_endpoints,2811
 xbar_tile,exceptions,9
-xbar_tile,hold_slack_ns,0.003388
+xbar_tile,hold_slack_ns,0.002823
 xbar_tile,max_delays_ns,0.9638
 xbar_tile,period_ns,0.9638
-xbar_tile,power_mw,72.7538
-xbar_tile,setup_slack_ns,0.005902
+xbar_tile,power_mw,72.8288
+xbar_tile,setup_slack_ns,0.007883
 xbar_tile,synth_cells,32979
 xbar_tile,timed_endpoints,34912
-xbar_tile,wire_length_um,549094
+xbar_tile,wire_length_um,549548

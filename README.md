@@ -13,7 +13,8 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 **Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18 (record in runs/): one `make signoff` on a clean
 checkout into an empty build folder, both levels from synthesis to GDS, both whole `signoff` runs and the own checks,
 in 11,380 s (3 h 10 min) at THREADS=8 and SIGNOFF_JOBS=12. **Release 1.0 is not signed off**: the partition's
-verdict is SIGNOFF OPEN with three open items, and the top's is SIGNOFF FAIL on a stale pending row (below). The RTL
+verdict is SIGNOFF OPEN with three open items; the top's release-run verdict was SIGNOFF FAIL on a stale pending row
+only, and its second run on the same databases gave SIGNOFF PASS (below). The RTL
 is frozen at commit 6e4e408 (design specification, RTL freeze); since then only commit f67345c changed it (u_qmgr's
 queue counters packed, for the four-state check of the final netlists).
 
@@ -25,8 +26,8 @@ queue counters packed, for the four-state check of the final netlists).
   fails under the pending row xbar_tile:clocks: remove the row". The clock pin slew that the row listed (78.9 ps in
   run r16) measured 29.2 ps against 60 in this run, and the row was removed after it. Setup +7.9 ps at SS, hold +2.8 ps
   at FF, port skew 25.8 ps, routing with no marker, DRC, LVS, IR (1.42% on VDD, 2.14% on VSS) and the outline goal
-  (134,250 um2) pass. A second whole run of the top on the same databases with the corrected pending list is
-  recorded, as far as it reported, in the run r18 record (section 7).
+  (134,250 um2) pass. A second whole run of the top on the same databases with the corrected pending list gave
+  **SIGNOFF PASS** for xbar_tile (28 groups passed; run r18 record, section 7).
 - Own checks on run r18's final databases, all pass: flat timing across both levels at SS, TT and FF in both modes
   (worst hold +0.4 ps at FF, inside the partitions; the top's input paths, -10.1 ps in run r16, now +0.6 ps), scan
   flush of every chain, gate-level write latency of 8 cycles in every bank, make targets, four-state reset of the
