@@ -99,21 +99,8 @@ repair_timing -setup -sequence vt_swap -setup_margin 0 -skip_last_gasp
 # harder from the same footprint. In run r14 two NAND2x1 in the partition's
 # west channel drove 38 and 45 um of wire to the east channel, 340 and 323 ps
 # at SS against 320, where the router had taken their nets round the band.
-proc slew_drivers {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set lines [sta::redirect_string_end]
-  set drivers {}
-  foreach text [split $lines "\n"] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $text -> name]} { continue }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { continue }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
-  }
-  return [dict keys $drivers]
-}
+source flow/eco_resize.tcl
+proc slew_drivers {} { return [dict keys [eco_resize::slew_drivers]] }
 set slew_swaps 0
 foreach name [slew_drivers] {
   set cell [get_cells $name]

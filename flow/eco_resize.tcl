@@ -8,13 +8,13 @@
 # 9_eco_resize.swaps. The extraction stays out of the reroute's session, since
 # it rewrites the routed wires' order: after it, the detailed router found 1,878
 # nets broken and 245,550 violations. eco_route.tcl sources this file for
-# eco_resize::apply, which makes the swaps. Every other cell is locked while the placement is
+# eco_resize::apply, which makes the swaps, and eco.tcl for the list of slew
+# violators' drivers. Every other cell is locked while the placement is
 # legalized, so only the resized cells move, by a fraction of a micron. The
 # nets on the resized cells' pins lose their wires and keep the guides of the
 # route stage, which still cover the moved pins; the caller routes them again
 # in detail. An incremental global route here, in a session that had not
-# routed globally, left the detailed router 650,163 violations to start from. Returns {report_lines net_names
-# resized_count}.
+# routed globally, left the detailed router 650,163 violations to start from.
 
 namespace eval eco_resize {}
 
@@ -73,21 +73,53 @@ proc eco_resize::violators {} {
   return $found
 }
 
-# Output capacitance limit of each cell in the SS views, in fF
-proc eco_resize::cap_limits {} {
-  global LIB_SS
-  set limits {}
-  foreach lib $LIB_SS {
-    if {![string match *.gz $lib]} { continue }
-    set cell ""
-    foreach line [split [exec zcat $lib] "\n"] {
-      if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} { continue }
-      if {$cell ne "" && [regexp {max_capacitance\s*:\s*([\d.]+)} $line -> value] && ![dict exists $limits $cell]} {
-        dict set limits $cell $value
-      }
+# Drivers of the pins over their slew limit, as a dict from the driving
+# instance's full name to {pin slew limit}. The ECO's Vt swap (eco.tcl) and the
+# drive resize both read the violators from here.
+proc eco_resize::slew_drivers {} {
+  set drivers {}
+  foreach violator [violators] {
+    lassign $violator name value limit kind
+    if {$kind ne "slew"} { continue }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { continue }
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] [list $name $value $limit]
     }
   }
-  return $limits
+  return $drivers
+}
+
+# Output capacitance limit of one cell in its SS view, in fF, or "" where the
+# view gives none. Only the Liberty files of the cells asked for are read, each
+# once; the limit is the first max_capacitance in the cell's group, its output
+# pin's.
+proc eco_resize::cap_limit {cell_name} {
+  variable lib_text
+  set lib_cell [lindex [get_lib_cells -quiet */$cell_name] 0]
+  if {$lib_cell eq ""} { return "" }
+  set file [get_property [get_property $lib_cell library] filename]
+  if {![info exists lib_text($file)]} {
+    if {[string match *.gz $file]} {
+      set lib_text($file) [exec zcat $file]
+    } else {
+      set handle [open $file]
+      set lib_text($file) [read $handle]
+      close $handle
+    }
+  }
+  set text $lib_text($file)
+  set name [string map {. \\.} $cell_name]
+  if {![regexp -indices "cell\\s*\\(\\s*\"?${name}\"?\\s*\\)" $text found]} {
+    error "eco_resize: $cell_name not found in $file"
+  }
+  set from [lindex $found 1]
+  set rest [string range $text $from end]
+  if {[regexp -indices {\n\s*cell\s*\(} $rest next]} {
+    set rest [string range $rest 0 [lindex $next 0]]
+  }
+  if {![regexp {max_capacitance\s*:\s*([\d.]+)} $rest -> value]} { return "" }
+  return $value
 }
 
 # Largest total capacitance of a net in fF, as report_net gives it
@@ -128,15 +160,9 @@ if {[info exists ::env(ECO_RESIZE_FIND)]} {
 
   # Pins over their slew limit, as the ECO reads them
   set drivers {}
-  foreach violator [eco_resize::violators] {
-    lassign $violator name value limit kind
-    if {$kind ne "slew"} { continue }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { continue }
-    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-      if {$inst ne "NULL"} { dict set drivers [$inst getName] [list $name $value $limit] }
-    }
+  dict for {name where} [eco_resize::slew_drivers] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} { dict set drivers [$inst getName] $where }
   }
   if {![dict size $drivers]} {
     puts "eco_resize: no pin over its slew limit at SS"
@@ -148,7 +174,6 @@ if {[info exists ::env(ECO_RESIZE_FIND)]} {
   # that limit instead (25.4 fF).
   set swaps {}
   set lines {}
-  set cap_limits [expr {[dict size $drivers] ? [eco_resize::cap_limits] : {}}]
   dict for {name where} $drivers {
     set inst [$block findInst $name]
     set old  [$inst getMaster]
@@ -167,8 +192,9 @@ if {[info exists ::env(ECO_RESIZE_FIND)]} {
     set chosen ""
     foreach candidate [eco_resize::larger_drives $old] {
       set lib_cell [lindex [get_lib_cells -quiet */[$candidate getName]] 0]
-      if {$lib_cell eq "" || ![dict exists $cap_limits [$candidate getName]]} { continue }
-      if {$load > 0.9 * [dict get $cap_limits [$candidate getName]]} { continue }
+      if {$lib_cell eq ""} { continue }
+      set cap_limit [eco_resize::cap_limit [$candidate getName]]
+      if {$cap_limit eq "" || $load > 0.9 * $cap_limit} { continue }
       replace_cell $cell $lib_cell
       if {[eco_resize::net_clear $net_pins]} { set chosen $candidate; break }
     }
@@ -179,7 +205,7 @@ if {[info exists ::env(ECO_RESIZE_FIND)]} {
     }
     lappend swaps [list $inst $old $chosen $pin $slew $limit]
     lappend lines [format "%s: load %.1f fF, %s allows %.1f" $name $load [$chosen getName] \
-      [dict get $cap_limits [$chosen getName]]]
+      [eco_resize::cap_limit [$chosen getName]]]
   }
 
   set handle [open $run_dir/9_eco_resize.swaps w]
