@@ -68,7 +68,6 @@ foreach marker $markers {
   }
 }
 
-
 # -----------------------------------------------------------------------------
 # Global and detailed route of the changed nets
 # -----------------------------------------------------------------------------
@@ -104,7 +103,10 @@ set route_error ""
 set attempts 0
 if {$count} {
   # Ten iterations bound the stage's time; the full route's markers stand if
-  # the reroute does not lower their count (below). The router can stop on a
+  # the reroute does not lower their count (below). Past ten the count rose:
+  # on trial r19's partition (one marker and five resized drivers' nets) it went
+  # 351, 20, 13, 9, 6, 6, 1, 1, 1, 1 in the first ten, then 2, 8, 18, 131 and 760
+  # by the 40th. The router can stop on a
   # pin that it finds no access to (DRT-1231, on nets that were not touched:
   # the top in run r15, the partition in run r16). The net of that pin then
   # loses its wires too and gets its guides back, and the route starts again,
@@ -183,7 +185,12 @@ if {$kept} {
 set report [open $run_dir/9_eco_route.rpt w]
 puts $report "$design wiring fixes on the routed database, $::env(THREADS) threads"
 puts $report ""
-puts $report [format "%-26s %s" "slew drivers resized" $resize_count]
+# Without the reroute the resized cells are not in the database passed on.
+if {$kept} {
+  puts $report [format "%-26s %s" "slew drivers resized" $resize_count]
+} else {
+  puts $report [format "%-26s %s" "slew drivers resized" "0 ($resize_count swaps dropped with the reroute)"]
+}
 foreach line [lindex $resized 0] { puts $report "  $line" }
 puts $report [format "%-26s %s" "markers before" [llength $markers]]
 puts $report [format "%-26s %s" "nets routed again" $count]

@@ -17,12 +17,16 @@ if {$step eq "detail"} {
   set block [ord::get_db_block]
   set start [clock seconds]
 
-  # The router stops at 20 iterations. Past that, the markers left in the
-  # crowded mouths of the SRAM channels went from 10 to 6 in 22 iterations
-  # (54 minutes), and rerouting the nets that they name made 82 of them.
+  # The router stops at 40 iterations. On the partition of run r18 it had
+  # stopped at 20 with 6 markers at the SRAM pin edges, one of them a short,
+  # still falling (10, 9, 9, 6 in the last four). Taken further on the same
+  # global route (trial r19), the count fell to 3 by the 22nd iteration and to 1
+  # by the 30th (an M2 spacing between _00662_ and u_cell_sram0's edge), where it
+  # stayed to the 57th; iterations 21 to 50 took about 5 minutes at 8 threads,
+  # and the 58th alone 25, so the router is stopped well before that.
   set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
   set drc_report $run_dir/8_route_drc.rpt
-  set route_args [list -output_drc $drc_report -droute_end_iter 20 -drc_report_iter_step 10 -verbose 1]
+  set route_args [list -output_drc $drc_report -droute_end_iter 40 -drc_report_iter_step 10 -verbose 1]
   detailed_route {*}$route_args
 
   # ASAP7's technology LEF has no antenna rules, so this normally finds nothing.
