@@ -62,10 +62,12 @@ name   = "xbar_bank"
 lef    = "$build/xbar_bank/xbar_bank.lef"
 gds    = "$build/xbar_bank/final.gds"
 lib    = { slow = "$bank_views/xbar_bank_ss.lib", typical = "$bank_views/xbar_bank_tt.lib", fast = "$bank_views/xbar_bank_ff.lib" }
-# The partition's final netlist. The top's gate-level runs compile the
-# partition from its RTL (build.log.cmd of the gatesim check), so its
-# assertions run there and wait for a reset of four edges.
-netlist = "$build/xbar_bank/final.v"
+# A hardened block: LEF, GDS and timing views, and no netlist key, which names
+# a macro's SPICE netlist for lvs. The partition's own sign-off run (report)
+# then gives each copy its power in the top's power and ir checks, and the
+# levels check takes the partition as signed off only where that run passed
+# on the same GDS and RTL. The top's gate-level runs compile the partition
+# from its RTL, so its assertions run there and wait for a reset of four edges.
 report = "$build/signoff/xbar_bank/report.json"
 
 # -----------------------------------------------------------------------------
