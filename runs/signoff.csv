@@ -27,7 +27,7 @@ xbar_tile,exceptions,9
 xbar_tile,hold_slack_ns,0.002823
 xbar_tile,max_delays_ns,0.9638
 xbar_tile,period_ns,0.9638
-xbar_tile,power_mw,72.8288
+xbar_tile,power_mw,317.871
 xbar_tile,setup_slack_ns,0.007883
 xbar_tile,synth_cells,32979
 xbar_tile,timed_endpoints,34912
