@@ -13,7 +13,9 @@ column link i) and 56 SRAM macros in all. It runs at 1.0375 GHz (clk, 963.8 ps) 
 
 The figures below come from release 1.0, run r18 (flow commit c99bae9, one make signoff from a clean checkout), unless
 another run is named. Figures that rest on the SRAMs' typical-only timing views or on the statement of work's SRAM
-power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10.
+power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10, with
+the figures of run r19 (flow commit 5e4f015, the flow after the release), which judges the tile with the partition
+declared as a hardened block.
 
 .. image:: img/xbar_tile_routed.png
 
@@ -251,6 +253,7 @@ Part                       Power (mW)    Run         Note
 Top's own cells and SRAMs  72.8          r18         Partitions draw nothing in the top's analysis
 One partition              30.6          r18
 Tile                       about 318     r18         72.8 + 8 x 30.6, an estimate
+Tile                       317.9         r19         Each partition counted with its own run's power
 =========================  ============  ==========  ====================================================
 
 At 0.7 V the tile draws about 454 mA on each rail, on average about 8.4 mA a VDD bump and 11.1 mA a VSS bump. SRAM power includes the statement of work's estimates (2.0 mW per
@@ -266,11 +269,13 @@ The static drop limit of 3% per rail is shared between the levels, since their d
 Level      Drop                          Limit       Run
 =========  ============================  ==========  =====================================================
 xbar_bank  0.38% VDD, 0.45% VSS          0.5%        r18 (sign-off ir)
-xbar_tile  1.42% VDD, 2.14% VSS (15 mV)  2.5%        r18 (sign-off ir)
+xbar_tile  1.42% VDD, 2.14% VSS (15 mV)  2.5%        r18 (sign-off ir), partitions at 0 W
+xbar_tile  3.10% VDD, 3.86% VSS (27 mV)  2.5%        r19 (sign-off ir), at the partitions' centre nodes
 =========  ============================  ==========  =====================================================
 
 The worst drops add to 2.593% against 3% (make ir-split on run r18's two reports). The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
-The top's analysis draws no current for the partitions (section 10).
+Run r18's top analysis drew no current for the partitions; run r19's draws each partition's whole current at one
+node at its centre (section 10).
 
 9 Layers
 ========
@@ -298,31 +303,38 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending for the release databases (run r18) are listed below.
+The misses that stand in signoff/pending after run r19 are listed below. Run r19's layout differs from the release's
+in the partition's routing and five resized drivers; the judgement of the top differs in the declaration of the
+partition (section 10.2).
 
 =======================  ===============================================================================
 Item                     Miss
 =======================  ===============================================================================
-Partition routing        5 router markers at the SRAM pin edges: M2 and M4 spacing and an M4 end-of-line
-                         at u_cell_sram0's pin edge near (17.26, 32.1 to 32.8) um, and an M3 short
-                         between two write-data nets at (65.89, 25.42) um beside u_cell_sram2
-Partition LVS            The one short among those markers
-Partition slew           326.5 ps against 320 ps at SS on one pin (_15496_/B); a later flow commit clears
-                         it on a trial, not on the release databases
-Top IR analysis          The partitions draw no current in the top's analysis (section 10.2)
+Partition routing        One router marker: an M2 spacing of 15 nm between a wire and u_cell_sram0's pin
+                         edge at (17.26, 34.83) um (release 1.0: 5 markers there and beside u_cell_sram2,
+                         one of them a short)
+Top levels               The partition's own run is SIGNOFF OPEN, so the top is not signed off
+Top IR analysis          3.10% on VDD and 3.86% on VSS against 2.5%, at the partitions' centre nodes
+                         (section 10.2)
+Flat timing              FF hold -2.7 ps in func on tin_data[58] into u_bank0 (the top alone: +4.9 ps)
 =======================  ===============================================================================
 
-The top's own verdict in run r18 was SIGNOFF FAIL only on a pending row of run r16 with nothing left under it
-(clock pin slew, 29.2 ps against 60 in run r18); every check of the top passed.
+Release 1.0's partition also failed lvs (the short) and electrical (326.5 ps against 320 ps at one pin); run r19
+passes both.
 
 10.2 Gaps in the analysis
 -------------------------
 
 The following are not covered by the figures above.
 
-* The top's drop analysis draws no current for the partitions, because their timing views carry no power (run r18's
-  sign-off ir script lists every u_bank at 0 W). Its 2.14% therefore leaves out about 245 mW of the tile's
-  318 mW, all of which flows through the top's mesh to reach the partitions.
+* Up to run r18 the top's sign-off configuration named the partition's Verilog netlist under its [[macro]] netlist
+  key, which names a SPICE netlist for lvs, so sign-off took the partition for no hardened block: its levels check
+  had nothing to judge and every partition drew 0 W in the top's power and drop analysis. Release 1.0's top verdict,
+  SIGNOFF PASS in its second run, rests on that declaration.
+* Run r19 declares the partition as a hardened block. The drop analysis then draws each partition's 30.6 mW at one
+  node at its centre, where the partition takes its supply through 18 M5 pin shapes across its outline, and reads
+  3.10% and 3.86% there. The top's own cells and SRAMs read at most 1.43% on VDD and 2.17% on VSS in the same
+  analysis. The drop at the partitions' pin shapes is not measured.
 * The tile's pin-to-register delays on the column links, and so the slack left to the chip's link wire beyond the
   26.2 ps of section 4.1, are not measured.
 * The reset-width rule (two clk edges, section 6) is the specification's; a one-edge pulse is refused by the bench,

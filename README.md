@@ -10,71 +10,80 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18 (record in runs/): one `make signoff` on a clean
-checkout into an empty build folder, both levels from synthesis to GDS, both whole `signoff` runs and the own checks,
-in 11,380 s (3 h 10 min) at THREADS=8 and SIGNOFF_JOBS=12. **Release 1.0 is not signed off**: the partition's
-verdict is SIGNOFF OPEN with three open items; the top's release-run verdict was SIGNOFF FAIL on a stale pending row
-only, and its second run on the same databases gave SIGNOFF PASS (below). The RTL
-is frozen at commit 6e4e408 (design specification, RTL freeze); since then only commit f67345c changed it (u_qmgr's
-queue counters packed, for the four-state check of the final netlists).
+**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Main** carries the flow of commit 5e4f015,
+built as run r19 (record in runs/): one `make signoff` on a clean checkout into an empty build folder, both levels
+from synthesis to GDS, both whole `signoff` runs and the own checks, in 10,187 s (2 h 50 min) at THREADS=8 and
+SIGNOFF_JOBS=12; its pending list is that of commit c46b6c5, taken into the checkout before the top's sign-off run
+(no stage reads it). **Neither level is signed off.** The RTL is frozen at commit 6e4e408 (design specification,
+RTL freeze); since then only commit f67345c changed it (u_qmgr's queue counters packed, for the four-state check of
+the final netlists).
 
-- Partition, run r18, whole `signoff` run: SIGNOFF OPEN, 26 groups passed; open under pending rows: routing (5 router
-  markers at SRAM pin edges), lvs (one short, one of those markers) and electrical (one pin at 326.5 ps of slew
-  against 320). Setup +1.1 ps at SS, hold +0.4 ps at FF, port skew 41.0 ps against 48.2, IR 0.38% on VDD and 0.45%
-  on VSS against 0.5 pass. Run r18 reproduced run r16's partition figure for figure.
-- Top, run r18, whole `signoff` run: SIGNOFF FAIL, 28 groups passed; the one failed item is the check's own "nothing
-  fails under the pending row xbar_tile:clocks: remove the row". The clock pin slew that the row listed (78.9 ps in
-  run r16) measured 29.2 ps against 60 in this run, and the row was removed after it. Setup +7.9 ps at SS, hold +2.8 ps
-  at FF, port skew 25.8 ps, routing with no marker, DRC, LVS, IR (1.42% on VDD, 2.14% on VSS) and the outline goal
-  (134,250 um2) pass. A second whole run of the top on the same databases with the corrected pending list gave
-  **SIGNOFF PASS** for xbar_tile (28 groups passed; run r18 record, section 7).
-- Own checks on run r18's final databases, all pass: flat timing across both levels at SS, TT and FF in both modes
-  (worst hold +0.4 ps at FF, inside the partitions; the top's input paths, -10.1 ps in run r16, now +0.6 ps), scan
-  flush of every chain, gate-level write latency of 8 cycles in every bank, make targets, four-state reset of the
-  final netlists and the IR split (2.593% against 3.0%).
+- Partition, run r19, whole `signoff` run: **SIGNOFF OPEN**, 28 groups passed; open under its pending row: routing,
+  one router marker (an M2 spacing of 15 nm between a wire of _00662_ and u_cell_sram0's pin edge). Run r18's short
+  and its other four markers are gone, since the detailed router now runs 40 iterations, not 20; the ECO's drive
+  resize took run r18's slew pin (326.5 ps) under the limit. lvs and electrical pass (worst slew 318.2 ps against
+  320). Setup +1.2 ps at SS, hold +0.1 ps at FF, port skew 41.0 ps against 48.2, IR 0.38% on VDD and 0.45% on VSS
+  against 0.5.
+- Top, run r19, whole `signoff` run: **SIGNOFF FAIL**, 27 groups passed; failed: ir and record; open: levels.
+  Setup +6.2 ps at SS, hold +4.9 ps at FF, port skew 24.2 ps, clock pin slew 29.3 ps, routing with no marker, DRC,
+  LVS and the outline goal (134,249 um2) pass.
+  - ir: 3.10% on VDD and 3.86% on VSS against 2.5%, each at a partition's centre. Run r19 is the first run in which
+    the check gives each partition its power (30.6 mW, from the partition's own run). It draws that whole current at
+    one M1 node at the partition's centre, where the top has no metal of its own and the partition takes its supply
+    through 18 M5 pin shapes. The top's own cells and SRAMs read at most 1.43% on VDD and 2.17% on VSS in the same
+    analysis. The drop at the partitions' pin shapes is not measured by any check. Listed after the run as
+    xbar_tile:ir, a row of the tool's; make ir-split reads the same centre nodes and fails (4.310% against 3.0%).
+  - record: power 317.9 mW against the 72.8 mW recorded from run r18, since the partitions now count; recorded
+    after the run (`signoff run --only power --record` on run r19's databases).
+  - levels: the partition's run says OPEN, so the top cannot pass (pending row xbar_tile:levels).
+- Run r18's top verdict (SIGNOFF PASS in its second run) rested on a wrong declaration of the partition in the top's
+  sign-off configuration: the partition's Verilog netlist stood under the [[macro]] netlist key, which names a SPICE
+  netlist for lvs. The check then took the partition for no hardened block, so levels had nothing to judge (N/A) and
+  every partition drew 0 W in the top's power and ir. Commit 5e4f015 declares the partition as a hardened block.
+- Own checks on run r19's final databases: scan flush of every chain, gate-level write latency of 8 cycles in every
+  bank, make targets and the four-state reset of the final netlists pass. Two fail. Flat timing misses FF hold in
+  func by 2.7 ps on one endpoint, tin_data[58] into u_bank0's transit input register, which the top's own sign-off
+  meets; every other corner and mode is met. The IR split fails as above.
 
-What changed for release 1.0 (runs r17 and r18):
+What changed since release 1.0 (run r19 record):
 
-- The clock tree stage moves registers that the tree builder hung on its upper-level nets, more than 25 um from the
-  driver, onto leaf buffers of their own (four at the top). The top's clock pin slew went from 78.9 to 29.2 ps and
-  its port-register skew from 41.6 to 25.8 ps.
-- The top's global-route repair keeps 15 ps more hold on its clk data inputs, which flat timing reads about 14 ps
-  worse than the top's own sign-off (the input delays' reference pin over both levels' registers).
+- The partition's detailed router runs 40 iterations, not 20: its markers fell from 6 to 1, and the short went.
+- The ECO resizes drivers over the slew limit (commit 21bc882): five NAND2x1 in the partition went to NAND2x2 or
+  NAND2x1p5.
+- The top's sign-off configuration declares the partition as a hardened block (above).
 
 What is open (each with its figure and cause in signoff/pending):
 
-- Partition: 5 router markers and one short at the SRAMs' pin edges. Three attempts have not cleared them: the
-  reroute of the named nets (6 to 5), the same with every net within 1 um (13, not kept) and a routing guard outside
-  the pin edges (1,290 router violations, stopped); run r17 records them.
-- Partition: slew 326.5 ps at one pin. The ECO's drive resize for slew (commit 21bc882, after the release commit)
-  cleared it on run r16's routed partition in trial r17, where sign-off's electrical group passed; no whole run with
-  it has been made, so release 1.0 keeps the miss.
-- The top's IR check gives the partitions no power (a fault of the command, listed under tile_ir_partitions and
-  retried in run r18 with signoff 1.6d); make ir-split adds the partition's own drop (2.593% against 3.0%).
+- Partition: one router marker at u_cell_sram0's pin edge. Six attempts have not cleared it (run r19 record, and
+  runs r16 and r17). In a trial, a soft placement strip beyond the halo on the pin edges cleared the pin-edge
+  markers but left one at another SRAM edge. It is the next change to judge in a whole run.
+- Top: ir at the partitions' centre nodes, and the IR split (above).
+- Top: levels, until the partition passes.
+- Flat timing: FF hold -2.7 ps on tin_data[58] (row flat_timing).
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the measured results of release 1.0, run r18 (flow
-commit c99bae9) unless another run is named. Figures resting on the SRAMs' typical-only models are estimates.
+The targets of the statement of work are listed below against the measured results of run r19 (flow commit
+5e4f015) unless another run is named. Figures resting on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Source |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.1 ps | +7.9 ps in func | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +14.7, +6.9 and +0.4 ps, both modes | +31.7, +16.1 and +2.8 ps, both modes | sign-off slack |
-| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.1 ps at SS, hold +14.7, +6.9 and +0.4 ps; shift: hold +14.7, +6.9 and +0.4 ps | make flat-timing |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps | +6.2 ps in func | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +14.6, +6.9 and +0.1 ps, both modes | +31.2, +17.5 and +4.9 ps, both modes | sign-off slack |
+| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +14.7, +6.7 and **-2.7 ps** (one endpoint, open); shift: hold +14.7, +6.9 and +0.1 ps | make flat-timing |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench and goals |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, make gate-latency |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
 | Utilization | partition 52%, top logic 55% starting | 63.6% final | 54.8% final | make targets |
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | make targets |
-| SLVT share | <= 35% of cells | 0.8% | 0.1% | make targets |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | 1.42% on VDD, 2.14% on VSS, computed with the partitions at 0 W (signoff/pending); 2.593% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
-| Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 25.8 ps at SS on 550 port registers | sign-off clocks |
-| Clock pin slew | 60 ps at TT | 38.1 ps | 29.2 ps | sign-off clocks |
-| DRC and LVS | clean | DRC clean; LVS one short; 5 router markers at SRAM pin edges (open) | DRC and LVS clean; 0 router markers | sign-off drc, lvs, routing |
-| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,250 um2 | sign-off goals |
-| Power at TT (workload) | - | 30.63 mW | 72.83 mW of the top's own cells and SRAMs | sign-off power |
-| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,278 final with 13,729 taps | sign-off size, final report |
+| SLVT share | <= 35% of cells | 0.7% | 0.1% | make targets |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | **3.10% on VDD, 3.86% on VSS** at the partitions' centre nodes, where the check draws each partition's whole current (open, signoff/pending); the top's own cells and SRAMs 1.43% and 2.17%; 4.310% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
+| Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 24.2 ps at SS on 550 port registers | sign-off clocks |
+| Clock pin slew | 60 ps at TT | 38.1 ps | 29.3 ps | sign-off clocks |
+| DRC and LVS | clean | DRC and LVS clean; 1 router marker at an SRAM pin edge (open) | DRC and LVS clean; 0 router markers | sign-off drc, lvs, routing |
+| Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
+| Power at TT (workload) | - | 30.63 mW | 317.87 mW: 72.8 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
+| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,276 final with 13,729 taps | sign-off size, final report |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | passed | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | passed | sign-off mutants |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final, -tile-final |
@@ -121,11 +130,11 @@ On a clean checkout with an empty HOME, `.ci/run` took 15.6 minutes at commit b2
 that was running a whole sign-off run of the top at -j 10 at the same time (10.3 minutes at commit 5882b42 on an idle
 one).
 
-A whole `make signoff` from a clean checkout took 11,380 s (3 h 10 min) in run r18 at THREADS=8 and SIGNOFF_JOBS=12,
-the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 34 minutes and its
-sign-off ended 9 minutes later; the top reached GDS in 77 minutes (detailed route 1,824 s), its whole sign-off run took
-98 minutes, and the own checks 15. Trials at 4 threads ran beside it for about 90 minutes and slowed the routing
-stages (the top's detailed route took 1,282 s in run r16).
+A whole `make signoff` from a clean checkout took 10,187 s (2 h 50 min) in run r19 at THREADS=8 and SIGNOFF_JOBS=12,
+the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 39 minutes (detailed
+route 1,418 s) and its sign-off ended 7 minutes later; the top reached GDS in 71 minutes (detailed route 1,392 s), its
+whole sign-off run took 85 minutes, and the own checks 14. Trials at 4 and 6 threads and one CI run ran beside it.
+Run r18 took 11,380 s.
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes. `make BUILD=FOLDER ...` builds in another folder, and the sign-off configurations
