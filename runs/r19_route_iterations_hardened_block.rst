@@ -8,8 +8,8 @@ Run r19: partition router iterations, the top's hardened-block declaration, make
 Run r18 left the partition OPEN on five router markers at the SRAM pin edges (one of them a short, which lvs also
 failed on) and one pin over the slew limit, and the top PASS. This run takes the partition's detailed route further,
 carries the ECO drive resize of commit 21bc882 into a whole run, and corrects the top's declaration of the partition.
-The trials below ran on copies of run r18's partition databases (trial folders b19t, b19u and b19v, not kept); the
-whole run is one `make signoff` on a clean checkout of commit 5e4f015 (section 5).
+The trials below ran in folders not kept: b19t, b19u and b19v on copies of run r18's partition databases, b19w
+from run r19's synthesis. The whole run is one `make signoff` on a clean checkout of commit 5e4f015 (section 5).
 
 2 Partition: detailed route to more iterations
 ===============================================
@@ -42,8 +42,8 @@ x = 28 um in the west channel to u_cell_sram2's east pins) come round the SRAM's
 The route stage now stops at 40 iterations (commit a6ba024). Trial b19u routed the same global route so: markers as
 above to the 40th iteration, 1 left, 1,491 s.
 
-3 Partition: ECO stages
-=======================
+3 Partition: ECO stages and the last marker
+===========================================
 
 3.1 Reroute iterations
 ----------------------
@@ -66,26 +66,6 @@ for the reroute only, so that _00662_'s M2 could not come within the spacing of 
 markers: 13 M2 spacings between other nets' held wires and the obstruction, and _00662_ moved to M4, with a spacing
 and an end-of-line marker at the same edge. Not kept; the stage passed the routed database on and its report read
 "slew drivers resized 0 (5 swaps dropped with the reroute)".
-
-4 Top: the partition as a hardened block
-========================================
-
-The top's configuration named the partition's Verilog netlist (final.v) under its [[macro]] netlist key. The help
-of the sign-off command (decks, Macros and pads) gives that key as a macro's SPICE netlist for lvs, and (levels) takes
-a hardened block to be a macro with a GDS and no netlist. So in every run up to r18 the levels check read "no macro
-is a hardened block with a gds and no netlist" (N/A), the top's lvs noted the partition as "traced to their pins, and
-not checked inside", and each partition copy had 0 W in the top's power and ir checks. Run r18's top PASS rested on
-that declaration. Commit 5e4f015 takes the key off.
-
-Checks of the change on run r18's databases and trial b19u's partition:
-
-- levels on run r18's top with run r18's partition and its run (OPEN, lvs failed): fail, "no run of its own has
-  judged this GDS".
-- The same with trial b19u's partition and its whole run (SIGNOFF OPEN xbar_bank, 28 passed, open: routing, with
-  the pending rows of commit 5e4f015), in a build folder that links both: the same failure.
-- power and ir on run r18's top without the key (-j 6, 31 minutes): both passed with the same figures as run r18
-  (72.83 mW, 1.42% and 2.14%), each partition still at 0 W, and a note naming xbar_bank among the macros whose power
-  is only what Liberty and power.macro_mw state.
 
 3.3 Placement strip beyond the halo on the pin edges (sixth attempt, not kept)
 ------------------------------------------------------------------------------
@@ -110,6 +90,31 @@ Final setup at SS / hold at FF    +1.2 / +0.1 ps               +3.5 / +1.3 ps
 
 The pin-edge markers were gone, and one marker stood at another SRAM edge. Not kept: it trades one marker for another
 and needs a whole run of both levels; it is the next change to judge, with the south edges of the cell SRAMs.
+
+4 Top: the partition as a hardened block
+========================================
+
+The top's configuration named the partition's Verilog netlist (final.v) under its [[macro]] netlist key. The help
+of the sign-off command (decks, Macros and pads) gives that key as a macro's SPICE netlist for lvs, and (levels) takes
+a hardened block to be a macro with a GDS and no netlist. So in every run up to r18 the levels check read "no macro
+is a hardened block with a gds and no netlist" (N/A), the top's lvs noted the partition as "traced to their pins, and
+not checked inside", and each partition copy had 0 W in the top's power and ir checks. Run r18's top PASS rested on
+that declaration. Commit 5e4f015 takes the key off.
+
+Checks of the change on run r18's databases and trial b19u's partition:
+
+- levels on run r18's top with run r18's partition and its run (OPEN, lvs failed): fail, "no run of its own has
+  judged this GDS".
+- The same with trial b19u's partition and its whole run (SIGNOFF OPEN xbar_bank, 28 passed, open: routing, with
+  the pending rows of commit 5e4f015), in a build folder that links both: the same failure.
+- power and ir on run r18's top without the key (-j 6, 31 minutes): both passed with the same figures as run r18
+  (72.83 mW, 1.42% and 2.14%), each partition still at 0 W, and a note naming xbar_bank among the macros whose power
+  is only what Liberty and power.macro_mw state.
+- lvs on a build folder with run r18's top, its GDS streamed again with trial b19u's partition GDS, and trial
+  b19u's partition and run: pass, 7 of 7, the partition "traced to their pins, and not checked inside" (on run r18's
+  own top GDS, whose partition cell is run r18's, it failed: "xbar_bank is not drawn as in its library").
+- In run r19 itself, with both levels in one build folder, levels read "build/signoff/xbar_bank/report.json says
+  OPEN" (section 5); the message of the linked trial folders above was not looked into further.
 
 5 Whole run: make signoff
 =========================
