@@ -143,6 +143,16 @@ proc pin_named {name} {
   error "eco: no pin $name"
 }
 
+# The top's clk data inputs keep the 15 ps of extra hold that the global-route
+# repair gives them (route.tcl), since flat timing reads them about 14 ps worse
+# than the top's own timing: in run r19 tin_data[58] into u_bank0 met the top's
+# FF hold and missed flat timing's by 2.7 ps. Their minimum input delay is
+# taken 15 ps early for this data-path pass only, and put back after it.
+if {$design eq "xbar_tile"} {
+  set early_inputs [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
+  set_input_delay {*}[at_mean_arrival clk] -min -15 $early_inputs
+}
+
 # Paths are read whole before any swap, since a swap invalidates them.
 set hold_ends {}
 foreach path_end [find_timing_paths -path_delay min -scenes ff -slack_max $hold_margin \
@@ -174,6 +184,10 @@ foreach hold_end $hold_ends {
     set ends [find_timing_paths -path_delay min -scenes ff -to [pin_named $endpoint]]
     if {[llength $ends] && [get_property [lindex $ends 0] slack] >= $hold_margin} { break }
   }
+}
+
+if {$design eq "xbar_tile"} {
+  set_input_delay {*}[at_mean_arrival clk] -min 0 $early_inputs
 }
 
 # A hold miss that no data-path swap clears is a capture clock that comes late:

@@ -174,6 +174,20 @@ make own-checks on the run's final databases (runs/excerpts/r19_own_checks.txt):
 - IR split: the partition's 0.454% passes; the top's 3.856% and the sum, 4.310% against 3.0%, fail (section 5).
 - Four-state reset of the final netlists: pass.
 
+6.1 Top ECO with the early input margin (trial b19x)
+----------------------------------------------------
+
+The top's ECO repaired hold against the sign-off constraints only, so the 15 ps of extra hold that the global-route
+repair gives the clk data inputs was not kept by it. The trial (b19x: run r19's routed top, 8_route.odb, through
+the ECO and final stages at 8 threads, with run r19's partition views) took those inputs' minimum delay 15 ps early
+for the ECO's data-path Vt pass only. The pass made 18 swaps where run r19's made 9, among them input1051
+(BUFx2_ASAP7_75t_L to R) on tin_data[58]; final setup +6.2 ps at SS, hold +32.4 ps at SS and +4.9 ps at FF. Flat
+timing on the trial's top with run r19's partition: func FF hold -0.5 ps on the same endpoint (-2.7 ps in run r19),
+every other corner and mode as in run r19 (func setup +1.2 ps, hold +14.7 and +6.9 ps; shift hold +14.7, +6.9 and
++0.1 ps). input1051 is the only top cell on that path and has no slower Vt left, so the pass can go no further there;
+the rest of the path lies inside u_bank0. The change is in flow/eco.tcl after this run (commit after 0a7c18c); no
+whole run has been made with it, and the miss stays listed.
+
 7 Decided and open
 ==================
 

@@ -59,7 +59,9 @@ What is open (each with its figure and cause in signoff/pending):
   markers but left one at another SRAM edge. It is the next change to judge in a whole run.
 - Top: ir at the partitions' centre nodes, and the IR split (above).
 - Top: levels, until the partition passes.
-- Flat timing: FF hold -2.7 ps on tin_data[58] (row flat_timing).
+- Flat timing: FF hold -2.7 ps on tin_data[58] (row flat_timing). After run r19 the top's ECO keeps the 15 ps
+  early-input hold margin of the global-route repair; on run r19's routed top (trial, run r19 record) that took
+  the path to -0.5 ps, where its one top cell has no slower Vt left. No whole run has been made with it.
 
 ## Targets and results
 
