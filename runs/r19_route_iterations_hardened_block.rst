@@ -185,7 +185,7 @@ for the ECO's data-path Vt pass only. The pass made 18 swaps where run r19's mad
 timing on the trial's top with run r19's partition: func FF hold -0.5 ps on the same endpoint (-2.7 ps in run r19),
 every other corner and mode as in run r19 (func setup +1.2 ps, hold +14.7 and +6.9 ps; shift hold +14.7, +6.9 and
 +0.1 ps). input1051 is the only top cell on that path and has no slower Vt left, so the pass can go no further there;
-the rest of the path lies inside u_bank0. The change is in flow/eco.tcl after this run (commit after 0a7c18c); no
+the rest of the path lies inside u_bank0. The change is in flow/eco.tcl after this run (commit 6557a14); no
 whole run has been made with it, and the miss stays listed.
 
 7 Decided and open
