@@ -128,8 +128,8 @@ Other targets:
 | `make routed-pictures` | The routed layout pictures in doc/img |
 | `make doc-pictures` | The layout pictures in doc/img from the placed databases |
 
-On a clean checkout with an empty HOME, `.ci/run` took 10.8 minutes at commit 38d0257 with CI_JOBS=6, beside flat
-timing runs at 2 threads, and 14.9 minutes at commit 5e4f015 beside a whole `make signoff` (run r19).
+On a clean checkout with an empty HOME, `.ci/run` took 10.8 minutes at commit 38d0257 with CI_JOBS=6, beside a top
+ECO trial at 8 threads and six flat timing runs at 2, and 14.9 minutes at commit 5e4f015 beside a whole `make signoff` (run r19).
 
 A whole `make signoff` from a clean checkout took 10,187 s (2 h 50 min) in run r19 at THREADS=8 and SIGNOFF_JOBS=12,
 the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 39 minutes (detailed
