@@ -10,11 +10,12 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r19** built the flow of commit 5e4f015
-(record in runs/), which main carries with one later ECO change (commit 6557a14, under What is open): one `make signoff` on a clean checkout into an empty build folder, both levels
+**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r19** (record in runs/) built the flow of
+commit 5e4f015: one `make signoff` on a clean checkout into an empty build folder, both levels
 from synthesis to GDS, both whole `signoff` runs and the own checks, in 10,187 s (2 h 50 min) at THREADS=8 and
 SIGNOFF_JOBS=12; its pending list is that of commit c46b6c5, taken into the checkout before the top's sign-off run
-(no stage reads it). **Neither level is signed off.** The RTL is frozen at commit 6e4e408 (design specification,
+(no stage reads it). Main adds one ECO change after it (commit 6557a14, under What is open). **Neither level is
+signed off.** The RTL is frozen at commit 6e4e408 (design specification,
 RTL freeze); since then only commit f67345c changed it (u_qmgr's queue counters packed, for the four-state check of
 the final netlists).
 
