@@ -143,15 +143,11 @@ proc pin_named {name} {
   error "eco: no pin $name"
 }
 
-# The top's clk data inputs keep the 15 ps of extra hold that the global-route
-# repair gives them (route.tcl), since flat timing reads them about 14 ps worse
-# than the top's own timing: in run r19 tin_data[58] into u_bank0 met the top's
-# FF hold and missed flat timing's by 2.7 ps. Their minimum input delay is
-# taken 15 ps early for this data-path pass only, and put back after it.
-if {$design eq "xbar_tile"} {
-  set early_inputs [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
-  set_input_delay {*}[at_mean_arrival clk] -min -15 $early_inputs
-}
+# The top's clk data inputs keep the extra hold that the global-route repair
+# gives them (early_input_hold in stage_timing.tcl) in this data-path pass only:
+# in run r19 tin_data[58] into u_bank0 met the top's FF hold and missed flat
+# timing's by 2.7 ps.
+if {$design eq "xbar_tile"} { early_input_hold $::early_input_margin }
 
 # Paths are read whole before any swap, since a swap invalidates them.
 set hold_ends {}
@@ -186,9 +182,7 @@ foreach hold_end $hold_ends {
   }
 }
 
-if {$design eq "xbar_tile"} {
-  set_input_delay {*}[at_mean_arrival clk] -min 0 $early_inputs
-}
+if {$design eq "xbar_tile"} { early_input_hold 0 }
 
 # A hold miss that no data-path swap clears is a capture clock that comes late:
 # in run r15 a scan path into the far sink of a split leaf (clkbuf_split_13,

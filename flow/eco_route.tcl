@@ -105,9 +105,8 @@ if {$count} {
   # Ten iterations bound the stage's time; the full route's markers stand if
   # the reroute does not lower their count (below). Past ten the count rose:
   # on trial r19's partition (one marker and five resized drivers' nets) it went
-  # 351, 20, 13, 9, 6, 6, 1, 1, 1, 1 in the first ten, then 2, 8, 18, 131 and 760
-  # by the 40th. The router can stop on a
-  # pin that it finds no access to (DRT-1231, on nets that were not touched:
+  # 351, 20, 13, 9, 6, 6, 1, 1, 1, 1 in the first ten, then 2, 8, 18, 131 and
+  # 760 by the 40th. The router can stop on a pin that it finds no access to (DRT-1231, on nets that were not touched:
   # the top in run r15, the partition in run r16). The net of that pin then
   # loses its wires too and gets its guides back, and the route starts again,
   # up to three times; after that the routed database is passed on.

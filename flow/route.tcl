@@ -96,17 +96,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # The top's clk data inputs are repaired for hold 15 ps beyond the margin of
-# the other paths, by a minimum input delay 15 ps early in this stage only
-# (sign-off reads the constraint file unchanged). The input delays count from
-# the register clock pin nearest the mean arrival: over both levels' registers,
-# as flat timing sees the tile, that pin lies about 14 ps earlier at FF than
-# over the top's own, which are all that the top's sign-off sees. Flat timing
-# of run r16 read hold at FF -10.1 ps on 17 row_data and tin_data paths that
-# the top's own timing met by 3.4 ps.
+# the other paths (early_input_hold in stage_timing.tcl), in this stage only.
+# Flat timing of run r16 read hold at FF -10.1 ps on 17 row_data and tin_data
+# paths that the top's own timing met by 3.4 ps.
 if {$design eq "xbar_tile"} {
-  set early_inputs [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
-  set_input_delay {*}[at_mean_arrival clk] -min -15 $early_inputs
-  puts "route: [llength $early_inputs] clk inputs repaired for hold with a minimum delay of -15 ps"
+  set early_count [early_input_hold $::early_input_margin]
+  puts "route: $early_count clk inputs repaired for hold with a minimum delay of -$::early_input_margin ps"
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl

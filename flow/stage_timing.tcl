@@ -48,3 +48,17 @@ proc register_arrival_ps {scene} {
   dict for {pin corners} $pins { lappend values [expr {1e12 * [dict get $corners $scene]}] }
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
+
+# The top's clk data inputs take their minimum input delay early by the given
+# margin in ps, or back at the constraint file's 0 with a margin of 0, in the
+# stages that repair hold (route.tcl, eco.tcl); sign-off reads the constraint
+# file unchanged. The input delays count from the register clock pin nearest
+# the mean arrival: over both levels' registers, as flat timing sees the tile,
+# that pin lies about 14 ps earlier at FF than over the top's own, which are all
+# that the top's sign-off sees. Returns the number of ports.
+set ::early_input_margin 15
+proc early_input_hold {margin} {
+  set ports [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $ports
+  return [llength $ports]
+}
