@@ -87,8 +87,8 @@ The targets of the statement of work are listed below against the measured resul
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
 | Power at TT (workload) | - | 30.63 mW | 317.87 mW: 72.8 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
 | Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,276 final with 13,729 taps | sign-off size, final report |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | passed | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | passed | sign-off mutants |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | sign-off mutants |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final, -tile-final |
 | Four-state reset, final netlists | no unknown control output | - | passes | make fourstate with the final netlists |
 
