@@ -95,8 +95,9 @@ set ::scan_free 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# The top's clk data inputs are repaired for hold 15 ps beyond the margin of
-# the other paths (early_input_hold in stage_timing.tcl), in this stage only.
+# The top's clk data inputs are repaired for hold 25 ps beyond the margin of
+# the other paths (early_input_hold in stage_timing.tcl), here and in the
+# ECO's Vt pass (eco.tcl).
 # Flat timing of run r16 read hold at FF -10.1 ps on 17 row_data and tin_data
 # paths that the top's own timing met by 3.4 ps.
 if {$design eq "xbar_tile"} {

@@ -55,8 +55,12 @@ proc register_arrival_ps {scene} {
 # file unchanged. The input delays count from the register clock pin nearest
 # the mean arrival: over both levels' registers, as flat timing sees the tile,
 # that pin lies about 14 ps earlier at FF than over the top's own, which are all
-# that the top's sign-off sees. Returns the number of ports.
-set ::early_input_margin 15
+# that the top's sign-off sees. At 15 ps, run r19's flat timing missed FF hold
+# by 2.7 ps on tin_data[58] into u_bank0's transit input register, and a Vt
+# pass that kept the margin (trial b19x) left -0.5 ps with that path's one top
+# cell at its slowest Vt; at 25 ps the global-route repair gives such paths
+# 10 ps more. Returns the number of ports.
+set ::early_input_margin 25
 proc early_input_hold {margin} {
   set ports [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] $ports
