@@ -40,6 +40,8 @@ r18    c99bae9  tile       final       +7.9        0           +2.8 (FF)   0    
 r19    c46b6c5  bank       final       +3.5        0           +1.3 (FF)   0         1      trial b19w, strip
 r19    5e4f015  bank       final       +1.2        0           +0.1 (FF)   0         1      1,996 cells
 r19    5e4f015  tile       final       +6.2        0           +4.9 (FF)   0         0      6,533 cells
+r20    3ad12e3  bank       final       +1.2        0           +0.1 (FF)   0         1      1,996 cells
+r20    3ad12e3  tile       final       +11.2       0           +1.5 (FF)   0         0      6,541 cells
 =====  =======  =========  ==========  ==========  ==========  ==========  ========  =====  ==================
 
 Each record is named after its run.
