@@ -303,9 +303,9 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending after run r19 are listed below. Run r19's layout differs from the release's
-in the partition's routing and five resized drivers; the judgement of the top differs in the declaration of the
-partition (section 10.2).
+The misses that stand in signoff/pending after run r20 are listed below. Run r20's partition is run r19's, report
+for report; both differ from the release's in the partition's routing and five resized drivers, and the judgement of
+the top differs in the declaration of the partition (section 10.2).
 
 =======================  ===============================================================================
 Item                     Miss
@@ -314,13 +314,16 @@ Partition routing        One router marker: an M2 spacing of 15 nm between a wir
                          edge at (17.26, 34.83) um (release 1.0: 5 markers there and beside u_cell_sram2,
                          one of them a short)
 Top levels               The partition's own run is SIGNOFF OPEN, so the top is not signed off
+Top electrical           Run r20: slew 0.324 ns against 0.32 at SS on 6 loads of one buffer, place7915,
+                         whose resize the ECO dropped with a reroute that left 4 markers (run r19: none)
 Top IR analysis          3.10% on VDD and 3.86% on VSS against 2.5%, at the partitions' centre nodes
                          (section 10.2)
-Flat timing              FF hold -2.7 ps in func on tin_data[58] into u_bank0 (the top alone: +4.9 ps)
+Flat timing              FF hold -0.5 ps in func on tin_data[58] into u_bank0 in run r20 (run r19: -2.7 ps;
+                         the top alone meets its FF hold, +1.5 ps worst)
 =======================  ===============================================================================
 
-Release 1.0's partition also failed lvs (the short) and electrical (326.5 ps against 320 ps at one pin); run r19
-passes both.
+Release 1.0's partition also failed lvs (the short) and electrical (326.5 ps against 320 ps at one pin); runs r19
+and r20 pass both.
 
 10.2 Gaps in the analysis
 -------------------------

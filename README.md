@@ -10,83 +10,76 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r19** (record in runs/) built the flow of
-commit 5e4f015: one `make signoff` on a clean checkout into an empty build folder, both levels
-from synthesis to GDS, both whole `signoff` runs and the own checks, in 10,187 s (2 h 50 min) at THREADS=8 and
-SIGNOFF_JOBS=12; its pending list is that of commit c46b6c5, taken into the checkout before the top's sign-off run
-(no stage reads it). Main adds one ECO change after it (commit 6557a14, under What is open). **Neither level is
-signed off.** The RTL is frozen at commit 6e4e408 (design specification,
-RTL freeze); since then only commit f67345c changed it (u_qmgr's queue counters packed, for the four-state check of
-the final netlists).
+**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r20** (record in runs/) built the flow of
+commit 3ad12e3: one `make signoff` on a clean checkout into an empty build folder, both levels from synthesis to GDS,
+both whole `signoff` runs and the own checks, in 10,006 s (2 h 47 min) at THREADS=8 and SIGNOFF_JOBS=12. Main adds
+only records and pending rows after it. **Neither level is signed off.** The RTL is frozen at commit 6e4e408 (design
+specification, RTL freeze); since then only commit f67345c changed it (u_qmgr's queue counters packed, for the
+four-state check of the final netlists).
 
-- Partition, run r19, whole `signoff` run: **SIGNOFF OPEN**, 28 groups passed; open under its pending row: routing,
-  one router marker (an M2 spacing of 15 nm between a wire of _00662_ and u_cell_sram0's pin edge). Run r18's short
-  and its other four markers are gone, since the detailed router now runs 40 iterations, not 20; the ECO's drive
-  resize took run r18's slew pin (326.5 ps) under the limit. lvs and electrical pass (worst slew 318.2 ps against
-  320). Setup +1.2 ps at SS, hold +0.1 ps at FF, port skew 41.0 ps against 48.2, IR 0.38% on VDD and 0.45% on VSS
-  against 0.5.
-- Top, run r19, whole `signoff` run: **SIGNOFF FAIL**, 27 groups passed; failed: ir and record; open: levels.
-  Setup +6.2 ps at SS, hold +4.9 ps at FF, port skew 24.2 ps, clock pin slew 29.3 ps, routing with no marker, DRC,
-  LVS and the outline goal (134,249 um2) pass.
-  - ir: 3.10% on VDD and 3.86% on VSS against 2.5%, each at a partition's centre. Run r19 is the first run in which
-    the check gives each partition its power (30.6 mW, from the partition's own run). It draws that whole current at
-    one M1 node at the partition's centre, where the top has no metal of its own and the partition takes its supply
-    through 18 M5 pin shapes. The top's own cells and SRAMs read at most 1.43% on VDD and 2.17% on VSS in the same
-    analysis. The drop at the partitions' pin shapes is not measured by any check. Listed after the run as
-    xbar_tile:ir, a row of the tool's; make ir-split reads the same centre nodes and fails (4.310% against 3.0%).
-  - record: power 317.9 mW against the 72.8 mW recorded from run r18, since the partitions now count; recorded
-    after the run (`signoff run --only power --record` on run r19's databases).
+- Partition, run r20, whole `signoff` run: **SIGNOFF OPEN**, 28 groups passed; open under its pending row: routing,
+  one router marker, an M2 spacing of 15 nm between u_cell_sram0's pin edge and the M2 enclosure of a V2 that
+  _00662_ drops from the M3 track next to it. Its databases and figures are run r19's, report for report. lvs and
+  electrical pass (worst slew 318.2 ps against 320). Setup +1.2 ps at SS, hold +0.1 ps at FF, port skew 41.0 ps
+  against 48.2, IR 0.38% on VDD and 0.45% on VSS against 0.5.
+- Top, run r20, whole `signoff` run: **SIGNOFF FAIL**, 27 groups passed; failed: electrical; open: ir, levels.
+  Setup +11.2 ps at SS, hold +1.5 ps at FF, port skew 24.6 ps, clock pin slew 29.3 ps, routing with no marker, DRC,
+  LVS, power (317.90 mW) and the outline goal (134,249 um2) pass.
+  - electrical: 6 pins at 0.3206 to 0.324 ns against 0.32 at SS, the loads of one buffer (place7915). The ECO's
+    resize of that buffer was dropped with its reroute, which left 4 markers. Listed as xbar_tile:electrical.
+  - ir: 3.10% on VDD and 3.86% on VSS against 2.5%, each at a partition's centre, where the check draws each
+    partition's whole current (30.6 mW, from the partition's own run) at one M1 node; the partition takes its supply
+    through 18 M5 pin shapes. The top's own cells and SRAMs read at most 1.43% on VDD and 2.17% on VSS (run r19's
+    analysis). The drop at the partitions' pin shapes is not measured by any check. Listed as xbar_tile:ir, a row of
+    the tool's: the check run again with signoff 1.6d gave the same figures. make ir-split reads the same centre
+    nodes and fails (4.311% against 3.0%).
   - levels: the partition's run says OPEN, so the top cannot pass (pending row xbar_tile:levels).
-- Run r18's top verdict (SIGNOFF PASS in its second run) rested on a wrong declaration of the partition in the top's
-  sign-off configuration: the partition's Verilog netlist stood under the [[macro]] netlist key, which names a SPICE
-  netlist for lvs. The check then took the partition for no hardened block, so levels had nothing to judge (N/A) and
-  every partition drew 0 W in the top's power and ir. Commit 5e4f015 declares the partition as a hardened block.
-- Own checks on run r19's final databases: scan flush of every chain, gate-level write latency of 8 cycles in every
+- Own checks on run r20's final databases: scan flush of every chain, gate-level write latency of 8 cycles in every
   bank, make targets and the four-state reset of the final netlists pass. Two fail. Flat timing misses FF hold in
-  func by 2.7 ps on one endpoint, tin_data[58] into u_bank0's transit input register, which the top's own sign-off
-  meets; every other corner and mode is met. The IR split fails as above.
+  func by 0.5 ps on one endpoint, tin_data[58] into u_bank0's transit input register (run r19: -2.7 ps), which the
+  top's own sign-off meets; every other corner and mode is met. The IR split fails as above.
 
-What changed since release 1.0 (run r19 record):
+What changed since run r19 (run r20 record):
 
-- The partition's detailed router runs 40 iterations, not 20: its markers fell from 6 to 1, and the short went.
-- The ECO resizes drivers over the slew limit (commit 21bc882): five NAND2x1 in the partition went to NAND2x2 or
-  NAND2x1p5.
-- The top's sign-off configuration declares the partition as a hardened block (above).
+- The top's clk data inputs are repaired for hold with a 25 ps early-input margin, not 15 (commit 3ad12e3), and the
+  ECO's Vt pass keeps the margin (commit 6557a14). Flat FF hold on tin_data[58] went from -2.7 to -0.5 ps: the Vt
+  pass took the path's one top cell to its slowest Vt; the larger margin added 81 cells elsewhere and none on this
+  path.
 
 What is open (each with its figure and cause in signoff/pending):
 
-- Partition: one router marker at u_cell_sram0's pin edge. Six attempts have not cleared it (run r19 record, and
-  runs r16 and r17). In a trial, a soft placement strip beyond the halo on the pin edges cleared the pin-edge
-  markers but left one at another SRAM edge. It is the next change to judge in a whole run.
+- Partition: one router marker at u_cell_sram0's pin edge. Eleven attempts have not cleared it (runs r16 to r20
+  records): guards round the SRAMs, placement strips and keep-outs in the reroute raised the count or moved the
+  marker.
+- Top: slew on the loads of place7915 (electrical).
 - Top: ir at the partitions' centre nodes, and the IR split (above).
 - Top: levels, until the partition passes.
-- Flat timing: FF hold -2.7 ps on tin_data[58] (row flat_timing). After run r19 the top's ECO keeps the 15 ps
-  early-input hold margin of the global-route repair; on run r19's routed top (trial, run r19 record) that took
-  the path to -0.5 ps, where its one top cell has no slower Vt left. No whole run has been made with it.
+- Flat timing: FF hold -0.5 ps on tin_data[58] (row flat_timing); the partition's hold arc on that input and the flat
+  path are not yet compared.
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the measured results of run r19 (flow commit
-5e4f015) unless another run is named. Figures resting on the SRAMs' typical-only models are estimates.
+The targets of the statement of work are listed below against the measured results of run r20 (flow commit
+3ad12e3) unless another run is named. Figures resting on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Source |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps | +6.2 ps in func | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +14.6, +6.9 and +0.1 ps, both modes | +31.2, +17.5 and +4.9 ps, both modes | sign-off slack |
-| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +14.7, +6.7 and **-2.7 ps** (one endpoint, open); shift: hold +14.7, +6.9 and +0.1 ps | make flat-timing |
+| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps | +11.2 ps in func | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +14.6, +6.9 and +0.1 ps, both modes | +33.7, +13.5 and +1.5 ps in func (shift: +31.3, +13.5 and +1.5 ps) | sign-off slack |
+| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +14.7, +6.9 and **-0.5 ps** (one endpoint, open); shift: hold +14.7, +6.9 and +0.1 ps | make flat-timing |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench and goals |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, make gate-latency |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
 | Utilization | partition 52%, top logic 55% starting | 63.6% final | 54.8% final | make targets |
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | make targets |
-| SLVT share | <= 35% of cells | 0.7% | 0.1% | make targets |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | **3.10% on VDD, 3.86% on VSS** at the partitions' centre nodes, where the check draws each partition's whole current (open, signoff/pending); the top's own cells and SRAMs 1.43% and 2.17%; 4.310% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
-| Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 24.2 ps at SS on 550 port registers | sign-off clocks |
+| SLVT share | <= 35% of cells | 0.7% | 0.2% | make targets |
+| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | **3.10% on VDD, 3.86% on VSS** at the partitions' centre nodes, where the check draws each partition's whole current (open, signoff/pending); the top's own cells and SRAMs 1.43% and 2.17% (run r19); 4.311% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
+| Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 24.6 ps at SS on 550 port registers | sign-off clocks |
 | Clock pin slew | 60 ps at TT | 38.1 ps | 29.3 ps | sign-off clocks |
 | DRC and LVS | clean | DRC and LVS clean; 1 router marker at an SRAM pin edge (open) | DRC and LVS clean; 0 router markers | sign-off drc, lvs, routing |
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
-| Power at TT (workload) | - | 30.63 mW | 317.87 mW: 72.8 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
-| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,276 final with 13,729 taps | sign-off size, final report |
+| Power at TT (workload) | - | 30.63 mW | 317.90 mW: 72.9 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
+| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,358 final | sign-off size, final report |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | sign-off mutants |
 | Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final, -tile-final |
@@ -132,11 +125,11 @@ Other targets:
 On a clean checkout with an empty HOME, `.ci/run` took 10.8 minutes at commit 38d0257 with CI_JOBS=6, beside a top
 ECO trial at 8 threads and six flat timing runs at 2, and 14.9 minutes at commit 5e4f015 beside a whole `make signoff` (run r19).
 
-A whole `make signoff` from a clean checkout took 10,187 s (2 h 50 min) in run r19 at THREADS=8 and SIGNOFF_JOBS=12,
-the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 39 minutes (detailed
-route 1,418 s) and its sign-off ended 7 minutes later; the top reached GDS in 71 minutes (detailed route 1,392 s), its
-whole sign-off run took 85 minutes, and the own checks 14. Trials at 4 and 6 threads and one CI run ran beside it.
-Run r18 took 11,380 s.
+A whole `make signoff` from a clean checkout took 10,006 s (2 h 47 min) in run r20 at THREADS=8 and SIGNOFF_JOBS=12,
+the partition's stages and sign-off beside the top's early stages: the partition reached GDS in 26 minutes (detailed
+route 955 s) and its sign-off ended 6 minutes later; the top reached GDS in 70 minutes (its reroute stage took
+1,017 s), its whole sign-off run took 79 minutes, and the own checks 18. Trials at 6 to 8 threads ran beside its first
+hour and its top sign-off. Run r19 took 10,187 s.
 
 build/ may be a link to a cache folder; every result is rebuilt from committed files, and a stage is redone when the
 content of its inputs changes. `make BUILD=FOLDER ...` builds in another folder, and the sign-off configurations
