@@ -6,7 +6,7 @@ head cells over two crossbar planes into eight output banks, and each bank, a ha
 128 cells, forwards cells from the tile above and sends the oldest head cell to the tile below. The top level is
 xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
-![Routed top level](doc/img/xbar_tile_routed.png)
+![Routed top level, run r20](doc/img/xbar_tile_routed.png)
 
 ## Status
 
@@ -74,6 +74,7 @@ The targets of the statement of work are listed below against the measured resul
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | make targets |
 | SLVT share | <= 35% of cells | 0.7% | 0.2% | make targets |
 | Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | **3.10% on VDD, 3.86% on VSS** at the partitions' centre nodes, where the check draws each partition's whole current (open, signoff/pending); the top's own cells and SRAMs 1.43% and 2.17% (run r19); 4.311% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
+| Slew at SS (Liberty and SDC limit) | 320 ps | 318.2 ps worst (pass) | **324.0 ps** on 6 loads of place7915 (open, signoff/pending) | sign-off electrical |
 | Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 24.6 ps at SS on 550 port registers | sign-off clocks |
 | Clock pin slew | 60 ps at TT | 38.1 ps | 29.3 ps | sign-off clocks |
 | DRC and LVS | clean | DRC and LVS clean; 1 router marker at an SRAM pin edge (open) | DRC and LVS clean; 0 router markers | sign-off drc, lvs, routing |
