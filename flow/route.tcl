@@ -200,7 +200,10 @@ if {$step eq "global"} {
 # round the SRAM row. The second repair of data slew keeps a quarter of the
 # limit in hand: after it had kept a tenth, five long two-pin nets between the
 # channels measured up to 351.5 ps at SS after routing against the limit of 320
-# (run r10), at least a fifth over the global route's estimate.
+# (run r10), at least a fifth over the global route's estimate. The top keeps
+# three tenths: on run r20's top, net7915 (BUFx5, 46 AO22 loads, 46.6 fF) read
+# 245.4 ps at SS on the global routes of its 7_grt database and 324.0 ps after
+# routing, about a third more, over the limit at 6 of its loads.
 set handle [open $run_dir/7_grt_clock.txt]
 lassign [read $handle] first_time first_lines second_lines clock_changes
 close $handle
@@ -208,7 +211,7 @@ set start [clock seconds]
 
 route_afresh
 set tree_lines [concat [clock_lines clocks] [timing_lines clocks]]
-repair_on_routes 25
+repair_on_routes [expr {$design eq "xbar_tile" ? 30 : 25}]
 
 utl::teeStringBegin
 route_afresh

@@ -59,7 +59,10 @@ proc register_arrival_ps {scene} {
 # by 2.7 ps on tin_data[58] into u_bank0's transit input register, and a Vt
 # pass that kept the margin (trial b19x) left -0.5 ps with that path's one top
 # cell at its slowest Vt; at 25 ps the global-route repair gives such paths
-# 10 ps more. Returns the number of ports.
+# 10 ps more. In run r20 the top's own timing read that path at +23.2 ps
+# against flat timing's -0.5: 12.7 ps from the reference pin above and 10.7 ps
+# from the partition's derates, which its views left out until abstract.tcl
+# added them (the top then reads +12.4 ps there). Returns the number of ports.
 set ::early_input_margin 25
 proc early_input_hold {margin} {
   set ports [get_ports {row_data* row_valid* row_soc* rst_n tin_* nack_in*}]
