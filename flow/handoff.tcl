@@ -144,6 +144,9 @@ if {$view in {ss tt ff}} {
   set_clock_latency -source 0 [all_clocks]
 
   write_timing_model -library_name ${design}_$view -cell_name $design $run_dir/${design}_$view.lib
+  # The input constraints take the top's derates, partition views included
+  source flow/view_derate.tcl
+  puts [view_derate::apply $run_dir/${design}_$view.lib [get_lib_cells -quiet {*/fakeregfile* */fakeram*}]]
   exit
 }
 

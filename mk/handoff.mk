@@ -80,7 +80,7 @@ $(TILE_HANDOFF)/xbar_tile.lef: $(call hashes,$(TILE_ROUTED)/final.odb flow/hando
 # One session a corner, so that each Liberty holds its own corner only
 TILE_HANDOFF_LIBS := $(addprefix $(TILE_HANDOFF)/xbar_tile_,ss.lib tt.lib ff.lib)
 $(TILE_HANDOFF_LIBS): $(TILE_HANDOFF)/xbar_tile_%.lib: $(call hashes,$(TILE_ROUTED)/final.odb \
-    $(TILE_ROUTED)/final.spef flow/handoff.tcl constraints/xbar_tile_func.sdc $(ROUTED_VIEWS))
+    $(TILE_ROUTED)/final.spef flow/handoff.tcl flow/view_derate.tcl constraints/xbar_tile_func.sdc $(ROUTED_VIEWS))
 	$(call openroad_run,flow/handoff.tcl,lib_$*,$(TILE_HANDOFF_ENV) VIEW=$*)
 
 # -----------------------------------------------------------------------------
