@@ -303,9 +303,9 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending after run r20 are listed below. Run r20's partition is run r19's, report
-for report; both differ from the release's in the partition's routing and five resized drivers, and the judgement of
-the top differs in the declaration of the partition (section 10.2).
+The misses that stand in signoff/pending after run r21 are listed below. Run r21's partition is runs r19's and
+r20's, report for report; it differs from the release's in the partition's routing and five resized drivers, and the
+judgement of the top differs in the declaration of the partition (section 10.2).
 
 =======================  ===============================================================================
 Item                     Miss
@@ -314,16 +314,13 @@ Partition routing        One router marker: an M2 spacing of 15 nm between a wir
                          edge at (17.26, 34.83) um (release 1.0: 5 markers there and beside u_cell_sram2,
                          one of them a short)
 Top levels               The partition's own run is SIGNOFF OPEN, so the top is not signed off
-Top electrical           Run r20: slew 0.324 ns against 0.32 at SS on 6 loads of one buffer, place7915,
-                         whose resize the ECO dropped with a reroute that left 4 markers (run r19: none)
 Top IR analysis          3.10% on VDD and 3.86% on VSS against 2.5%, at the partitions' centre nodes
                          (section 10.2)
-Flat timing              FF hold -0.5 ps in func on tin_data[58] into u_bank0 in run r20 (run r19: -2.7 ps;
-                         the top alone meets its FF hold, +1.5 ps worst)
 =======================  ===============================================================================
 
 Release 1.0's partition also failed lvs (the short) and electrical (326.5 ps against 320 ps at one pin); runs r19
-and r20 pass both.
+to r21 pass both. Run r20's top missed the slew limit at 6 loads of one buffer (0.324 ns against 0.32) and flat timing
+missed FF hold by 0.5 ps on tin_data[58]; run r21 meets both (its record).
 
 10.2 Gaps in the analysis
 -------------------------
@@ -343,6 +340,13 @@ The following are not covered by the figures above.
 * The reset-width rule (two clk edges, section 6) is the specification's; a one-edge pulse is refused by the bench,
   not by the design.
 * The SRAMs have typical-only timing views, which take a 10% derate at every corner.
+* The timing views come from write_timing_model, which leaves set_timing_derate out. From run r21 the partition's
+  views (flow/abstract.tcl) and the top's hand-off views (flow/view_derate.tcl, make handoff) carry each input's
+  derate in its setup and hold constraints, taken as the difference of its worst slacks with and without the derates.
+  The clock-to-output arcs keep the model's one table, close to the slow path's delay without derates (on run r20's
+  partition at FF, acc_hi read 238.4 ps in the view against 236.7 ps late and 213.6 ps early with derates, at the
+  same load), so the top's own timing reads the paths from the partition's outputs about 12 ps early for setup and
+  25 ps late for hold at FF; only flat timing reads them with both levels' derates.
 
 10.3 Limits of the design
 -------------------------

@@ -42,6 +42,8 @@ r19    5e4f015  bank       final       +1.2        0           +0.1 (FF)   0    
 r19    5e4f015  tile       final       +6.2        0           +4.9 (FF)   0         0      6,533 cells
 r20    3ad12e3  bank       final       +1.2        0           +0.1 (FF)   0         1      1,996 cells
 r20    3ad12e3  tile       final       +11.2       0           +1.5 (FF)   0         0      6,541 cells
+r21    f223c15  bank       final       +1.2        0           +0.1 (FF)   0         1      1,996 cells
+r21    f223c15  tile       final       +12.6       0           +2.1 (FF)   0         0      6,540 cells
 =====  =======  =========  ==========  ==========  ==========  ==========  ========  =====  ==================
 
 Each record is named after its run.
