@@ -142,6 +142,15 @@ electrical; open: ir, levels**.
 - ir: 3.1007% on VDD and 3.8564% on VSS at the partitions' centre nodes (row xbar_tile:ir, the tool's).
 - levels: the partition's run says OPEN (row xbar_tile:levels).
 
+6.1 The top's sign-off again, on run r21's databases
+----------------------------------------------------
+
+`signoff run signoff/xbar_tile.toml -j 10 -D build=FOLDER` from main at commit 1c0a1ac (pending rows without
+xbar_tile:electrical and flat_timing) on run r21's databases, 6,544 s, beside the continuous-integration run of that
+commit (runs/excerpts/r21_xbar_tile_signoff_again.txt): **SIGNOFF OPEN xbar_tile, 28 passed; open: ir, levels**.
+electrical passes 13 of 13 items; every other figure is section 6's (setup +12.6 ps, hold +2.1 ps at FF, ir 3.1007%
+and 3.8564%).
+
 7 Own checks
 ============
 
@@ -164,7 +173,8 @@ make own-checks on the run's final databases (runs/excerpts/r21_own_checks.txt):
 - Kept: the partition's views with its derates (flat timing now met), the top's slew margin of 30% at the last
   global-route repair (no pin of the top over the slew limit), both in commit f223c15; the top's hand-off views with
   its derates (commit 6eaf8a6).
-- Removed from signoff/pending: xbar_tile:electrical and flat_timing.
+- Removed from signoff/pending: xbar_tile:electrical and flat_timing; the top's sign-off made again with them removed
+  is SIGNOFF OPEN (section 6.1).
 - Not kept: the V2 and M3 keep-outs of trials t8 to t10.
 - Open: the partition's one marker (xbar_bank:routing, fourteen attempts); the top's ir at the partitions' centre
   nodes (xbar_tile:ir, the tool's) and the IR split; levels until the partition passes; the views' clock-to-output
