@@ -11,7 +11,7 @@ pin edge. This run finds the gap between the top's own timing and flat timing on
 caused part of it and the top's slew repair (commit f223c15), tries three more keep-outs for the partition's marker,
 runs the top's ir check again, and makes one whole `make signoff` (section 6).
 
-The analyses and trials of sections 2 to 5 ran on run r20's databases (/var/cache build folder of run r20), at the
+The analyses and trials of sections 2 to 5 ran on copies of run r20's databases, at the
 thread counts given, in folders not kept.
 
 2 The top's timing against flat timing on tin_data[58]

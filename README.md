@@ -24,8 +24,9 @@ only commit f67345c changed it (u_qmgr's queue counters packed, for the four-sta
   41.0 ps against 48.2, IR 0.38% on VDD and 0.45% on VSS against 0.5.
 - Top, run r21, whole `signoff` run: **SIGNOFF FAIL**, 27 groups passed; failed: electrical; open: ir, levels. The
   failed electrical item is only the pending row xbar_tile:electrical, under which nothing failed any more: every slew
-  and capacitance item passes (worst slew 294.8 ps against 320). The row is removed. The top's whole `signoff` run made again on
-  run r21's databases with the row removed (6,544 s): **SIGNOFF OPEN**, 28 groups passed; open: ir, levels.
+  and capacitance item passes (worst slew 294.8 ps against 320). The row is removed. The top's whole `signoff` run
+  made again on run r21's databases with the row removed (6,544 s): **SIGNOFF OPEN**, 28 groups passed; open: ir,
+  levels.
   Setup +12.6 ps at SS, hold +2.1 ps at FF, port skew 27.6 ps, clock pin slew 27.2 ps, routing with no marker, DRC,
   LVS, power (317.92 mW) and the outline goal (134,249 um2) pass.
   - ir: 3.10% on VDD and 3.86% on VSS against 2.5%, each at a partition's centre, where the check draws each
