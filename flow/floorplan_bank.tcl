@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/libs.tcl
+source flow/m3_window.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $::env(THREADS)
 
@@ -145,10 +146,17 @@ proc lay_out {core_h} {
     [list [expr {$cell_w + $sram_channel}]         R0] \
     [list [expr {2 * $cell_w + $sram_channel}]     MY] \
     [list [expr {3 * $cell_w + 2 * $sram_channel}] R0]]
+  # Each macro then moves east or west by at most half an M3 pitch, so that
+  # its pin edge lies half a pitch from the M3 tracks (flow/m3_window.tcl); y
+  # stays, and with it every pin's M4 track.
+  m3_window::derive
   foreach inst $cell_srams slot $slots {
     lassign $slot offset orient
+    set x [expr {$core_x0 + $offset}]
+    set pin_edge [expr {$orient eq "MY" ? $x + $cell_w : $x}]
+    set x [expr {$x + [m3_window::half_pitch_shift $pin_edge]}]
     place_macro -macro_name [$inst getName] -orientation $orient \
-      -location [list [expr {$core_x0 + $offset}] $cell_y]
+      -location [list $x $cell_y]
   }
   # Sign-off draws a descriptor SRAM's supply current at its centre, on each of
   # its M4 supply pins, which span the SRAM's width; the drop is then the M4
@@ -165,12 +173,16 @@ proc lay_out {core_h} {
   set centre   [expr {$strap_first + $strap_middle + $pair * $strap_pitch}]
   set desc_x   [snap_near [expr {$centre - $desc_w / 2.0}] $site_width]
   set desc_y   [snap_up $core_y0 $track_m4]
+  set desc1_x  [expr {$desc_x + 3 * $strap_pitch}]
+  set desc_x   [expr {$desc_x + [m3_window::half_pitch_shift $desc_x]}]
+  set desc1_x  [expr {$desc1_x + [m3_window::half_pitch_shift [expr {$desc1_x + $desc_w}]]}]
   place_macro -macro_name [[lindex $desc_srams 0] getName] -orientation R0 \
     -location [list $desc_x $desc_y]
   place_macro -macro_name [[lindex $desc_srams 1] getName] -orientation MY \
-    -location [list [expr {$desc_x + 3 * $strap_pitch}] $desc_y]
+    -location [list $desc1_x $desc_y]
   foreach inst [concat $cell_srams $desc_srams] {
     $inst setPlacementStatus FIRM
+    m3_window::check $inst
   }
 
   tapcell -distance 25 \

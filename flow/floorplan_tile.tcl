@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source flow/libs.tcl
+source flow/m3_window.tcl
 set run_dir $::env(RUN_DIR)
 set_thread_count $::env(THREADS)
 
@@ -154,6 +155,21 @@ foreach inst $banks {
   }
   $inst setPlacementStatus FIRM
 }
+# The partitions' vertical edges against the M3 window of flow/m3_window.tcl.
+# Their origins stay on the 0.432 um step, a whole number of M3 pitches, so
+# every such edge lies 27 nm from an M3 track, where an M3 wire is legal and a
+# V2 is not, and no move that keeps the sites and M5 straps on the top's grid
+# changes that. The edges are listed here, and the top's route is judged by its
+# router markers beside them.
+m3_window::derive
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks] {
+  foreach edge [m3_window::edges $inst] {
+    lassign $edge x side
+    puts [format "m3 window      %-10s %s edge %9.3f um, first open track %.3f um out%s" \
+      [$inst getName] $side $x [m3_window::gap $x $side] \
+      [expr {[m3_window::in_window $x $side] ? ", in the window (on the partition grid)" : ""}]]
+  }
+}
 
 # -----------------------------------------------------------------------------
 # Input buffers
@@ -174,8 +190,12 @@ foreach inst $buffers {
   set x [snap_near [expr {$strip_x0 + ($port + 0.5) * $slot_w - $buffer_w / 2.0}] 0.054]
   set y [expr {$port % 2 == 0 ? $low_y : $high_y}]
   set orient [expr {$x + $buffer_w / 2.0 < $foot_x ? "MY" : "R0"}]
+  # The pin edge half an M3 pitch from the M3 tracks (flow/m3_window.tcl).
+  set pin_edge [expr {$orient eq "MY" ? $x + $buffer_w : $x}]
+  set x [expr {$x + [m3_window::half_pitch_shift $pin_edge]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
+  m3_window::check $inst
 }
 
 # -----------------------------------------------------------------------------

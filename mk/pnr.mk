@@ -97,7 +97,7 @@ abstract-bank: $(BANK_DIR)/xbar_bank.lef $(BANK_DIR)/xbar_bank_ss.lib \
                $(BANK_DIR)/xbar_bank_ff.lib $(BANK_DIR)/xbar_bank_tt.lib
 
 $(BANK_DIR)/2_floorplan.odb: $(call hashes,$(BANK_DIR)/1_synth.v flow/floorplan_bank.tcl \
-    flow/scan_replace.tcl $(PNR_COMMON)) $(BANK_DIR)/pnr.settings
+    flow/m3_window.tcl flow/scan_replace.tcl $(PNR_COMMON)) $(BANK_DIR)/pnr.settings
 	$(call openroad_run,flow/floorplan_bank.tcl,2_floorplan,$(BANK_ENV))
 
 $(BANK_DIR)/3_pdn.odb: $(call hashes,$(BANK_DIR)/2_floorplan.odb flow/pdn_bank.tcl)
@@ -133,7 +133,7 @@ place-tile: $(TILE_DIR)/5_place.odb $(TILE_DIR)/5_place.rpt $(TILE_DIR)/placed.p
 TILE_VIEWS := $(BANK_DIR)/xbar_bank.lef $(BANK_DIR)/xbar_bank_ss.lib
 
 $(TILE_DIR)/2_floorplan.odb: $(call hashes,$(TILE_DIR)/1_synth.v flow/floorplan_tile.tcl \
-    flow/scan_replace.tcl $(PNR_COMMON) $(TILE_VIEWS)) $(TILE_DIR)/pnr.settings
+    flow/m3_window.tcl flow/scan_replace.tcl $(PNR_COMMON) $(TILE_VIEWS)) $(TILE_DIR)/pnr.settings
 	$(call openroad_run,flow/floorplan_tile.tcl,2_floorplan,$(TILE_ENV))
 
 $(TILE_DIR)/3_pdn.odb $(TILE_DIR)/bumps.csv &: $(call hashes,$(TILE_DIR)/2_floorplan.odb flow/pdn_tile.tcl \
