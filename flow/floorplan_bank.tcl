@@ -148,15 +148,20 @@ proc lay_out {core_h} {
     [list [expr {3 * $cell_w + 2 * $sram_channel}] R0]]
   # Each macro then moves east or west by at most half an M3 pitch, so that
   # its pin edge lies half a pitch from the M3 tracks (flow/m3_window.tcl); y
-  # stays, and with it every pin's M4 track.
+  # stays, and with it every pin's M4 track. The middle pair stands back to
+  # back and moves as one, by its west macro's shift.
   m3_window::derive
+  set last_east ""
   foreach inst $cell_srams slot $slots {
     lassign $slot offset orient
     set x [expr {$core_x0 + $offset}]
-    set pin_edge [expr {$orient eq "MY" ? $x + $cell_w : $x}]
-    set x [expr {$x + [m3_window::half_pitch_shift $pin_edge]}]
+    if {$last_east eq "" || abs($x - $last_east) > 1e-6} {
+      set pin_edge [expr {$orient eq "MY" ? $x + $cell_w : $x}]
+      set shift [m3_window::half_pitch_shift $pin_edge]
+    }
+    set last_east [expr {$x + $cell_w}]
     place_macro -macro_name [$inst getName] -orientation $orient \
-      -location [list $x $cell_y]
+      -location [list [expr {$x + $shift}] $cell_y]
   }
   # Sign-off draws a descriptor SRAM's supply current at its centre, on each of
   # its M4 supply pins, which span the SRAM's width; the drop is then the M4
