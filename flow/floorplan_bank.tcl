@@ -146,22 +146,17 @@ proc lay_out {core_h} {
     [list [expr {$cell_w + $sram_channel}]         R0] \
     [list [expr {2 * $cell_w + $sram_channel}]     MY] \
     [list [expr {3 * $cell_w + 2 * $sram_channel}] R0]]
-  # Each macro then moves east or west by at most half an M3 pitch, so that
-  # its pin edge lies half a pitch from the M3 tracks (flow/m3_window.tcl); y
-  # stays, and with it every pin's M4 track. The middle pair stands back to
-  # back and moves as one, by its west macro's shift.
+  # A macro whose pin edge has its first open M3 track in the window moves in x
+  # by the least that takes that track 0.034 um out (flow/m3_window.tcl); y
+  # stays, and with it every pin's M4 track.
   m3_window::derive
-  set last_east ""
   foreach inst $cell_srams slot $slots {
     lassign $slot offset orient
     set x [expr {$core_x0 + $offset}]
-    if {$last_east eq "" || abs($x - $last_east) > 1e-6} {
-      set pin_edge [expr {$orient eq "MY" ? $x + $cell_w : $x}]
-      set shift [m3_window::half_pitch_shift $pin_edge]
-    }
-    set last_east [expr {$x + $cell_w}]
+    set pin_side [expr {$orient eq "MY" ? "east" : "west"}]
+    set x [expr {$x + [m3_window::clearing_shift $x $cell_w $pin_side $core_x0 $core_x1]}]
     place_macro -macro_name [$inst getName] -orientation $orient \
-      -location [list [expr {$x + $shift}] $cell_y]
+      -location [list $x $cell_y]
   }
   # Sign-off draws a descriptor SRAM's supply current at its centre, on each of
   # its M4 supply pins, which span the SRAM's width; the drop is then the M4
@@ -179,8 +174,8 @@ proc lay_out {core_h} {
   set desc_x   [snap_near [expr {$centre - $desc_w / 2.0}] $site_width]
   set desc_y   [snap_up $core_y0 $track_m4]
   set desc1_x  [expr {$desc_x + 3 * $strap_pitch}]
-  set desc_x   [expr {$desc_x + [m3_window::half_pitch_shift $desc_x]}]
-  set desc1_x  [expr {$desc1_x + [m3_window::half_pitch_shift [expr {$desc1_x + $desc_w}]]}]
+  set desc_x   [expr {$desc_x + [m3_window::clearing_shift $desc_x $desc_w west $core_x0 $core_x1]}]
+  set desc1_x  [expr {$desc1_x + [m3_window::clearing_shift $desc1_x $desc_w east $core_x0 $core_x1]}]
   place_macro -macro_name [[lindex $desc_srams 0] getName] -orientation R0 \
     -location [list $desc_x $desc_y]
   place_macro -macro_name [[lindex $desc_srams 1] getName] -orientation MY \
@@ -188,6 +183,16 @@ proc lay_out {core_h} {
   foreach inst [concat $cell_srams $desc_srams] {
     $inst setPlacementStatus FIRM
     m3_window::check $inst
+  }
+  foreach first [concat $cell_srams $desc_srams] {
+    foreach second [concat $cell_srams $desc_srams] {
+      if {$first eq $second} { continue }
+      set a [$first getBBox]
+      set b [$second getBBox]
+      if {[$a xMax] > [$b xMin] && [$b xMax] > [$a xMin] && [$a yMax] > [$b yMin] && [$b yMax] > [$a yMin]} {
+        error "floorplan_bank: [$first getName] overlaps [$second getName]"
+      }
+    }
   }
 
   tapcell -distance 25 \

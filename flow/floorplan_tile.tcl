@@ -190,9 +190,9 @@ foreach inst $buffers {
   set x [snap_near [expr {$strip_x0 + ($port + 0.5) * $slot_w - $buffer_w / 2.0}] 0.054]
   set y [expr {$port % 2 == 0 ? $low_y : $high_y}]
   set orient [expr {$x + $buffer_w / 2.0 < $foot_x ? "MY" : "R0"}]
-  # The pin edge half an M3 pitch from the M3 tracks (flow/m3_window.tcl).
-  set pin_edge [expr {$orient eq "MY" ? $x + $buffer_w : $x}]
-  set x [expr {$x + [m3_window::half_pitch_shift $pin_edge]}]
+  # Pin edge out of the M3 window (flow/m3_window.tcl)
+  set pin_side [expr {$orient eq "MY" ? "east" : "west"}]
+  set x [expr {$x + [m3_window::clearing_shift $x $buffer_w $pin_side $strip_x0 $strip_x1]}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
   $inst setPlacementStatus FIRM
   m3_window::check $inst

@@ -17,9 +17,7 @@
 #   V2 cut width         0.018 um
 #   VIA23's M2 shape     0.028 um along M2   -> M2 enclosure 0.005 um
 #   M2 spacing           0.018 um            -> V2 legal from d = 0.032 um
-# so a track at 0.027 <= d < 0.032 um beside an edge is the window. An edge
-# half a pitch (0.018 um) from the nearest track has that track closed to M3
-# itself and the next one, 0.054 um out, open to V2.
+# so a track at 0.027 <= d < 0.032 um beside an edge is the window.
 
 namespace eval m3_window {
   variable figures {}
@@ -98,14 +96,34 @@ proc m3_window::in_window {x open_side} {
   expr {$d < [dict get $figures via_from] - 1e-6}
 }
 
-# The smallest shift in x (at most half a pitch either way, on the 1 nm grid)
-# that puts an edge at x half a pitch from the M3 tracks.
-proc m3_window::half_pitch_shift {x} {
+# Shifts in x, smallest first, that take an edge in the window to where its
+# first open track lies 2 nm past the V2 limit. An edge outside the window
+# gets no shift: runs r19 to r21 routed such edges clean, and a trial with every
+# pin edge at half a pitch (first open track 0.054 to 0.058 um out) left nine
+# markers at u_cell_sram2's pin edge after 25 iterations.
+proc m3_window::clearing_shifts {x open_side} {
   variable figures
-  set offset [dict get $figures offset]
+  if {![in_window $x $open_side]} { return {0.0} }
   set pitch  [dict get $figures pitch]
-  set target [expr {$offset + $pitch / 2.0 + round(($x - $offset - $pitch / 2.0) / $pitch) * $pitch}]
-  expr {round(($target - $x) * 1000.0) / 1000.0}
+  set target [expr {[dict get $figures via_from] + 0.002}]
+  set d [gap $x $open_side]
+  set shift [expr {$open_side eq "east" ? $d - $target : $target - $d}]
+  set shift [expr {$shift - round($shift / $pitch) * $pitch}]
+  set shifts {}
+  foreach candidate [list $shift [expr {$shift - $pitch}] [expr {$shift + $pitch}]] {
+    lappend shifts [expr {round($candidate * 1000.0) / 1000.0}]
+  }
+  lsort -real -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b) ? 1 : 0}}}} $shifts
+}
+
+# The first of those shifts that keeps a macro of the given width within the
+# span lo to hi.
+proc m3_window::clearing_shift {x width pin_side lo hi} {
+  set pin_x [expr {$pin_side eq "east" ? $x + $width : $x}]
+  foreach shift [clearing_shifts $pin_x $pin_side] {
+    if {$x + $shift >= $lo - 1e-6 && $x + $shift + $width <= $hi + 1e-6} { return $shift }
+  }
+  error [format "m3_window: no shift clears the pin edge at %.3f um within %.3f to %.3f um" $pin_x $lo $hi]
 }
 
 # Both vertical edges of a placed instance, as {x open_side} pairs.
