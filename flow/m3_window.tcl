@@ -96,34 +96,31 @@ proc m3_window::in_window {x open_side} {
   expr {$d < [dict get $figures via_from] - 1e-6}
 }
 
-# Shifts in x, smallest first, that take an edge in the window to where its
-# first open track lies 2 nm past the V2 limit. An edge outside the window
-# gets no shift: runs r19 to r21 routed such edges clean, and a trial with every
-# pin edge at half a pitch (first open track 0.054 to 0.058 um out) left nine
-# markers at u_cell_sram2's pin edge after 25 iterations.
-proc m3_window::clearing_shifts {x open_side} {
+# The least shift in x that leaves both vertical edges of a macro of the given
+# width out of the window, with its pin edge's first open track 0.034 to
+# 0.038 um out, and the macro within the span lo to hi. A macro whose edges are
+# both out of the window already gets no shift: runs r19 to r21 routed such
+# edges clean, and a trial with every pin edge at half a pitch (first open
+# track 0.054 to 0.058 um out) left four markers at u_cell_sram2's pin edge.
+proc m3_window::clearing_shift {x width pin_side lo hi} {
   variable figures
-  if {![in_window $x $open_side]} { return {0.0} }
   set pitch  [dict get $figures pitch]
   set target [expr {[dict get $figures via_from] + 0.002}]
-  set d [gap $x $open_side]
-  set shift [expr {$open_side eq "east" ? $d - $target : $target - $d}]
-  set shift [expr {$shift - round($shift / $pitch) * $pitch}]
-  set shifts {}
-  foreach candidate [list $shift [expr {$shift - $pitch}] [expr {$shift + $pitch}]] {
-    lappend shifts [expr {round($candidate * 1000.0) / 1000.0}]
+  set east_x [expr {$x + $width}]
+  if {![in_window $x west] && ![in_window $east_x east]} { return 0.0 }
+  set steps [expr {int(round($pitch * 1000.0))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    foreach shift [list [expr {$step / 1000.0}] [expr {-$step / 1000.0}]] {
+      set west [expr {$x + $shift}]
+      set east [expr {$east_x + $shift}]
+      if {$west < $lo - 1e-6 || $east > $hi + 1e-6} { continue }
+      if {[in_window $west west] || [in_window $east east]} { continue }
+      set pin_gap [expr {$pin_side eq "east" ? [gap $east east] : [gap $west west]}]
+      if {$pin_gap >= $target - 1e-6 && $pin_gap <= $target + 0.004 + 1e-6} { return $shift }
+    }
   }
-  lsort -real -command {apply {{a b} {expr {abs($a) < abs($b) ? -1 : abs($a) > abs($b) ? 1 : 0}}}} $shifts
-}
-
-# The first of those shifts that keeps a macro of the given width within the
-# span lo to hi.
-proc m3_window::clearing_shift {x width pin_side lo hi} {
-  set pin_x [expr {$pin_side eq "east" ? $x + $width : $x}]
-  foreach shift [clearing_shifts $pin_x $pin_side] {
-    if {$x + $shift >= $lo - 1e-6 && $x + $shift + $width <= $hi + 1e-6} { return $shift }
-  }
-  error [format "m3_window: no shift clears the pin edge at %.3f um within %.3f to %.3f um" $pin_x $lo $hi]
+  error [format "m3_window: no shift clears the macro at %.3f to %.3f um within %.3f to %.3f um" \
+    $x $east_x $lo $hi]
 }
 
 # Both vertical edges of a placed instance, as {x open_side} pairs.
