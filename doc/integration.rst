@@ -340,13 +340,45 @@ The following are not covered by the figures above.
 * The reset-width rule (two clk edges, section 6) is the specification's; a one-edge pulse is refused by the bench,
   not by the design.
 * The SRAMs have typical-only timing views, which take a 10% derate at every corner.
-* The timing views come from write_timing_model, which leaves set_timing_derate out. From run r21 the partition's
-  views (flow/abstract.tcl) and the top's hand-off views (flow/view_derate.tcl, make handoff) carry each input's
-  derate in its setup and hold constraints, taken as the difference of its worst slacks with and without the derates.
-  The clock-to-output arcs keep the model's one table, close to the slow path's delay without derates (on run r20's
-  partition at FF, acc_hi read 238.4 ps in the view against 236.7 ps late and 213.6 ps early with derates, at the
-  same load), so the top's own timing reads the paths from the partition's outputs about 12 ps early for setup and
-  25 ps late for hold at FF; only flat timing reads them with both levels' derates.
+* The timing views come from write_timing_model, which leaves set_timing_derate out. The partition's views
+  (flow/abstract.tcl) and the top's hand-off views (make handoff) are corrected for it by one procedure
+  (flow/view_derate.tcl). From run r21 each input's setup and hold constraints carry its derate, taken as the
+  difference of its worst slacks with and without the derates. The constraints are still taken at zero clock slew
+  at the clock pin. On run r22's routed partition a clock slew of 27 ps at SS cost up to 10.0 ps of input hold slack
+  (wr0_data[57]), and 15 ps at FF cost 3.7 ps. The top's own timing of those inputs reads that much better than flat
+  timing.
+* The top derates each clock-to-output arc of a partition view as one cell arc, with its own 0.95 and 1.05. A trial
+  in sta and openroad on run r22's placed view read acc_hi at 1.05 and 0.95 times its table, and a -clock derate
+  left it alone. Flat timing derates each cell and wire inside the partition instead, and takes the early path
+  with the library's smaller pin capacitances, so the early arrival lies further below the late one than the top's
+  two derates allow. One table cannot serve both, and no Liberty form that OpenSTA reads by default gives an arc a
+  second table (a second timing group on the same pins was ignored, and ocv_derate and LVF tables left the delay
+  unchanged). Each arc is therefore a table of clock slew (0 to 80 ps) by load, read at the view's output pin
+  capacitance plus the load, whose values follow the check that binds at the view's corner. The SS view takes the
+  late arrival with the partition's derates divided by 1.05, so the top reads setup as flat timing does. The TT and
+  FF views take the early arrival divided by 0.95, so the top reads hold as flat timing does. The other check then
+  reads on the optimistic side by the figures below, and only flat timing reads it with both levels' derates.
+
+The table below compares the top's reading of every partition output (76 outputs, rise and fall) with the flat
+reading, at 8 fF and at the clock slew that the top's tree gave the partition pins (27, 19 and 15 ps at SS, TT and
+FF). The earlier views are those of release 1.0's flow on run r22's routed partition, the corrected views those of
+flow/view_derate.tcl on run r23's. The flat reading takes the same partition's netlist with its derates and SPEF. A
+positive figure is a later reading in the top.
+
+======  ==================  ==================  ==================  ==================
+Corner  Late, earlier view  Early, earlier      Late, corrected     Early, corrected
+======  ==================  ==================  ==================  ==================
+SS      +7.9 to +19.8 ps    +28.1 to +39.4 ps   -0.4 to +0.5 ps     +19.5 to +31.3 ps
+TT      +6.6 to +12.8 ps    +19.8 to +26.4 ps   -23.0 to -14.4 ps   -0.1 to +0.5 ps
+FF      +5.7 to +9.4 ps     +15.4 to +19.5 ps   -17.3 to -11.2 ps   -0.2 to +0.2 ps
+======  ==================  ==================  ==================  ==================
+
+With the earlier views the top read hold on the partition outputs up to 39.4 ps better than flat timing at SS
+(scan_out[1]) and 19.5 ps at FF, and setup up to 19.8 ps worse. With the corrected views the top reads setup as flat
+timing does at SS and hold as flat timing does at TT and FF, hold up to 31.3 ps better at SS (cout_data[59]), and
+setup up to 23.0 ps better at TT and 17.3 ps at FF (cout_data[59]). The readings within 0.5 ps of zero come from
+interpolation between the table's loads. The earlier statement of this limit, from run r20 at FF, left out the top's
+own derate on the arcs.
 
 10.3 Limits of the design
 -------------------------

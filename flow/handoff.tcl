@@ -134,7 +134,8 @@ if {$view in {ss tt ff}} {
   foreach lib [set LIB_$corner] { read_liberty $lib }
   if {[info exists ::env(BLOCK_LIBS_$corner)]} { read_liberty $::env(BLOCK_LIBS_$corner) }
   read_db $db_dir/final.odb
-  read_spef $db_dir/final.spef
+  set parasitics [list read_spef $db_dir/final.spef]
+  {*}$parasitics
 
   rename set_driving_cell set_driving_cell_ignored
   proc set_driving_cell {args} {}
@@ -144,9 +145,12 @@ if {$view in {ss tt ff}} {
   set_clock_latency -source 0 [all_clocks]
 
   write_timing_model -library_name ${design}_$view -cell_name $design $run_dir/${design}_$view.lib
-  # The input constraints take the top's derates, partition views included
+  # Constraints and arcs take the top's derates, partition views included.
+  # The chip is taken to derate the tile's arcs by the 5% that the tile's own
+  # sign-off applies to every cell.
   source flow/view_derate.tcl
-  puts [view_derate::apply $run_dir/${design}_$view.lib [get_lib_cells -quiet {*/fakeregfile* */fakeram*}]]
+  puts [view_derate::apply $run_dir/${design}_$view.lib [get_lib_cells -quiet {*/fakeregfile* */fakeram*}] {0.95 1.05} \
+    [expr {$view eq "ss" ? "late" : "early"}] $parasitics]
   exit
 }
 

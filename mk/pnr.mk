@@ -117,7 +117,8 @@ $(BANK_DIR)/5_place.rpt $(BANK_DIR)/placed.png &: $(call hashes,$(BANK_DIR)/5_pl
 # One session a view, so that each Liberty holds its own corner only
 $(BANK_DIR)/xbar_bank.lef: $(call hashes,$(BANK_DIR)/5_place.odb flow/abstract.tcl)
 	$(call openroad_run,flow/abstract.tcl,abstract_lef,$(BANK_ENV) VIEW=lef)
-$(BANK_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/5_place.odb flow/abstract.tcl $(BANK_SDC))
+$(BANK_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/5_place.odb flow/abstract.tcl flow/view_derate.tcl \
+    $(BANK_SDC))
 	$(call openroad_run,flow/abstract.tcl,abstract_$*,$(BANK_ENV) VIEW=$*)
 
 check-bank: $(BANK_DIR)/5_place.odb

@@ -69,7 +69,8 @@ $(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(EARLY_VIE
 # -----------------------------------------------------------------------------
 # Early views of the partition
 # -----------------------------------------------------------------------------
-$(EARLY_VIEWS): $(EARLY_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/7_grt.odb flow/abstract.tcl $(BANK_SDC))
+$(EARLY_VIEWS): $(EARLY_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/7_grt.odb flow/abstract.tcl \
+    flow/view_derate.tcl $(BANK_SDC))
 	@mkdir -p $(@D)
 	$(call openroad_run,flow/abstract.tcl,early_$*,$(BANK_ENV) VIEW=$* SOURCE=7_grt DB_DIR=$(BANK_DIR))
 
@@ -77,7 +78,8 @@ $(EARLY_VIEWS): $(EARLY_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/7_grt.od
 # Views of the routed partition
 # -----------------------------------------------------------------------------
 # One session a corner, so that each Liberty holds its own corner only
-$(BANK_VIEWS): $(VIEW_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/final.odb $(BANK_DIR)/final.spef flow/abstract.tcl $(BANK_SDC))
+$(BANK_VIEWS): $(VIEW_DIR)/xbar_bank_%.lib: $(call hashes,$(BANK_DIR)/final.odb $(BANK_DIR)/final.spef flow/abstract.tcl \
+    flow/view_derate.tcl $(BANK_SDC))
 	@mkdir -p $(@D)
 	$(call openroad_run,flow/abstract.tcl,views_$*,$(BANK_ENV) VIEW=$* SOURCE=final DB_DIR=$(BANK_DIR))
 
