@@ -267,6 +267,9 @@ reach cout, and acc_lo and acc_hi must be low in reset. That bench checks neithe
 no pin shows, nor a break by a second start of cell. Two Murphi models cover the transit link with NACK and the partition's queue pipeline; their scope
 and findings are given in "Pokeweed-XBAR protocol models".
 
+The static drop of each rail must stay within 3% of the supply from the bumps to any cell, 0.5% of it inside a
+partition from its supply pins and 2.5% in the top's grid.
+
 The project's own checks are listed below. Each has been seen to fail on a bad input.
 
 ==========================  ====================================================================================

@@ -18,7 +18,7 @@ signoff-tile: $(TILE_DIR)/final.odb $(TILE_DIR)/final.gds $(BANK_VIEWS)
 # Own checks on the final databases and both levels' reports. Each runs
 # whatever the others gave, and the target fails if any of them failed.
 FINAL_NETLISTS := $(BUILD)/xbar_tile/final.v $(BUILD)/xbar_bank/final.v
-OWN_CHECKS     := flat-timing scan-flush-bank-final scan-flush-tile-final gate-latency targets ir-split
+OWN_CHECKS     := flat-timing scan-flush-bank-final scan-flush-tile-final gate-latency targets ir-pins ir-split
 
 own-checks: $(TILE_DIR)/final.odb $(BANK_DIR)/final.odb
 	@status=0; \

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# targets.mk : own target checks, flat timing and IR split
+# targets.mk : own target checks, flat timing and IR drop
 # -----------------------------------------------------------------------------
 
 TARGETS_DIR     := $(BUILD)/targets
@@ -14,13 +14,24 @@ FLAT_BANK_V    ?= $(BUILD)/xbar_bank/final.v
 FLAT_BANK_SPEF ?= $(BUILD)/xbar_bank/final.spef
 FLAT_RUNS      := ss_func tt_func ff_func ss_shift tt_shift ff_shift
 
-IR_BANK_REPORT ?= $(BUILD)/signoff/xbar_bank/report.json
-IR_TILE_REPORT ?= $(BUILD)/signoff/xbar_tile/report.json
+IR_BANK_SIGNOFF ?= $(BUILD)/signoff/xbar_bank
+IR_TILE_SIGNOFF ?= $(BUILD)/signoff/xbar_tile
+IR_BANK_REPORT  ?= $(IR_BANK_SIGNOFF)/report.json
+IR_TILE_REPORT  ?= $(IR_TILE_SIGNOFF)/report.json
+IR_PINS_DIR     := $(BUILD)/ir_pins
+IR_PINS_DB      ?= $(TARGETS_TILE_DB)
+IR_PINS_REPORT  ?= $(IR_PINS_DIR)/ir_pins.json
+IR_SOLVER       := $(IR_PINS_DIR)/ir_solve
+# Allowed difference from sign-off's worst drop of each rail, with each
+# partition's current at its centre node as sign-off puts it, in percent of the
+# supply. Source boxes and via arrays are modelled a little differently: on
+# run r22's top the analysis read +0.103 on VDD and -0.055 on VSS.
+IR_TOLERANCE    ?= 0.15
 
 TARGETS_TCL = openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/targets.tcl
 FLAT_STA    = sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/flat_timing.tcl
 
-.PHONY: targets flat-timing ir-split targets-selftest clean-targets
+.PHONY: targets flat-timing ir-pins ir-split targets-selftest clean-targets
 
 # -----------------------------------------------------------------------------
 # Utilization, channels and SLVT
@@ -68,10 +79,39 @@ flat-timing: $(addsuffix /status,$(addprefix $(FLAT_DIR)/,$(FLAT_RUNS)))
 	exit $$status
 
 # -----------------------------------------------------------------------------
+# IR drop at the partitions' pins
+# -----------------------------------------------------------------------------
+# The database holds M8 and M9 at 3.4e-10 ohm a square, because
+# flow/pdn_tile.tcl sets them before any Liberty gives the command its units.
+# Sign-off's ir check takes 0.401 for both (its saved script), where the flow
+# meant 0.336 and 0.356; the analysis takes sign-off's, so that its figures
+# with the partitions at their centre nodes compare with sign-off's.
+IR_LAYER_OHMS ?= M8=0.401 M9=0.401
+
+IR_GRID = DB=$(1) OUT=$(2) THREADS=$(TARGETS_THREADS) \
+          openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit scripts/ir_pins.tcl
+IR_PINS = python3 scripts/ir_pins.py --grid $(1)/grid.txt --sources signoff/xbar_tile.bumps.toml \
+          --limits signoff/xbar_tile.limits.toml --power $(IR_TILE_SIGNOFF)/power/instances.tsv \
+          --partition $(IR_BANK_SIGNOFF) --signoff-report $(IR_TILE_REPORT) --solver $(IR_SOLVER) \
+          $(addprefix --ohms ,$(IR_LAYER_OHMS)) --tolerance $(IR_TOLERANCE) --jobs $(TARGETS_THREADS) --out $(1)
+
+$(IR_SOLVER): $(call hashes,scripts/ir_solve.cpp)
+	@mkdir -p $(@D)
+	@test -f /usr/include/eigen3/Eigen/Sparse || { echo "ir-pins: no Eigen (apt-get install libeigen3-dev)" >&2; exit 1; }
+	g++ -O2 -std=c++17 -I/usr/include/eigen3 -o $@ scripts/ir_solve.cpp
+
+ir-pins: $(IR_SOLVER)
+	@mkdir -p $(IR_PINS_DIR)
+	@echo "openroad scripts/ir_pins.tcl -> $(IR_PINS_DIR)/grid.txt ($(TARGETS_THREADS) threads)"
+	@$(call IR_GRID,$(IR_PINS_DB),$(IR_PINS_DIR)/grid.txt) > $(IR_PINS_DIR)/grid.log 2>&1 \
+	  || { tail -n 20 $(IR_PINS_DIR)/grid.log; exit 1; }
+	$(call IR_PINS,$(IR_PINS_DIR))
+
+# -----------------------------------------------------------------------------
 # IR drop split
 # -----------------------------------------------------------------------------
 ir-split:
-	python3 scripts/ir_split.py $(IR_BANK_REPORT) $(IR_TILE_REPORT)
+	python3 scripts/ir_split.py $(IR_BANK_REPORT) $(IR_PINS_REPORT) $(IR_TILE_REPORT)
 
 # -----------------------------------------------------------------------------
 # Seen to fail
@@ -89,9 +129,9 @@ SELFTEST_DIR := $(TARGETS_DIR)/selftest
 DAMAGE_TCL    = openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit tests/cases/targets_damage.tcl
 
 # Damaged copies of both databases (half the rows, every cell SLVT, u_bank2
-# moved 2.16 um north), a database of the wrong level, IR reports over their
-# limits or without a figure, a missing SPEF, and the partition's SPEF read as
-# the top's.
+# moved 2.16 um north), a database of the wrong level, IR drops over their
+# limits or without a figure, u_bank6 drawing twice its current, a missing
+# SPEF, and the partition's SPEF read as the top's.
 comma := ,
 BANK_DAMAGED = LEVEL=bank DB=$(SELFTEST_DIR)/bank_damaged.odb $(TARGETS_TCL)
 TILE_DAMAGED = LEVEL=tile DB=$(SELFTEST_DIR)/tile_damaged.odb $(TARGETS_TCL)
@@ -99,9 +139,9 @@ IR_CASE      = python3 scripts/ir_split.py $(addprefix tests/cases/targets_ir_,$
 FLAT_CASE    = CORNER=SS MODE=func OUT=$(SELFTEST_DIR)/flat TOP_V=$(FLAT_TOP_V) TOP_SPEF=$(1) \
                BANK_V=$(FLAT_BANK_V) BANK_SPEF=$(FLAT_BANK_SPEF) $(FLAT_STA)
 
-targets-selftest:
+targets-selftest: $(IR_SOLVER)
 	@rm -rf $(SELFTEST_DIR)
-	@mkdir -p $(SELFTEST_DIR)
+	@mkdir -p $(SELFTEST_DIR)/ir_pins
 	@SOURCE_DB=$(TARGETS_BANK_DB) OUT_DB=$(SELFTEST_DIR)/bank_damaged.odb $(DAMAGE_TCL) \
 	  > $(SELFTEST_DIR)/damage_bank.log 2>&1 || { tail -n 20 $(SELFTEST_DIR)/damage_bank.log; exit 1; }
 	@SOURCE_DB=$(TARGETS_TILE_DB) OUT_DB=$(SELFTEST_DIR)/tile_damaged.odb $(DAMAGE_TCL) \
@@ -113,11 +153,15 @@ targets-selftest:
 	$(call expect_failure,$(TILE_DAMAGED),tile_slvt,FAIL  SLVT 100.0%,targets.tcl)
 	$(call expect_failure,LEVEL=tile DB=$(TARGETS_BANK_DB) $(TARGETS_TCL),wrong_level,not xbar_tile,targets.tcl)
 	$(call expect_failure,LEVEL=bank DB=$(SELFTEST_DIR)/none.odb $(TARGETS_TCL),missing_database,cannot be read,targets.tcl)
-	@$(call IR_CASE,bank tile) > $(SELFTEST_DIR)/ir_good.log || { cat $(SELFTEST_DIR)/ir_good.log; exit 1; }
-	@echo "ok    ir_split.py passes drops of 0.42% and 2.31%"
-	$(call expect_failure,$(call IR_CASE,bank tile_high),ir_top_high,FAIL  top ir_drop_pct 2.740%,ir_split.py)
-	$(call expect_failure,$(call IR_CASE,bank_error tile),ir_no_figure,has no ir_drop_pct figure,ir_split.py)
-	$(call expect_failure,$(call IR_CASE,tile bank),ir_swapped,not of xbar_bank,ir_split.py)
+	@$(call IR_CASE,bank pins tile) > $(SELFTEST_DIR)/ir_good.log || { cat $(SELFTEST_DIR)/ir_good.log; exit 1; }
+	@echo "ok    ir_split.py passes 2.69% and 2.47% through the partitions' pins, 1.42% and 2.12% at the top's own cells"
+	$(call expect_failure,$(call IR_CASE,bank pins_high tile),ir_pins_high,FAIL  top VDD at the partitions' pins,ir_split.py)
+	$(call expect_failure,$(call IR_CASE,bank pins_high tile),ir_own_high,FAIL  top VSS own instances,ir_split.py)
+	$(call expect_failure,$(call IR_CASE,bank_error pins tile),ir_no_figure,has no drop/VDD item,ir_split.py)
+	$(call expect_failure,$(call IR_CASE,tile pins bank),ir_swapped,not of xbar_bank,ir_split.py)
+	@$(call IR_GRID,$(IR_PINS_DB),$(SELFTEST_DIR)/ir_pins/grid.txt) > $(SELFTEST_DIR)/ir_grid.log 2>&1 \
+	  || { tail -n 20 $(SELFTEST_DIR)/ir_grid.log; exit 1; }
+	$(call expect_failure,$(call IR_PINS,$(SELFTEST_DIR)/ir_pins) --scale u_bank6=2,ir_pins_scaled,with each partition at its centre node,ir_pins.py)
 	$(call expect_failure,$(call FLAT_CASE,$(SELFTEST_DIR)/none.spef),flat_missing_spef,none.spef' cannot be read,flat_timing.tcl)
 	$(call expect_failure,$(call FLAT_CASE,$(FLAT_BANK_SPEF)),flat_wrong_spef,loaded drivers unannotated,flat_timing.tcl)
 
