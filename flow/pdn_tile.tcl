@@ -53,11 +53,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # -----------------------------------------------------------------------------
 # Partitions
 # -----------------------------------------------------------------------------
-# A partition's supply pins are its M5 straps. The mesh's M8 straps cross them
-# and drop via stacks through M6 and M7.
+# A partition's supply pins are its M5 straps, 0.12 um wide and 3.9 ohm a um,
+# which end 0.52 um inside its outline. With only the mesh's M8 over them, a
+# stack every 6 um of each rail, the drop at those pins was 6.36% on VDD (run
+# r22's top, own analysis at the pins), most of it along the strap ends over
+# the descriptor SRAMs, whose first stack stood about 5 um up. The partition
+# therefore takes its own M8 straps, each rail every 1.2 um from 0.85 um up,
+# which puts a stack within 1.2 um of any point of a pin: 1.93% on VDD and
+# 2.11% on VSS in the same analysis. They stay under 0.5 um wide, where M8
+# needs only 0.04 um of spacing (0.5 um from 0.5 um wide). M6 and M7, which
+# the stacks cross, carried 1.9% and 0.6% of their capacity in run r22's
+# global route.
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells xbar_bank \
   -halo {0.54 0.54 0.54 0.54}
+add_pdn_stripe  -grid bank -layer M8 -width 0.48 -pitch 1.2 -spacing 0.12 -offset 0.85
 add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
+add_pdn_connect -grid bank -layers {M8 M9} -cut_pitch 0.114
 
 # -----------------------------------------------------------------------------
 # Input buffers
