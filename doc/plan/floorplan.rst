@@ -90,6 +90,29 @@ leaves room for the hold buffers that the SRAM inputs need after the clock tree.
 and each ends in a tap cell, since the end cap is the tap cell. Every macro sits at a y position on the M4 pitch,
 which puts its pins on M4 tracks, and has a halo of 1.08 um, which cuts the rows and is the keep-out.
 
+The macros obstruct M2 and M3 up to their edges. On an M3 track 0.027 to 0.032 um outside an edge an M3 wire is
+legal, since half its width and its spacing make 0.027 um, but no V2 is, since the cut's half width (0.009 um), the
+M2 enclosure along M2 (0.005 um) and the M2 spacing (0.018 um) make 0.032 um. The M3 tracks lie at 0.009 um plus a
+multiple of 0.036 um, so u_cell_sram0's pin edge at 17.260 um had its first open track 0.029 um east of it, and the
+one router marker of runs r19 to r21 was a V2 on that track. A macro whose pin edge leaves its first open track in
+that window, or whose other edge does, therefore moves in x by the least shift that clears both edges and takes the
+pin edge's first open track 0.034 to 0.038 um out, and stays within the core. The others keep their places, which
+routed clean in those runs. Pin edges half a pitch from the tracks were tried first (run r22), and left four markers
+at u_cell_sram2's pin edge, whose first open track was then 0.058 um out. The
+floorplan script reads the figures from the technology and the track grid (flow/m3_window.tcl) and stops if any
+macro edge is left in the window. The pin edges are listed below.
+
+==============  ==================  ===================  ==================================
+Macro           Pin edge as drawn   Pin edge placed      First open M3 track, pin side
+==============  ==================  ===================  ==================================
+u_cell_sram0    17.260 (east)       17.287               0.038 um out, was 0.029
+u_cell_sram1    32.380 (west)       32.380               0.043 um out
+u_cell_sram2    65.820 (east)       65.820               0.033 um out
+u_cell_sram3    80.940 (west)       80.940               0.039 um out
+u_desc_sram 0   32.508 (west)       32.515               0.034 um out, was 0.027
+u_desc_sram 1   63.338 (east)       63.335               0.034 um out, was 0.031
+==============  ==================  ===================  ==================================
+
 Sign-off's drop analysis puts a descriptor SRAM's current on the centre of each of its M4 supply pins, so the drop
 there is the M4 from the nearest M5 strap to the centre plus that strap's via. Each descriptor SRAM's centre therefore
 stands in the middle of a VDD and VSS strap pair (section 2.4), and the two stand three strap pitches apart, with a
@@ -220,6 +243,12 @@ Bank    Row     Side   Orientation     Column links on
 6, 7    3       L, R   MY, R0          west, east die edge beside the bank
 ======  ======  =====  ==============  ====================================
 
+The partitions' vertical edges cannot be moved off the M3 window of section 2.2. The 0.432 um step is a whole number
+of M3 pitches, so every partition edge lies in the same phase of the M3 tracks: each west edge (4.320 and 231.552 um)
+has its first open M3 track 0.027 um out, on which no V2 is legal, and each east edge has it 0.045 um out. A shift by
+less than a step would take the partitions' sites and M5 straps off the top's grid. The floorplan script lists the
+edges, and the top's route is judged by its router markers beside them.
+
 3.3 Strip and input buffers
 ---------------------------
 
@@ -227,7 +256,8 @@ The eight 64x64 input buffers are spread along the strip, one per bump cell, bec
 and a group at the notch would be a hot spot with bumps on one side only. The strip is cut into eight slots of equal
 width (34 um), port i in slot i, with even ports in a low row and odd ports in a high row, so that neighbours in the
 same row stand 68 um apart and neighbours across the rows about 50 um. Each buffer turns its pins towards the foot of the
-spine, where the crossbar reads it: buffers west of the spine's centre line are MY, those east of it R0.
+spine, where the crossbar reads it: buffers west of the spine's centre line are MY, those east of it R0. A buffer
+whose pin edge falls in the M3 window of section 2.2 moves in x as a partition SRAM does.
 
 3.4 Pins
 --------
