@@ -271,7 +271,14 @@ Level      Drop                          Limit       Run
 xbar_bank  0.38% VDD, 0.45% VSS          0.5%        r18 (sign-off ir)
 xbar_tile  1.42% VDD, 2.14% VSS (15 mV)  2.5%        r18 (sign-off ir), partitions at 0 W
 xbar_tile  3.10% VDD, 3.86% VSS (27 mV)  2.5%        r19 (sign-off ir), at the partitions' centre nodes
+xbar_bank  0.383% VDD, 0.456% VSS        0.5%        r24 (sign-off ir)
+xbar_tile  2.05% VDD, 2.26% VSS          2.5%        r24 (sign-off ir), partitions' M8 straps, centre nodes
+xbar_tile  1.93% VDD, 2.10% VSS          2.5%        r24 (make ir-pins), at the partitions' pin straps
 =========  ============================  ==========  =====================================================
+
+From run r24 each partition has M8 straps of its own in the top's grid, every 1.2 um of each rail, and make ir-pins
+draws each partition's current at its pin straps in the shares of its own run. The drops through the pins add to
+2.314% on VDD and 2.555% on VSS with the partition's own (make ir-split, limit 3%).
 
 The worst drops add to 2.593% against 3% (make ir-split on run r18's two reports). The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
 Run r18's top analysis drew no current for the partitions; run r19's draws each partition's whole current at one
@@ -303,24 +310,21 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending after run r21 are listed below. Run r21's partition is runs r19's and
-r20's, report for report; it differs from the release's in the partition's routing and five resized drivers, and the
-judgement of the top differs in the declaration of the partition (section 10.2).
+The misses that stand in signoff/pending after run r24 are listed below. The partition is signed off (SIGNOFF PASS,
+run r24).
 
 =======================  ===============================================================================
 Item                     Miss
 =======================  ===============================================================================
-Partition routing        One router marker: an M2 spacing of 15 nm between a wire and u_cell_sram0's pin
-                         edge at (17.26, 34.83) um (release 1.0: 5 markers there and beside u_cell_sram2,
-                         one of them a short)
-Top levels               The partition's own run is SIGNOFF OPEN, so the top is not signed off
-Top IR analysis          3.10% on VDD and 3.86% on VSS against 2.5%, at the partitions' centre nodes
-                         (section 10.2)
+Top port skew            50.46 ps against 48.19 ps at SS at one of 551 port registers
+                         (g_port[3].u_port.in_data[1]); no ECO was run for it
+Own drop analysis        make ir-pins reads VSS 0.156 points above sign-off with each partition on its
+                         centre node, over its tolerance of 0.15
 =======================  ===============================================================================
 
-Release 1.0's partition also failed lvs (the short) and electrical (326.5 ps against 320 ps at one pin); runs r19
-to r21 pass both. Run r20's top missed the slew limit at 6 loads of one buffer (0.324 ns against 0.32) and flat timing
-missed FF hold by 0.5 ps on tin_data[58]; run r21 meets both (its record).
+Scan flush, gate latency, the own targets and the four-state check were not run on run r24 (its record). Release
+1.0's partition failed lvs and electrical, and runs r19 to r21 left one router marker at u_cell_sram0's pin edge;
+run r24 passes all three.
 
 10.2 Gaps in the analysis
 -------------------------

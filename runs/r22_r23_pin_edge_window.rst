@@ -80,6 +80,21 @@ track 0.027 um out, in the window, but the partitions stand on a 0.432 um step, 
 keeps their sites and M5 straps on the top's grid, so they cannot move by less. The top's route had no marker in run
 r23 (1,558 s), as in runs r19 to r21.
 
+Run r23's top sign-off, with the earlier grid and views: **SIGNOFF FAIL xbar_tile, 27 passed; failed: clocks; open:
+ir, levels**. ir read 3.0999% and 3.8537% at the centre nodes, as before, and levels still read the pending row of
+the partition, whose run said FAIL on its stale row. The clocks failure is new:
+
+.. code-block:: text
+
+   fail slew/func/TT: 60.621 ps (at most 60), u_apb_regs.hold_wdata[3]$_DFFE_PP_/CLK; 7 of 7214 pins over
+
+The net clknet_1_1_0__28079_ (16 sinks of u_apb_regs's hold registers, at y = 215 to 222 um) is driven by
+clkbuf_1_1_0__28079_, a BUFx24 that the tree builder placed at y = 273 um, about 55 um from its sinks. The global-route
+clock repair (flow/clock_slew.tcl) splits only leaf nets and resizes drivers only up to BUFx24, so it left the net as
+it was. The partition's changed views gave the release run another tree, in which the same registers hang on a
+BUFx12f among them. The repair does not move or buffer a driver that stands far from its sinks, which is listed as a
+weakness of the flow.
+
 4 Supply drop at the partitions' pins
 =====================================
 

@@ -44,6 +44,11 @@ r20    3ad12e3  bank       final       +1.2        0           +0.1 (FF)   0    
 r20    3ad12e3  tile       final       +11.2       0           +1.5 (FF)   0         0      6,541 cells
 r21    f223c15  bank       final       +1.2        0           +0.1 (FF)   0         1      1,996 cells
 r21    f223c15  tile       final       +12.6       0           +2.1 (FF)   0         0      6,540 cells
+r22    366b9f3  bank       final       +5.1        0           -18.7 (FF)  0         4      2,025 cells, trial
+r23    f93c9b3  bank       final       +2.2        0           +0.8 (FF)   0         0      2,019 cells
+r23    f93c9b3  tile       final       +13.4       0           +1.5 (FF)   0         0      6,560 cells
+r24    d9b99af  bank       final       +2.2        0           +0.8 (FF)   0         0      2,019 cells
+r24    d9b99af  tile       final       +11.8       0           +0.1 (FF)   0         0      6,572 cells
 =====  =======  =========  ==========  ==========  ==========  ==========  ========  =====  ==================
 
 Each record is named after its run.

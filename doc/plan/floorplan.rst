@@ -299,14 +299,23 @@ M8, M9   none                                   supply mesh only
 
 The top grid has M1 and M2 rails, M5 straps every 5.4 um, and a mesh of M8 (horizontal) and M9 (vertical) straps,
 1.6 um wide, with each rail's straps every 6 um and the two rails 3 um apart. M6 and M7 carry only the via stacks from
-M5 to M8, which leaves them to the signals that cross the partitions. The mesh reaches each partition's M5 straps by
-stacks from M8, and each input buffer has M5 straps of its own every 2.16 um across its M4 supply pins. The vias
+M5 to M8, which leaves them to the signals that cross the partitions. Each input buffer has M5 straps of its own every
+2.16 um across its M4 supply pins.
+
+Each partition has M8 straps of its own, 0.48 um wide, with each rail's straps every 1.2 um from 0.85 um above its
+lower edge, and the mesh's M9 crosses them. They drop a stack onto every M5 pin strap of their net, so that no point of
+a pin strap lies more than 1.2 um from a stack. The pin straps are 0.12 um wide (3.9 ohm a um) and end 0.52 um inside
+the partition. With the mesh's M8 alone, a stack every 6 um of each rail, the drop at the pins over the descriptor
+SRAMs, most of it along the strap ends, was 6.36% of the supply on VDD (runs r22 and r23). The straps stay under
+0.5 um wide, where M8 needs 0.04 um of spacing. From 0.5 um it needs 0.5 um, and from 1.0 um 1.0 um, on long parallel
+runs. The vias
 between M5 and M8 take a cut pitch of 0.078 um and those between M8 and M9 0.114 um, since pdngen's default arrays
 break the cut spacing rules there. M8 and M9 get a resistance of 8.4e-3 and 8.9e-3 ohm a square before any drop
 analysis.
 
 The VDD and VSS bumps stand on 50 um square grids, the VSS grid offset by 25 um in x and y from the VDD grid, and each
-bump is moved onto the nearest M9 and M8 straps of its own net. A bump is kept where its 16 um pad lies inside the die
+bump is moved onto the nearest M9 and M8 straps of its own net, which over a partition are the partition's own M8
+straps. A bump is kept where its 16 um pad lies inside the die
 and clear of the notch, which gives 54 VDD and 41 VSS bumps on the outline of run r13. flow/bumps.tcl writes them,
 after the grid is built, to build/xbar_tile/bumps.csv with one feed point a line, in the columns below.
 

@@ -10,75 +10,59 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r21** (record in runs/) built the flow of
-commit f223c15: one `make signoff` on a clean checkout into an empty build folder, both levels from synthesis to GDS,
-both whole `signoff` runs and the own checks, in 11,546 s (3 h 12 min) at THREADS=8 and SIGNOFF_JOBS=12. Main adds
-the top's hand-off views with derates (make handoff, outside make signoff), records and pending rows after it.
-**Neither level is signed off.** The RTL is frozen at commit 6e4e408 (design specification, RTL freeze); since then
-only commit f67345c changed it (u_qmgr's queue counters packed, for the four-state check of the final netlists).
+**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r24** (record in runs/) built the flow of
+commit d9b99af: one `make signoff` on a clean checkout into an empty build folder, at THREADS=8 and SIGNOFF_JOBS=12.
+**The partition is signed off; the top is not**, on one clock item, so release 1.1 is not made. The RTL is frozen at
+commit 6e4e408 (design specification, RTL freeze); since then only commit f67345c changed it.
 
-- Partition, run r21, whole `signoff` run: **SIGNOFF OPEN**, 28 groups passed; open under its pending row: routing,
-  one router marker, an M2 spacing of 15 nm between u_cell_sram0's pin edge and the M2 enclosure of a V2 that
-  _00662_ drops from the M3 track next to it. Its databases and figures are runs r19's and r20's, report for report.
-  lvs and electrical pass (worst slew 318.2 ps against 320). Setup +1.2 ps at SS, hold +0.1 ps at FF, port skew
-  41.0 ps against 48.2, IR 0.38% on VDD and 0.45% on VSS against 0.5.
-- Top, run r21, whole `signoff` run: **SIGNOFF FAIL**, 27 groups passed; failed: electrical; open: ir, levels. The
-  failed electrical item is only the pending row xbar_tile:electrical, under which nothing failed any more: every slew
-  and capacitance item passes (worst slew 294.8 ps against 320). The row is removed. The top's whole `signoff` run
-  made again on run r21's databases with the row removed (6,544 s): **SIGNOFF OPEN**, 28 groups passed; open: ir,
-  levels.
-  Setup +12.6 ps at SS, hold +2.1 ps at FF, port skew 27.6 ps, clock pin slew 27.2 ps, routing with no marker, DRC,
-  LVS, power (317.92 mW) and the outline goal (134,249 um2) pass.
-  - ir: 3.10% on VDD and 3.86% on VSS against 2.5%, each at a partition's centre, where the check draws each
-    partition's whole current (30.6 mW, from the partition's own run) at one M1 node; the partition takes its supply
-    through 18 M5 pin shapes. The top's own cells and SRAMs read at most 1.43% on VDD and 2.17% on VSS (run r19's
-    analysis). The drop at the partitions' pin shapes is not measured by any check. Listed as xbar_tile:ir, a row of
-    the tool's: the check run again with signoff 1.6d on runs r19 and r20, and in run r21, gave the same figures.
-    make ir-split reads the same centre nodes and fails (4.311% against 3.0%).
-  - levels: the partition's run says OPEN, so the top cannot pass (pending row xbar_tile:levels).
-- Own checks on run r21's final databases: flat timing across both levels (met at SS, TT and FF in both modes), scan
-  flush of every chain, gate-level write latency of 8 cycles in every bank, make targets and the four-state reset of
-  the final netlists pass. The IR split fails as above.
+- Partition, run r24: **SIGNOFF PASS**, 29 groups passed. No router marker (the nineteenth iteration), setup +2.2 ps
+  at SS, hold +0.8 ps at FF, port skew 19.8 ps against 48.2, drop 0.383% on VDD and 0.456% on VSS against 0.5.
+- Top, run r24: **SIGNOFF FAIL**, 29 groups passed; failed: clocks, on one item. The port skew at SS is 50.46 ps
+  against 48.19 ps at one of 551 port registers (g_port[3].u_port.in_data[1], clocked 50 ps before the mean). No ECO
+  was run for it. ir (2.048% on VDD and 2.264% on VSS), levels, routing (no marker), DRC, LVS, electrical (worst
+  slew 264.5 ps) and timing (setup +11.8 ps at SS, hold +0.1 ps at FF) pass.
+- Own checks on run r24's files (its record, section 3): flat timing passes at SS, TT and FF in both modes (func
+  setup +2.2 ps, hold +0.1 ps at FF). make ir-pins, the own analysis with each partition's current at its pin straps,
+  reads 1.931% on VDD and 2.099% on VSS there, 2.314% and 2.555% with the partition's drop against 3% (make ir-split
+  passes), but it fails its own validation against sign-off's centre-node figure on VSS by 0.006 points over its
+  0.15 tolerance. Scan flush, gate latency, targets and the four-state check were not run on run r24: its own-checks
+  step was stopped after another make rebuilt stages in the same build folder.
 
-What changed since run r20 (run r21 record):
+What changed since run r21 (records of runs r22 to r24):
 
-- The partition's timing views carry its derates in every input's setup and hold constraint (commit f223c15):
-  write_timing_model leaves set_timing_derate out, so the top read tin_data[58] into u_bank0 at +23.2 ps of FF hold
-  where flat timing read -0.5 ps, 10.7 ps of it the partition's derates. Flat timing is now met.
-- The top's last global-route repair keeps 30% of the slew limit in hand, not 25% (commit f223c15): net7915 had read
-  245.4 ps there and 324.0 ps after routing. No pin of the top is over the limit.
-- The top's hand-off views take the same correction at each input's own clock (commit 6eaf8a6, make handoff).
+- Macro pin edges leave the M3 window (flow/m3_window.tcl): a track 0.027 to 0.032 um outside a macro edge takes an
+  M3 wire but no V2, and u_cell_sram0's edge had one at 0.029 um. Moving only the macros in the window cleared the
+  partition's last router marker, which fourteen attempts on the route had not.
+- The views' clock-to-output arcs carry the partition's derates (flow/view_derate.tcl), as their input constraints
+  did: the SS view for setup, the TT and FF views for hold, with the other check's remaining optimism in the
+  integration guide.
+- Each partition takes its own M8 straps in the top's grid, every 1.2 um of each rail. The drop at the partitions'
+  pins, measured for the first time by make ir-pins, fell from 6.36% to 1.93% on VDD, and sign-off's ir check passes.
 
-What is open (each with its figure and cause in signoff/pending):
-
-- Partition: one router marker at u_cell_sram0's pin edge. Fourteen attempts have not cleared it (runs r16 to r21
-  records): guards round the SRAMs, placement strips and keep-outs in the reroute raised the count or moved the
-  marker.
-- Top: ir at the partitions' centre nodes, and the IR split (above).
-- Top: levels, until the partition passes.
-- The timing views' clock-to-output arcs keep the model's one table, without derates (integration guide, open items).
+What is open (each with its figure and cause in signoff/pending): the top's port skew at one register, and make
+ir-pins' validation on VSS. The own checks not run on run r24 are listed in its record.
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the measured results of run r21 (flow commit
-f223c15) unless another run is named. Figures resting on the SRAMs' typical-only models are estimates.
+The targets of the statement of work are listed below against the measured results of run r24 (flow commit
+d9b99af) where a row names run r24, and of run r21 (flow commit f223c15) elsewhere. Figures resting on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Source |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +1.2 ps | +12.6 ps in func | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +14.6, +6.9 and +0.1 ps, both modes | +30.7, +14.8 and +2.1 ps, both modes | sign-off slack |
-| Flat timing across both levels | met at SS, TT and FF | - | func: setup +1.2 ps at SS, hold +14.7, +6.9 and +0.1 ps; shift: hold +14.7, +6.9 and +0.1 ps | make flat-timing |
+| Setup at SS, routed and extracted | WNS >= 0 | +2.2 ps (run r24) | +11.8 ps in func (run r24) | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +42.5, +17.2 and +0.8 ps, both modes (run r24) | +25.2, +9.7 and +0.1 ps in func (run r24) | sign-off slack |
+| Flat timing across both levels | met at SS, TT and FF | - | run r24, func: setup +2.2 ps at SS, hold +25.2, +9.7 and +0.1 ps; shift: met, hold +3.9 ps at SS | make flat-timing |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench and goals |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, make gate-latency |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
 | Utilization | partition 52%, top logic 55% starting | 63.6% final | 54.1% final | make targets |
 | Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | make targets |
 | SLVT share | <= 35% of cells | 0.7% | 0.4% | make targets |
-| Static IR drop | 0.5% partition, 2.5% top | 0.38% on VDD, 0.45% on VSS | **3.10% on VDD, 3.86% on VSS** at the partitions' centre nodes, where the check draws each partition's whole current (open, signoff/pending); the top's own cells and SRAMs 1.43% and 2.17% (run r19); 4.311% with the partition's own drop (make ir-split, limit 3.0%) | sign-off ir |
-| Slew at SS (Liberty and SDC limit) | 320 ps | 318.2 ps worst (pass) | 294.8 ps worst (pass) | sign-off electrical |
-| Clock skew at port registers | 48.2 ps | 41.0 ps at SS | 27.6 ps at SS | sign-off clocks |
+| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.383% on VDD, 0.456% on VSS (run r24) | run r24: 2.048% and 2.264% at the partitions' centre nodes (sign-off); at the partitions' pins 1.931% and 2.099%, 2.314% and 2.555% with the partition's drop, top's own cells 1.501% and 2.230% (make ir-pins, whose VSS validation misses by 0.006 points, and make ir-split) | sign-off ir, make ir-pins, make ir-split |
+| Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r24) | 264.5 ps worst (run r24) | sign-off electrical |
+| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r24) | **50.46 ps at SS** at one register (run r24, open) | sign-off clocks |
 | Clock pin slew | 60 ps at TT | 38.1 ps | 27.2 ps | sign-off clocks |
-| DRC and LVS | clean | DRC and LVS clean; 1 router marker at an SRAM pin edge (open) | DRC and LVS clean; 0 router markers | sign-off drc, lvs, routing |
+| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r24) | DRC and LVS clean; 0 router markers (run r24) | sign-off drc, lvs, routing |
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
 | Power at TT (workload) | - | 30.63 mW | 317.92 mW: 72.9 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
 | Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,325 final | sign-off size, final report |
@@ -91,7 +75,7 @@ f223c15) unless another run is named. Figures resting on the SRAMs' typical-only
 
 The project needs the installed sign-off command `signoff`, which is the project's sign-off: only SIGNOFF PASS is
 signed off. It also uses Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout, rumur
-(Debian package, for `make model`) and the ASAP7 platform of the OpenROAD flow scripts ($FLOW_HOME).
+(Debian package, for `make model`), g++ with the Eigen headers (Debian package libeigen3-dev, for `make ir-pins`) and the ASAP7 platform of the OpenROAD flow scripts ($FLOW_HOME).
 
 ## Use
 
@@ -118,7 +102,7 @@ Other targets:
 | `make own-checks` | Flat timing, scan flush, write latency, own targets, IR split and four-state reset on the final databases |
 | `make handoff`, `make pin-tables` | Hand-off views of both levels with a manifest; the pin tables in doc/ |
 | `make reset-width-selftest` | The tile bench with a one-edge rst_n pulse, which must fail on the reset width (outside CI) |
-| `make targets`, `make flat-timing`, `make ir-split` | Utilization, channels and SLVT; flat timing across both levels; IR split of the two levels |
+| `make targets`, `make flat-timing`, `make ir-pins`, `make ir-split` | Utilization, channels and SLVT; flat timing across both levels; the top's drop with each partition's current at its pins; IR split of the two levels |
 | `make gate-latency` | Each bank's write latency on the final netlists of both levels |
 | `make scan-flush-bank-final`, `make scan-flush-tile-final` | Shift a pattern through every chain of the final netlists |
 | `make routed-pictures` | The routed layout pictures in doc/img |
