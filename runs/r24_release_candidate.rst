@@ -77,3 +77,12 @@ targets, four-state
 - make ir-pins: its own validation misses by 0.006 points on VSS.
 - The own checks not run on run r24 (section 3), and the hand-off views and pin tables, which were not made again.
 - Release 1.1 is therefore not made: neither `signoff run --release` nor the tag.
+
+5 Excerpts
+==========
+
+runs/excerpts/r24_xbar_bank_signoff.txt and r24_xbar_tile_signoff.txt hold the two sign-off runs' status lines and
+the clock, ir and levels items; r24_xbar_tile_route_final.txt the top's route, ECO and final reports; and
+r24_own_checks.txt the own checks of section 3. The partition's route reports were written again by the rebuild of
+section 3, so its route figures are taken from the run's log (the same iteration counts as run r23's). The routed top
+picture in doc/img is run r24's.

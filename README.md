@@ -6,7 +6,7 @@ head cells over two crossbar planes into eight output banks, and each bank, a ha
 128 cells, forwards cells from the tile above and sends the oldest head cell to the tile below. The top level is
 xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
-![Routed top level, run r21](doc/img/xbar_tile_routed.png)
+![Routed top level, run r24](doc/img/xbar_tile_routed.png)
 
 ## Status
 
