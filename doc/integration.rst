@@ -15,7 +15,8 @@ The figures below come from release 1.0, run r18 (flow commit c99bae9, one make 
 another run is named. Figures that rest on the SRAMs' typical-only timing views or on the statement of work's SRAM
 power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10, with
 the figures of run r19 (flow commit 5e4f015, the flow after the release), which judges the tile with the partition
-declared as a hardened block.
+declared as a hardened block. Run r24 (flow commit d9b99af) signs off the partition and leaves the top one clock
+item short; its figures are named in sections 8.3 and 10, and the picture below is its routed top.
 
 .. image:: img/xbar_tile_routed.png
 
