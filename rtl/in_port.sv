@@ -7,6 +7,7 @@ module in_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
 
   // Row port pins
   input  logic [63:0] row_data,
@@ -313,6 +314,9 @@ module in_port
 
   // The queue never holds more than the row station's eight credits, so the
   // saturation only matters for a station that ignores its credit count.
+  // row_credit also follows the pin register's view of rst_n, one edge ahead
+  // of the port's own reset, so that the value on the pin at edge R is 0 after
+  // a reset of two edges.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_due     <= 1'b0;
@@ -320,7 +324,7 @@ module in_port
       row_credit   <= 1'b0;
     end else begin
       drop_due   <= drop_crc || drop_ignored || drop_overflow || misaligned;
-      row_credit <= (credit_total != 5'd0);
+      row_credit <= pin_rst_n && (credit_total != 5'd0);
       if (credit_total == 5'd0) begin
         credit_queue <= 4'd0;
       end else if (credit_total > 5'd16) begin

@@ -46,6 +46,7 @@ module xbar_tile (
   // ---------------------------------------------------------------------------
   logic [7:0] bank_rst_n;
   logic [7:0] port_rst_n;
+  logic       pin_rst_n;
   logic       core_rst_n;
   logic       clk_in_reset;
   logic       apb_rst_n;
@@ -58,6 +59,7 @@ module xbar_tile (
     .presetn            (presetn),
     .bank_rst_n         (bank_rst_n),
     .port_rst_n         (port_rst_n),
+    .pin_rst_n          (pin_rst_n),
     .core_rst_n         (core_rst_n),
     .clk_in_reset       (clk_in_reset),
     .apb_rst_n          (apb_rst_n),
@@ -89,6 +91,7 @@ module xbar_tile (
     in_port u_port (
       .clk           (clk),
       .rst_n         (port_rst_n[i]),
+      .pin_rst_n     (pin_rst_n),
       .row_data      (row_data[64*i +: 64]),
       .row_valid     (row_valid[i]),
       .row_soc       (row_soc[i]),

@@ -76,8 +76,8 @@ report = "$build/signoff/xbar_bank/report.json"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_rst_dist.clk_in_reset"]
-reason = "APB request and acknowledge toggles and the clk domain's reset state, each into a two-flop synchronizer"
+from   = ["u_apb_regs.acknowledge", "u_apb_regs.request", "u_rst_dist.clk_in_reset", "u_rst_dist.u_sync_clk_reset.q"]
+reason = "APB request and acknowledge toggles, the clk domain's reset state and the pclk side's copy of it returned to clk, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
