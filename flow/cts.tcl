@@ -217,6 +217,15 @@ if {[llength $bank_pins]} {
   set apb_feed [balance_pclk [[$block findBTerm pclk] getNet]]
 }
 
+# -----------------------------------------------------------------------------
+# Port registers
+# -----------------------------------------------------------------------------
+set port_lines {}
+if {[info exists ::env(PORT_SKEW_MARGIN)]} {
+  source flow/port_skew.tcl
+  set port_lines [port_skew::balance clk ss $::env(PORT_SKEW_MARGIN) 3]
+}
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 global_connect
@@ -240,6 +249,7 @@ foreach text $shed_lines { puts $report "  $text" }
 puts $report [format "%-26s %s" "wide leaves split" [llength $split_lines]]
 foreach text $split_lines { puts $report "  $text" }
 foreach text [clock_lines tree] { puts $report $text }
+foreach text $port_lines { puts $report $text }
 foreach text [timing_lines tree] { puts $report $text }
 if {[llength $feed]} {
   lassign $feed count bare offset

@@ -223,6 +223,25 @@ proc clock_driver_of {pin} {
   }
   return $cell
 }
+# At the top a faster clock buffer also moves port registers away from the
+# mean, so a swap that takes them more than 40 ps from it (8 ps inside the
+# limit of 5% of the period) is undone.
+set port_pins {}
+set port_worst 0.0
+set port_bar 40.0
+if {[info exists ::env(PORT_SKEW_MARGIN)]} {
+  source flow/port_skew.tcl
+  set port_pins [port_skew::clock_pins]
+  set port_worst [port_skew::worst clk ss $port_pins]
+  puts $report [port_skew::line routed clk ss $port_pins]
+}
+proc port_skew_grows {} {
+  if {![dict size $::port_pins]} { return 0 }
+  set worst [port_skew::worst clk ss $::port_pins]
+  if {$worst > max($::port_worst, $::port_bar)} { return 1 }
+  set ::port_worst $worst
+  return 0
+}
 foreach endpoint $miss_ends {
   if {[string first / $endpoint] < 0} { continue }
   set cell [get_cells -of_objects [pin_named $endpoint]]
@@ -239,7 +258,7 @@ foreach endpoint $miss_ends {
       replace_cell $buffer $fast_cell
       set hold_after  [worst_slack_of min ff]
       set setup_after [worst_slack_of max ss]
-      if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin)} {
+      if {$hold_after <= $hold_before || $setup_after < min($setup_before, $setup_margin) || [port_skew_grows]} {
         replace_cell $buffer [lindex [get_lib_cells */$master] 0]
         break
       }
@@ -288,6 +307,7 @@ foreach text $clock_swaps { puts $report "  $text" }
 puts $report [format "%-26s %s" "drivers still over slew" $slew_left]
 puts $report [format "%-26s %s" "endpoints under hold margin" $hold_left]
 puts $report [format "%-26s %s" "run time (s)" [expr {[clock seconds] - $start}]]
+if {[dict size $port_pins]} { puts $report [port_skew::line eco clk ss $port_pins] }
 foreach text [timing_lines eco] { puts $report $text }
 close $report
 

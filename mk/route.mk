@@ -10,17 +10,22 @@ EARLY_DIR    := $(BANK_DIR)/early_views
 # written from its globally routed database, so that it need not wait for the
 # partition's detailed route. Its ECO and final stages use the routed views,
 # and the ECO balances the levels again against the routed insertion delay.
+# The top's port registers more than this many ps earlier than the mean
+# register arrival at SS get a delay buffer after the tree (port_skew.tcl). A
+# BUFx4 on one register's clock pin adds 20 to 38 ps, so they land near the mean.
+PORT_SKEW_MARGIN ?= 25
+
 BANK_VIEWS   := $(addprefix $(VIEW_DIR)/xbar_bank_,ss.lib tt.lib ff.lib)
 EARLY_VIEWS  := $(addprefix $(EARLY_DIR)/xbar_bank_,ss.lib ff.lib)
 BANK_ROUTE_ENV = DESIGN=xbar_bank SDC_FILE=$(BANK_SDC) TOP_LAYER=$(BANK_TOP_LAYER)
 TILE_ROUTE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
                  CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
                  BLOCK_LIBS_SS=$(EARLY_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(EARLY_DIR)/xbar_bank_ff.lib \
-                 BANK_INSERTION=$(EARLY_DIR)/xbar_bank_ss.insertion
+                 BANK_INSERTION=$(EARLY_DIR)/xbar_bank_ss.insertion PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN)
 TILE_FINAL_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
                  CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
                  BLOCK_LIBS_SS=$(VIEW_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(VIEW_DIR)/xbar_bank_ff.lib \
-                 BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion
+                 BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN)
 
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank cts-tile route-tile eco-tile final-tile clean-route
 
@@ -64,7 +69,7 @@ $(1)/final.odb $(1)/final.def $(1)/final.v $(1)/final.spef $(1)/final.insertion 
 endef
 
 $(eval $(call route_stages,$(BANK_DIR),$(BANK_ROUTE_ENV),$(BANK_SDC),$(BANK_ROUTE_ENV),$(BANK_SDC)))
-$(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(EARLY_VIEWS),$(TILE_FINAL_ENV),$(TILE_SDC) $(BANK_VIEWS)))
+$(eval $(call route_stages,$(TILE_DIR),$(TILE_ROUTE_ENV),$(TILE_SDC) $(EARLY_VIEWS) flow/port_skew.tcl,$(TILE_FINAL_ENV),$(TILE_SDC) $(BANK_VIEWS) flow/port_skew.tcl))
 
 # -----------------------------------------------------------------------------
 # Early views of the partition
