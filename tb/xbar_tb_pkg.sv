@@ -36,19 +36,23 @@ package xbar_tb_pkg;
     int          high_pct;
     logic [7:0]  outputs;
     int          multicast_pct;
+    int          crc_pct;
+    int          misaligned_pct;
     int          remaining;
     int          stamp_age;
     longint      last_start;
 
     function new();
-      enable        = 0;
-      gap           = 1;
-      high_pct      = 0;
-      outputs       = 8'hFF;
-      multicast_pct = 0;
-      remaining     = -1;
-      stamp_age     = 2;
-      last_start    = -1000;
+      enable         = 0;
+      gap            = 1;
+      high_pct       = 0;
+      outputs        = 8'hFF;
+      multicast_pct  = 0;
+      crc_pct        = 0;
+      misaligned_pct = 0;
+      remaining      = -1;
+      stamp_age      = 2;
+      last_start     = -1000;
     endfunction
   endclass
 

@@ -97,6 +97,8 @@ module xbar_tile_tb;
   int           row_beat[8];
   int           credits[8];
   traffic_gen   row_gen[8];
+  bit           credit_wait;
+  longint       credit_lead;
 
   // tiles above and below
   tx_item       tin_q[8][$];
@@ -157,13 +159,21 @@ module xbar_tile_tb;
     end
   end
 
-  // pclk is offset so that its edges drift against clk
+  // pclk is offset so that its edges drift against clk. A test shifts its
+  // phase by setting pclk_stretch in the low phase, which lengthens the next
+  // high phase once.
+  realtime      pclk_stretch;
+
   initial begin
     pclk = 1'b0;
+    pclk_stretch = 0.0;
     #(1.371);
     forever begin
       #(2.5);
-      pclk = ~pclk;
+      pclk = 1'b1;
+      #(2.5 + pclk_stretch);
+      pclk_stretch = 0.0;
+      pclk = 1'b0;
     end
   end
 
@@ -270,11 +280,25 @@ module xbar_tile_tb;
       e = edge_count + 1;
       e_now = e;
       xbar_ref_pkg::now_edge = e;
+      release_check(e);
       observe(e);
       drive(e);
       ->edge_done;
     end
   end
+
+  // Edge R: the station leaves its reset with eight credits and counts every
+  // pulse that it samples from this edge on
+  function automatic void release_check(longint e);
+    if (rst_req && !rst_state) begin
+      r_edge = e;
+      model.set_release(e);
+      credit_wait = 1;
+      for (int p = 0; p < 8; p++) begin
+        credits[p] = 8;
+      end
+    end
+  endfunction
 
   function automatic void observe(longint e);
     bit     resetting;
@@ -290,11 +314,19 @@ module xbar_tile_tb;
       r8_pedge = pedge_count;
     end
 
+    // row_credit low from L + 2 until cells are taken again. A pulse for a
+    // cell sent before the reset would give the station a ninth credit.
+    if (e >= l_edge + 2 && (resetting || e < r_edge + 8) && row_credit !== 8'h00) begin
+      if (resetting) begin
+        fail($sformatf("row_credit %b at edge L + %0d, during reset", row_credit, e - l_edge));
+      end else begin
+        fail($sformatf("row_credit %b at edge R + %0d after a reset of %0d edges", row_credit, e - r_edge,
+                       r_edge - l_edge));
+      end
+    end
+
     // hold values inside reset
     if (quiet) begin
-      if (row_credit !== 8'h00) begin
-        fail($sformatf("row_credit %b during reset", row_credit));
-      end
       if (cout_valid !== 8'h00 || cout_soc !== 8'h00) begin
         fail($sformatf("cout_valid %b cout_soc %b during reset", cout_valid, cout_soc));
       end
@@ -310,13 +342,17 @@ module xbar_tile_tb;
       fail($sformatf("cout_soc %b with cout_valid %b", cout_soc, cout_valid));
     end
 
-    // credits
+    // credits, counted from R
     for (int p = 0; p < 8; p++) begin
-      if (active && row_credit[p] === 1'b1) begin
+      if (released(e) && row_credit[p] === 1'b1) begin
         credits[p]++;
         model.credit(p);
         if (credits[p] > 8) begin
           fail($sformatf("row port %0d holds %0d credits", p, credits[p]));
+        end
+        if (credit_wait) begin
+          credit_wait = 0;
+          credit_lead = e - r_edge < credit_lead ? e - r_edge : credit_lead;
         end
       end else if (active && row_credit[p] !== 1'b0) begin
         fail($sformatf("row_credit[%0d] is %b", p, row_credit[p]));
@@ -579,13 +615,6 @@ module xbar_tile_tb;
         last_write[p][1] = -1;
       end
     end
-    if (rst_req && !rst_state) begin
-      r_edge = e;
-      model.set_release(e);
-      for (int p = 0; p < 8; p++) begin
-        credits[p] = 8;
-      end
-    end
     rst_state = rst_req;
     rst_n = rst_req;
     ph = phase_of(e);
@@ -730,6 +759,15 @@ module xbar_tile_tb;
       bits = bits | (8'($urandom()) & gen.outputs);
     end
     item = make_row_cell(bits, rand_pct(gen.high_pct));
+    // no draw at 0 %, so that the other tests keep their stimulus
+    if (gen.crc_pct > 0 && rand_pct(gen.crc_pct)) begin
+      corrupt_crc(item);
+    end else if (gen.misaligned_pct > 0 && rand_pct(gen.misaligned_pct) && credits[p] > 2) begin
+      // misaligned starts at beats 1 to 6, within the credits left after beat 0
+      for (int k = 0; k < credits[p] - 2 && k < 5; k++) begin
+        item.soc_mask[$urandom_range(6, 1)] = 1'b1;
+      end
+    end
     row_q[p].push_back(item);
     if (gen.remaining > 0) begin
       gen.remaining--;
@@ -851,9 +889,17 @@ module xbar_tile_tb;
   // ===========================================================================
   // APB master
   // ===========================================================================
-  int     apb_waits;
-  bit     apb_hold_for_reset;
-  longint r8_pedge;
+  int      apb_waits;
+  bit      apb_hold_for_reset;
+  longint  r8_pedge;
+  realtime apb_setup_time;
+
+  // time of the latest setup phase
+  always @(posedge pclk) begin
+    if (psel === 1'b1 && penable === 1'b0) begin
+      apb_setup_time = $realtime;
+    end
+  end
 
   // An access is served once its setup phase comes four pclk edges after R + 8
   task automatic apb_wait_for_reset();
@@ -2337,6 +2383,86 @@ module xbar_tile_tb;
     tick(8 * 40);
     stop_traffic();
     settle_and_check();
+
+    credit_resets();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Credits across short rst_n pulses: the row stations count every pulse from
+  // R and spend all that they count
+  // ---------------------------------------------------------------------------
+  // Busy rows whose credits fall due every few cycles, from stored cells
+  // leaving, cells dropped for CRC and misaligned starts
+  function automatic void start_credit_traffic();
+    start_row_traffic(1, 20, 20, 8'hFF, -1);
+    for (int p = 0; p < 8; p++) begin
+      row_gen[p].crc_pct = 25;
+      row_gen[p].misaligned_pct = 50;
+    end
+  endfunction
+
+  task automatic credit_resets();
+    localparam int OUT = 3;
+    logic [31:0] data;
+    int          last;
+    int          rounds;
+
+    gen_columns = 4'b0001;
+    stamp_gstep_up = 0;
+    credit_lead = 64'h7FFF_FFFF_FFFF;
+
+    // widths of 2 to 4 edges, L at every phase for each
+    rounds = 24;
+    for (int k = 0; k < rounds; k++) begin
+      start_credit_traffic();
+      tick(8 * (6 + k % 4));
+      to_phase((3 * k) % 8);
+      rst_req = 0;
+      tick(2 + k % 3);
+      rst_req = 1;
+      start_credit_traffic();
+      tick(8 * 3);
+    end
+    stop_traffic();
+    settle_and_check();
+
+    // a two-edge pulse, then every station fills bank OUT while cout[OUT] is
+    // stopped, so that each port's buffer is blocked by a full bank and its
+    // station spends its last credit
+    start_credit_traffic();
+    tick(8 * 8);
+    to_phase(1);
+    rst_req = 0;
+    tick(2);
+    rst_req = 1;
+    nack_level[OUT] = 1;
+    for (int p = 0; p < 8; p++) begin
+      for (int k = 0; k < 28; k++) begin
+        void'(queue_row(p, 8'h01 << OUT, 0));
+      end
+    end
+    last = -1;
+    while (last != probe_writes[OUT]) begin
+      last = probe_writes[OUT];
+      tick(8 * 12);
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (credits[p] != 0) begin
+        fail($sformatf("row port %0d holds %0d credits with bank %0d full", p, credits[p], OUT));
+      end
+      apb_read(A_IN_OVERFLOW + 12'(32 * p), data);
+      if (data !== 32'h0) begin
+        fail($sformatf("IN_OVERFLOW[%0d] reads %0d after a two-edge rst_n, with the station obeying its credits", p,
+                       data));
+      end
+    end
+    nack_level[OUT] = 0;
+    settle_and_check(8'hFF, 4000);
+    $display("credits over %0d short rst_n pulses: first pulse after R at R + %0d at the earliest", rounds + 1,
+             credit_lead);
+    if (credit_lead < 11) begin
+      fail($sformatf("row_credit pulse at R + %0d, before any cell taken at R + 8 could return one", credit_lead));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2498,6 +2624,138 @@ module xbar_tile_tb;
       end
     end
     settle_and_check();
+
+    // writes around short rst_n pulses
+    reset_write_sweep(2, 64);
+    reset_write_sweep(3, 32);
+    reset_write_sweep(4, 32);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Writes around a short rst_n: one CFG or counter write per reset, with its
+  // setup phase from before L to past four pclk edges after R + 8. One that
+  // ends with pslverr has no effect, one that ends normally has, and from four
+  // pclk edges after R + 8 every write ends normally. A write set up before L
+  // may be served before the reset clears it, so it reads 0 either way.
+  // ---------------------------------------------------------------------------
+  task automatic reset_write_sweep(int low_edges, int trials);
+    real     clk_period;
+    realtime start;
+    int      early_done;
+    int      early_err;
+    int      err_from;
+    int      err_to;
+    int      err_to_r8;
+    int      done_from;
+    int      done_from_r8;
+
+    tick(1);
+    start = $realtime;
+    tick(1);
+    clk_period = $realtime - start;
+    early_done = 0;
+    early_err = 0;
+    err_from = 1000;
+    err_to = -1000;
+    err_to_r8 = -1000;
+    done_from = 1000;
+    done_from_r8 = 1000;
+
+    for (int trial = 0; trial < trials; trial++) begin
+      longint      planned_l;
+      realtime     time_l;
+      realtime     time_r8;
+      realtime     time_setup;
+      real         slack;
+      real         after_l;
+      int          setup_ps;
+      int          edges_l;
+      int          edges_r8;
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [31:0] expected;
+      bit          err;
+      int          status;
+
+      // Setup phase from 12 clk periods before L to 27 after R + 8, at an odd
+      // picosecond so that no pclk edge meets a clk edge
+      setup_ps = int'((-12.0 + real'(low_edges + 47) * (real'(trial) + 0.5) / real'(trials)) * clk_period * 1000.0);
+      setup_ps = setup_ps | 1;
+      address = trial % 2 == 0 ? A_CFG : A_IN_OVERFLOW + 12'(32 * (trial / 2 % 8));
+      value = trial % 2 == 0 ? 32'h0000_0422 : 32'h0000_1F47;
+      tick(1);
+      planned_l = e_now + 19 + (setup_ps < 0 ? -setup_ps / int'(clk_period * 1000.0) + 1 : 0);
+      time_l = $realtime + clk_period / 2.0 + real'(planned_l - e_now) * clk_period;
+      time_r8 = time_l + real'(low_edges + 8) * clk_period;
+      time_setup = time_l + real'(setup_ps) / 1000.0;
+
+      // shift pclk so that a rising edge falls at time_setup
+      @(negedge pclk);
+      slack = time_setup - $realtime - 7.5;
+      if (slack < 5.0) begin
+        fail("bench: no time to shift pclk before the write");
+      end
+      pclk_stretch = slack - 5.0 * $floor(slack / 5.0) + 0.0004;
+      @(negedge pclk);
+
+      fork
+        begin
+          wait_edge(planned_l);
+          rst_req = 0;
+          wait_edge(planned_l + low_edges);
+          rst_req = 1;
+          tick(1);
+        end
+        begin
+          while ($realtime < time_setup - 7.51) begin
+            @(negedge pclk);
+          end
+          apb_hold_for_reset = 0;
+          apb_access(1, address, value, data, err, status);
+          apb_hold_for_reset = 1;
+        end
+      join
+      if (l_edge != planned_l || r_edge != planned_l + low_edges) begin
+        fail($sformatf("bench: rst_n low from edge %0d to %0d, planned from %0d", l_edge, r_edge, planned_l));
+      end
+      after_l = (apb_setup_time - time_l) / clk_period;
+      edges_l = int'($ceil((apb_setup_time - time_l) / 5.0));
+      edges_r8 = int'($ceil((apb_setup_time - time_r8) / 5.0));
+      if (status != 0) begin
+        fail($sformatf("write to %h around a %0d-edge rst_n did not complete", address, low_edges));
+      end
+
+      // read back after R + 48
+      wait_edge(r_edge + 48);
+      apb_read(address, data);
+      expected = (after_l < 0.0 || err) ? 32'h0 : value;
+      if (data !== expected) begin
+        fail($sformatf("%0d-edge rst_n: write of %h to %h set up %.2f clk periods after L ended %s and reads %h",
+                       low_edges, value, address, after_l, err ? "with pslverr" : "normally", data));
+      end
+      if (err && edges_r8 >= 4) begin
+        fail($sformatf("%0d-edge rst_n: write to %h set up at pclk edge %0d after R + 8 ended with pslverr", low_edges,
+                       address, edges_r8));
+      end
+
+      // setup phases of each outcome, in pclk edges
+      if (after_l < 0.0) begin
+        early_err += err;
+        early_done += !err;
+      end else if (err) begin
+        err_from = edges_l < err_from ? edges_l : err_from;
+        err_to = edges_l > err_to ? edges_l : err_to;
+        err_to_r8 = edges_r8 > err_to_r8 ? edges_r8 : err_to_r8;
+      end else begin
+        done_from = edges_l < done_from ? edges_l : done_from;
+        done_from_r8 = edges_r8 < done_from_r8 ? edges_r8 : done_from_r8;
+      end
+    end
+    $display("%0d-edge rst_n: writes set up before L ended normally %0d and with pslverr %0d times", low_edges,
+             early_done, early_err);
+    $display("%0d-edge rst_n: pslverr at pclk edges L + %0d to L + %0d (R + 8 + %0d), normal from L + %0d (R + 8 + %0d)",
+             low_edges, err_from, err_to, err_to_r8, done_from, done_from_r8);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2741,6 +2999,8 @@ module xbar_tile_tb;
     rst_req = 0;
     rst_state = 1;
     next_id = 1;
+    credit_wait = 0;
+    credit_lead = 64'h7FFF_FFFF_FFFF;
     gen_columns = 4'b0001;
     stamp_gstep_up = 0;
     count_idle = 0;
