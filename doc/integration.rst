@@ -201,11 +201,18 @@ APB to a clk-domain register         Setup phase sampled at least four pclk edge
 APB after presetn                    Setup phase sampled at edge Q + 1
 ===================================  =================================================================================
 
-From the eighth edge after the first edge that samples rst_n low until edge R + 8, the tile holds row_credit,
-cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any row or transit port. Cells in the tile when
-rst_n falls are lost. An APB access to a clk-domain register during the main reset completes with pslverr = 1, and ID
-answers normally. The tile's bench holds rst_n low for two edges or more. A one-cycle pulse is not covered and may
-leave an event counter at 1 (section 10), so the chip should hold rst_n low for at least two edges.
+Let L be the first clk edge that samples rst_n low. row_credit is 0 at every edge from L + 2 until its first pulse
+above, and a pulse that the station samples at edge L or L + 1 returns a credit of a cell from before the reset. From
+edge L + 8 until edge R + 8, the tile holds cout_valid and cout_soc at 0 and nack_out at 1, and accepts no cell on any
+row or transit port. Cells in the tile when rst_n falls are lost. The tile's bench holds rst_n low for two edges or
+more. A one-cycle pulse is not covered and may leave an event counter at 1 (section 10), so the chip should hold
+rst_n low for at least two edges.
+
+An APB access to a clk-domain register whose setup phase is sampled at least four pclk edges after edge L, and
+before edge R, completes with pslverr = 1 and has no effect. An access set up later, but before its first transfer
+in the table, completes either so or normally with its effect, never both. An access in progress when rst_n falls
+never hangs. It can end with pslverr = 1 although it was served, and a write so served is undone by the reset. ID
+answers normally.
 
 7 Scan
 ======

@@ -125,7 +125,8 @@ and row_valid[i] = 1, and beats 1 to 7 carry row_valid[i] = 1 and row_soc[i] = 0
 accepts after a reset is sampled at edge R + 8. Cells may follow each other in every cell time.
 
 A start of cell is any edge at which row_soc[i] and row_valid[i] are both 1. Each start of cell is one cell for the
-credit count, whatever happens to it afterwards. A start of cell at a phase other than 0 is a misaligned start.
+credit count, whatever happens to it afterwards. A start of cell at a phase other than 0 is a misaligned start. A beat
+outside a cell that is not a start of cell is ignored.
 
 4.2 Outcome of a cell
 ---------------------
@@ -152,10 +153,10 @@ not stored, and the cell's later beats are ignored.
 -----------
 
 After reset the row station holds eight credits for each port and spends one for every start of cell that it sends.
-The tile returns exactly one credit for every start of cell: for a stored cell when its buffer slot is freed, after
-its last beat has been read for the last output it names; for a dropped or ignored cell at once. A credit is a
-one-cycle pulse of row_credit[i]. Credits that fall due in the same cycle are queued and returned in later cycles,
-one per cycle. A pulse is never returned for a start of cell sampled before edge R + 8 or while rst_n is low.
+The tile returns exactly one credit for every start of cell sampled at edge R + 8 or later: for a stored cell when
+its buffer slot is freed, after its last beat has been read for the last output it names; for a dropped or ignored
+cell at once. A credit is a one-cycle pulse of row_credit[i]. Credits that fall due in the same cycle are queued and
+returned in later cycles, one per cycle. row_credit[i] around a main reset is given in section 7.1.
 
 4.4 Order
 ---------
@@ -182,9 +183,10 @@ new CRC. The header of a transit cell leaves as it arrived.
 -----------------
 
 tin_*[i] follows the same timing: beat 0 with tin_soc[i] = 1 is sampled at phase 4, beats 1 to 7 at phases 5 to 3.
-The first transit start of cell that the tile accepts after reset is sampled at edge R + 12. A transit cell with a
-bad header CRC or a misaligned start is dropped and counts once in BANK_TIN_ERR. A misaligned start also breaks a
-transit cell in progress.
+Beats outside a cell are treated as on the row ports (section 4.1). The first transit start of cell that the tile
+accepts after reset is sampled at edge R + 12. A start of cell sampled before edge R + 8 is ignored and not counted.
+A misaligned start sampled from edge R + 8 on, and a transit cell with a bad header CRC, are dropped and count once
+in BANK_TIN_ERR. A misaligned start also breaks a transit cell in progress.
 
 A transit cell whose framing breaks (tin_valid[i] low at beat 1 to 7, or tin_soc[i] high at beat 1 to 7) counts once
 in BANK_TIN_ERR and never in BANK_TIN. The output choice for a cell time is made at the edge of phase 0 before its
@@ -202,12 +204,13 @@ while it was high. The tile obeys nack_in[i] in the same way: a cell whose beat 
 was started only if nack_in[i] was 0 at edge e - 5. A cell that has started is always sent in full, whatever
 nack_in does during it.
 
-A transit cell counts as held from the edge at which its last beat is sampled until the cell time in which the
-output arbiter chooses it. A dropped or broken transit cell is never held. nack_out is loaded at every edge from the
-held count. The transit buffer holds TRANSIT_DEPTH = 3 cells, and nack_out[i] is high while at most one
-of them is free. An upstream tile that obeys nack_out therefore never overflows the buffer, and a tile that forwards
-every cell at once never raises nack_out. A cell that starts while nack_out is high is still stored in any free slot,
-whichever slot that is. Only a cell that finds every slot held is dropped, and it counts once in BANK_TIN_ERR.
+A transit cell counts as held from the edge that follows the sampling of its last beat (phase 4) until the edge of
+phase 1 in the cell time in which the output arbiter chooses it. A dropped or broken transit cell is never held.
+nack_out is loaded at every edge from the held count. The transit buffer holds TRANSIT_DEPTH = 3 cells, and
+nack_out[i] is high while at most one of them is free. An upstream tile that obeys nack_out therefore never overflows
+the buffer, and a tile that forwards every cell at once never raises nack_out. A cell that starts while nack_out is
+high is still stored in any free slot, whichever slot that is. Only a cell that finds every slot held is dropped, and
+it counts once in BANK_TIN_ERR.
 
 5.4 Output choice
 -----------------
@@ -226,7 +229,8 @@ cell that waited longer than 2047 stamp steps compares as younger.
 The tie counter runs from 0 to n - 1 (n = CFG.position + 1) and then back to 0. At 0 the local cell is chosen and
 otherwise the transit cell. It advances each time a cell is sent on a tie between a local and a transit head, and is
 reset to 0 by rst_n. If the position is lowered below the count, the next tie takes the transit cell and returns the
-counter to 0.
+counter to 0. When the transit head of a tie breaks at beat 1 to 3, the local cell is sent, and whether the tie
+counter advances is not specified.
 
 Within one priority the local queue and the transit buffer each keep arrival order. A low transit cell never holds
 back a high transit cell.
@@ -307,11 +311,13 @@ R + 1, and the banks, which register the reset once more at their pins, at edges
 raises at edge L + 2 is registered by the counters at edge L + 3, which is a reset edge of the counters only when rst_n
 was low for two edges or more. After a one-edge pulse a counter can therefore read 1.
 
-From edge L + 8 until edge R + 8, the tile holds row_credit, cout_valid and cout_soc at 0 and nack_out at 1, and
-accepts no cell on any row or transit port. nack_out falls after edge R + 8, so a tile above that obeys it starts
-its first transit cell at edge R + 20 at the earliest; a start at edge R + 12 is accepted all the same. Cells in the
-tile when rst_n falls are lost, and a cell on cout may be cut short. After rst_n rises, CFG reads 0 and every
-counter reads 0.
+row_credit is 0 at every edge from L + 2 until the first credit for a start of cell sampled at edge R + 8 or later,
+which the row station samples at edge R + 11 at the earliest. At edges L and L + 1 row_credit can still carry credits
+of cells from before the reset. From edge L + 8 until edge R + 8, the tile holds cout_valid and cout_soc at 0 and
+nack_out at 1, and accepts no cell on any row or transit port. nack_out falls after edge R + 8, so a tile above that
+obeys it starts its first transit cell at edge R + 20 at the earliest; a start at edge R + 12 is accepted all the
+same. Cells in the tile when rst_n falls are lost, and a cell on cout may be cut short. After rst_n rises, CFG reads
+0 and every counter reads 0.
 
 7.2 APB reset
 -------------
@@ -325,9 +331,16 @@ penable = 0) is sampled at edge Q + 1 or later is served. An access in progress 
 
 The APB side sees the clk domain's reset state through a two-flop synchronizer. An access to a clk-domain register
 whose setup phase is sampled at least four pclk edges after rst_n is first sampled low, and before edge R, completes
-with pslverr = 1 and prdata = 0. An access whose setup phase is sampled at least four pclk edges after edge R + 8 is
-served normally. An access that is waiting for the clk domain when rst_n falls completes with pslverr = 1 and never
-hangs. ID answers normally during the main reset.
+with pslverr = 1 and prdata = 0 and has no effect. An access whose setup phase is sampled at least four pclk edges
+after edge R + 8 is served normally. An access set up in between completes either with pslverr = 1 and no effect,
+or normally with its effect, never both.
+
+An access to a clk-domain register that is waiting for the clk domain when rst_n falls, or whose setup phase is
+sampled less than four pclk edges after edge L, never hangs. It completes normally, with data from before the reset,
+if the clk domain served it at edge L + 1 or earlier and the APB side saw the acknowledge before the reset state.
+Otherwise it completes with pslverr = 1 and prdata = 0. The reset clears the acknowledge at edge L + 2, so for an
+access served at edge L or L + 1 it lasts one or two clk cycles, and the access can end with pslverr = 1 although it
+was served. A write served so is undone by the reset. ID answers normally during the main reset.
 
 8 Requests that meet
 ====================
@@ -348,7 +361,8 @@ APB write to a counter in a cycle with its events      Written value plus the ev
 CFG column written while a cell is being checked       The cell uses the column in force at its header check
 rst_n alone                                            Section 7.1. APB interface state is kept.
 presetn alone                                          Section 7.2. Cells, configuration and counters are kept.
-First cycle after rst_n                                Row start of cell at R + 8, transit start at R + 12
+First cycle after rst_n                                Row start of cell at R + 8, transit start at R + 12, APB
+                                                       access as in section 7.3
 First cycle after presetn                              Setup phase at Q + 1
 =====================================================  =================================================================
 

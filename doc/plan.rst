@@ -199,7 +199,9 @@ APB request toggle                     pclk->clk   two-flop synchronizer (sync_2
 APB acknowledge toggle                 clk->pclk   two-flop synchronizer (sync_2ff)
 Address, write data, write flag        pclk->clk   held stable from request to acknowledge (qualified)
 Read data and error                    clk->pclk   held stable from acknowledge to the next request
-clk domain reset state                 clk->pclk   two-flop synchronizer
+clk domain reset state (clk_in_reset)  clk->pclk   two-flop synchronizer, high for at least 9 clk
+                                                   cycles and until the APB copy has come back to clk
+APB copy (apb_sees_clk_reset)          pclk->clk   two-flop synchronizer (sync_2ff u_sync_apb_reset)
 =====================================  ==========  ==================================================
 
 9 Partition port budgets
@@ -296,9 +298,17 @@ make model                  Both Murphi models (outside continuous integration)
 11 RTL freeze
 =============
 
-The RTL of both levels is frozen at commit 6e4e408, the last change to rtl/ and model/. From that commit on, an RTL
-change needs a reason from a report, a review finding or a failing test, and the run record that shows the reason
-names the change.
+The RTL of both levels was frozen at commit 6e4e408. From that commit on, an RTL change needs a reason from a report,
+a review finding or a failing test, and the run record that shows the reason names the change. The changes since the
+freeze are listed below.
+
+=========  ==========================================  ==============================================================
+Commit     Files                                       Reason
+=========  ==========================================  ==============================================================
+6c87bda    rst_dist, in_port, xbar_tile (top only)     A stale row_credit pulse at edge R, and an APB write that ended
+                                                       with pslverr = 1 and took effect, after a two-edge rst_n (the
+                                                       bench's reset tests, run r25)
+=========  ==========================================  ==============================================================
 
 Since the freeze, the partition's checks and the SRAM model's write-latency probe were changed for the gate-level runs
 of sign-off (run r08, commits 837f549 and 9a8b1ee). Neither change reaches the synthesized netlists.

@@ -312,9 +312,9 @@ At BP 1 (tile phase 0) the decision is registered. It is empty while nack_in, as
 The low pick is low_q, or low_alone_q when a push-out at BP 0 or BP 1 of the same cell time has emptied the low
 queue. If the pick of a class names a transit cell that the transit buffer no longer offers as a head in the cycle
 before BP 1, the cell broke at beat 1 to 3 and the class falls back to its local pick (high_local_q, low_local_q, or
-none when a push-out has emptied the low queue). The tie counter advances when a cell is sent on a tie. It runs from
-0 to n - 1 (n = cfg_pos + 1) and returns to 0 after n - 1, or after any value above n - 1 that a change of cfg_pos
-has left.
+none when a push-out has emptied the low queue). The tie counter advances when the cell sent is the pick of a tie,
+and a local pick taken as fallback is never a tie. It runs from 0 to n - 1 (n = cfg_pos + 1) and returns to 0 after
+n - 1, or after any value above n - 1 that a change of cfg_pos has left.
 
 7.3 Cell out
 ------------
@@ -344,8 +344,9 @@ read (at tile phase 1 + b) before a new cell's beat b is written (at tile phase 
 8.2 Occupancy counting and NACK
 -------------------------------
 
-A transit cell is held from the edge that follows the sampling of its last beat (tile phase 4) until the arbiter
-chooses it. H is the number of held cells. nack_out is a register, loaded at every edge with
+A transit cell is held from the edge that follows the sampling of its last beat (tile phase 4) until BP 2 (tile
+phase 1) of the cell time in which the arbiter chooses it. H is the number of held cells. nack_out is a register,
+loaded at every edge with
 
    nack_out = (H >= TRANSIT_DEPTH - 1),
 

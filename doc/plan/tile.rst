@@ -185,22 +185,31 @@ the bank specification.
 ----------------
 
 rst_n is sampled by one pin register and distributed by one further register stage to every unit of the top and to
-every bank's rst_n pin. All top-level flops therefore see the reset two edges after the pin. presetn is sampled by
-one pin register that resets the pclk side of apb_regs directly. The reset paths are listed below, where F is the
-first edge that samples rst_n low.
+every bank's rst_n pin. The top-level flops therefore see the reset two edges after the pin, except the row_credit
+register of each port, which also takes the pin register's output and loads 0 one edge earlier. presetn is sampled by
+one pin register that resets the pclk side of apb_regs directly. The outputs of rst_dist are listed below, where L is
+the first edge that samples rst_n low.
 
-==================================  ======================================  ===========================================
-Signal                              Registers after the pin                 Timing
-==================================  ======================================  ===========================================
-Top-level clk logic                 Pin register, distribution register     Reset up to edge R + 1, runs from R + 2
-xbar_bank rst_n pin                 Pin register, distribution register     Bank input register first samples 1 at R + 2
-clk reset status (clk_in_reset)     Pin register, status register           High from edge F + 1 until edge R + 8
-APB logic (pclk)                    Pin register                            Reset up to edge Q, runs from Q + 1
-==================================  ======================================  ===========================================
+===========================  ===================================  ======================================================
+Output                       Registers after the pin              Use and timing
+===========================  ===================================  ======================================================
+port_rst_n[7:0], core_rst_n  Pin register, distribution register  Top-level clk logic. Reset up to edge R + 1, runs from
+                                                                  R + 2.
+bank_rst_n[7:0]              Pin register, distribution register  xbar_bank rst_n pin. Bank input register first samples
+                                                                  1 at R + 2.
+pin_rst_n                    Pin register                         row_credit register of each port. Loads 0 from
+                                                                  edge L + 1.
+clk_in_reset                 Pin register, status register        clk reset status. High from edge L + 1 until the first
+                                                                  edge from R + 8 at which u_sync_apb_reset is high.
+apb_rst_n                    Pin register of presetn              APB logic (pclk). Reset up to edge Q, runs from Q + 1.
+apb_sees_clk_reset           u_sync_clk_reset, on pclk            clk reset status as the pclk side sees it
+===========================  ===================================  ======================================================
 
 The phase counters of in_port, alloc and xbar take phase 1 at edge R + 1, so they agree with phase(e) from then on.
-From edge F + 2 the top holds row_credit at 0 and accepts no cell. The clk reset status stays high until R + 8 even
-for a reset of one cycle, which is longer than one pclk period, so the pclk side never misses it.
+From edge L + 2 the top accepts no cell. row_credit at the pins follows from pin_rst_n as given in the interface
+specification (Main reset). u_sync_apb_reset brings apb_sees_clk_reset back into clk, so clk_in_reset falls only
+after the pclk side has seen it (section 6.2). After a reset of fifteen edges or longer the fall is at edge R + 8, and
+after a two-edge reset with pclk at 200 MHz it can come up to about five edges later.
 
 5.2 First transfers
 -------------------
@@ -214,7 +223,9 @@ row_* (start of cell)                  Sampled at R + 8
 row_credit                             Earliest pulse sampled at R + 11 (a cell dropped or ignored at R + 8)
 wr0_*, wr_tick at the bank pins        Sampled by the bank at R + 14
 tin_*, cout_*, nack_*                  As specified for the bank (transit start of cell sampled at R + 12)
-APB, clk-domain register, rst_n        Setup phase sampled at least four pclk edges after edge R + 8
+APB, clk-domain register, rst_n        Setup phase sampled at least four pclk edges after edge R + 8. An
+                                       earlier access ends as given in the interface specification (APB
+                                       accesses during the main reset).
 APB, any register, presetn             Setup phase sampled at Q + 1
 =====================================  =====================================================================
 
@@ -241,10 +252,14 @@ pclk cycle to raise request, about three clk cycles for the clk side, and two pc
 synchronizer. The count depends on the phase of the two clocks and is not part of the interface.
 
 If the synchronized clk reset status rises while an access waits, the access completes with pslverr = 1 and
-prdata = 0 and request falls. Because the clk side ignores a request that it has not first seen low, a request that
-was raised before a main reset is never served after it. A presetn during an access clears the pclk side at once.
-The clk side then sees request fall and lowers acknowledge, and the next access waits for acknowledge to be seen low
-before it raises request.
+prdata = 0 and request falls. The clk side is held in reset while clk_in_reset is high (section 5.1), so it arms only
+after the pclk side has seen the reset status and ended every access that it held. An access set up after edge L
+therefore never both completes with pslverr = 1 and takes effect. Because the clk side ignores a request that
+it has not first seen low, a request that was raised before a main reset is never served after it. An access that
+the clk side serves at edge L or L + 1 raises acknowledge for one or two clk cycles only, since clk_in_reset clears
+it at edge L + 2, and the pclk side can miss it and end the access with pslverr = 1. A presetn during an access
+clears the pclk side at once. The clk side then sees request fall and lowers acknowledge, and the next access waits
+for acknowledge to be seen low before it raises request.
 
 6.3 Crossings
 -------------
@@ -256,7 +271,10 @@ Signal                                       Direction    Scheme
 ===========================================  ===========  =============================================================
 request                                      pclk to clk  sync_2ff u_sync_request
 acknowledge                                  clk to pclk  sync_2ff u_sync_ack
-clk_in_reset                                 clk to pclk  sync_2ff u_sync_clk_reset, high for at least 9 clk cycles
+clk_in_reset                                 clk to pclk  sync_2ff u_sync_clk_reset. High for at least 9 clk cycles,
+                                                          and until the pclk side's synchronized copy has come back
+                                                          to clk.
+apb_sees_clk_reset                           pclk to clk  sync_2ff u_sync_apb_reset
 hold_write, hold_cfg, hold_bank, hold_port,  pclk to clk  Handshake data. Written only at a setup phase, before request
 hold_reg, hold_wdata[15:0]                                rises, and stable until the access completes. Used by the
                                                           clk side only at the edge that follows request_seen.
@@ -308,7 +326,7 @@ alloc           259    Grant registers and round robin pointers of both planes
 xbar            1,589  Plane output registers, plane 1 read-data delay
 wbus (x8)       270    Two stages of both write buses and wr_tick, accept flags
 apb_regs        1,458  80 counters of 16 bits, event registers, handshake, CFG
-rst_dist        9      Reset registers and status, of which the copies merge in synthesis
+rst_dist        11     Reset registers and status, of which the copies merge in synthesis
 ==============  =====  ================================================================
 
 The cell count is reported with each synthesis run.
