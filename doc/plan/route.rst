@@ -68,6 +68,14 @@ The register tree's root moves behind a chain of BUFx4 delay buffers on the trun
 length is set so that the partition pins plus the partition's insertion delay meet the top's mean register arrival
 at SS.
 
+Registers on port paths must see the clock within 5% of the period (48.2 ps) of the mean register arrival, and the
+builder balances only the tree as a whole. At the top, flow/port_skew.tcl therefore lists the port registers (the
+ends of paths from the data inputs other than scan, and the starts of paths to the outputs), and every one that is
+more than 25 ps (PORT_SKEW_MARGIN) earlier than the mean at SS gets a BUFx4 on its clock pin, up to three in turn.
+One such buffer adds 20 to 38 ps. A late port register cannot be pulled in this way and is only reported. The ECO
+stage reports the port registers' offsets on the extracted wires and undoes a clock buffer's Vt swap for hold that
+would take one of them more than 40 ps from the mean.
+
 3 Routing
 =========
 
