@@ -15,8 +15,10 @@ The figures below come from release 1.0, run r18 (flow commit c99bae9, one make 
 another run is named. Figures that rest on the SRAMs' typical-only timing views or on the statement of work's SRAM
 power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10, with
 the figures of run r19 (flow commit 5e4f015, the flow after the release), which judges the tile with the partition
-declared as a hardened block. Run r24 (flow commit d9b99af) signs off the partition and leaves the top one clock
-item short; its figures are named in sections 8.3 and 10, and the picture below is its routed top.
+declared as a hardened block. Run r24 (flow commit d9b99af) signed off the partition, with figures named in
+sections 8.3 and 10. Run r25 (flow commit 1afa505) lays out the top again after the reset repair of commit 6c87bda,
+signs off the unchanged partition again, and is the routed top in the picture below. Its open items are in section
+10.1.
 
 .. image:: img/xbar_tile_routed.png
 
@@ -318,21 +320,22 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending after run r24 are listed below. The partition is signed off (SIGNOFF PASS,
-run r24).
+The misses that stand in signoff/pending after run r25 are listed below. The partition is signed off (SIGNOFF PASS,
+run r25).
 
 =======================  ===============================================================================
 Item                     Miss
 =======================  ===============================================================================
-Top port skew            50.46 ps against 48.19 ps at SS at one of 551 port registers
-                         (g_port[3].u_port.in_data[1]); no ECO was run for it
-Own drop analysis        make ir-pins reads VSS 0.156 points above sign-off with each partition on its
-                         centre node, over its tolerance of 0.15
+Flat timing              Hold at FF in func mode misses by 4.4 ps on one endpoint, scan_in[14] into
+                         u_xbar.u_plane1.out_data[361] (SI); the top's own sign-off meets hold at FF
+                         (+1.7 ps worst)
+Own drop analysis        make ir-pins read VSS 0.156 points above sign-off with each partition on its
+                         centre node in run r24, over its tolerance of 0.15
 =======================  ===============================================================================
 
-Scan flush, gate latency, the own targets and the four-state check were not run on run r24 (its record). Release
-1.0's partition failed lvs and electrical, and runs r19 to r21 left one router marker at u_cell_sram0's pin edge;
-run r24 passes all three.
+The top's whole sign-off run of run r25 had passed 20 groups, with none failed, when this was written, and its
+power, ir, clocks, constrained, exceptions, sdc, routing, levels and goals groups had not ended. make ir-pins and
+make ir-split, which read its report, were not run on run r25.
 
 10.2 Gaps in the analysis
 -------------------------

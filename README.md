@@ -6,70 +6,74 @@ head cells over two crossbar planes into eight output banks, and each bank, a ha
 128 cells, forwards cells from the tile above and sends the oldest head cell to the tile below. The top level is
 xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
-![Routed top level, run r24](doc/img/xbar_tile_routed.png)
+![Routed top level, run r25](doc/img/xbar_tile_routed.png)
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r24** (record in runs/) built the flow of
-commit d9b99af: one `make signoff` on a clean checkout into an empty build folder, at THREADS=8 and SIGNOFF_JOBS=12.
-**The partition is signed off; the top is not**, on one clock item, so release 1.1 is not made. The RTL is frozen at
-commit 6e4e408 (design specification, RTL freeze); since then only commit f67345c changed it.
+**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r25** (record in runs/) built flow commit
+1afa505 from a clean checkout into an empty build folder at THREADS=8, in the steps that its record lists. The RTL
+was frozen at commit 6e4e408. Commit 6c87bda then mended two faults of the top after a two-edge main reset (design
+specification, RTL freeze), so the top was laid out again; the partition is unchanged. **The design is not signed
+off**: the own flat timing misses hold at FF on one path, make ir-pins still misses its own validation (run r24), and
+the top's whole sign-off run of run r25 had not ended when this was written. Release 1.1 is not made.
 
-- Partition, run r24: **SIGNOFF PASS**, 29 groups passed. No router marker (the nineteenth iteration), setup +2.2 ps
-  at SS, hold +0.8 ps at FF, port skew 19.8 ps against 48.2, drop 0.383% on VDD and 0.456% on VSS against 0.5.
-- Top, run r24: **SIGNOFF FAIL**, 29 groups passed; failed: clocks, on one item. The port skew at SS is 50.46 ps
-  against 48.19 ps at one of 551 port registers (g_port[3].u_port.in_data[1], clocked 50 ps before the mean). No ECO
-  was run for it. ir (2.048% on VDD and 2.264% on VSS), levels, routing (no marker), DRC, LVS, electrical (worst
-  slew 264.5 ps) and timing (setup +11.8 ps at SS, hold +0.1 ps at FF) pass.
-- Own checks on run r24's files (its record, section 3): flat timing passes at SS, TT and FF in both modes (func
-  setup +2.2 ps, hold +0.1 ps at FF). make ir-pins, the own analysis with each partition's current at its pin straps,
-  reads 1.931% on VDD and 2.099% on VSS there, 2.314% and 2.555% with the partition's drop against 3% (make ir-split
-  passes), but it fails its own validation against sign-off's centre-node figure on VSS by 0.006 points over its
-  0.15 tolerance. Scan flush, gate latency, targets and the four-state check were not run on run r24: its own-checks
-  step was stopped after another make rebuilt stages in the same build folder.
+- Partition, run r25: **SIGNOFF PASS**, 29 groups passed. No router marker, setup +2.2 ps at SS, hold +0.8 ps at FF,
+  port skew 19.8 ps against 48.2, drop 0.383% on VDD and 0.456% on VSS against 0.5, the same as run r24.
+- Top, run r25: its whole sign-off run had passed 20 groups, with none failed, when this was written: design, bench,
+  coverage, mutants, gatesim, equiv, rtl, structure, crossings (with the new synchronizer), placement, grid, drc, lvs,
+  parasitics, slack (setup +17.2 ps at SS, hold +27.2, +19.3 and +1.7 ps at SS, TT and FF), corners, electrical,
+  macros, size and lock. Power, ir, clocks, constrained, exceptions, sdc, routing, levels and goals were still
+  running. The flow's own reports read 0 router markers and the port registers at -13.6 to +25.3 ps from the mean at
+  SS on the extracted wires.
+- Own checks, run r25: flat timing passes at SS and TT and in shift mode, and misses hold at FF in func mode by 4.4 ps
+  on one endpoint (scan_in[14] into u_xbar.u_plane1.out_data[361] SI), which signoff/pending lists. Scan flush (2
+  chains of the partition, 16 of the top), the own targets and the four-state check of the final netlists pass.
+  make gate-latency passes (8 cycles in all 8 banks). make ir-pins and make ir-split read the top's sign-off report
+  and were not run on run r25.
 
-What changed since run r21 (records of runs r22 to r24):
+What changed since run r24 (record of run r25):
 
-- Macro pin edges leave the M3 window (flow/m3_window.tcl): a track 0.027 to 0.032 um outside a macro edge takes an
-  M3 wire but no V2, and u_cell_sram0's edge had one at 0.029 um. Moving only the macros in the window cleared the
-  partition's last router marker, which fourteen attempts on the route had not.
-- The views' clock-to-output arcs carry the partition's derates (flow/view_derate.tcl), as their input constraints
-  did: the SS view for setup, the TT and FF views for hold, with the other check's remaining optimism in the
-  integration guide.
-- Each partition takes its own M8 straps in the top's grid, every 1.2 um of each rail. The drop at the partitions'
-  pins, measured for the first time by make ir-pins, fell from 6.36% to 1.93% on VDD, and sign-off's ir check passes.
+- row_credit follows the pin register's view of rst_n, so no credit from before a reset is on the pin at edge R, and
+  the clk side's reset status stays until the pclk side's synchronized copy has come back to clk, so no APB access
+  both ends with pslverr and takes effect (commit 6c87bda). The bench's resets and apb runs check both and fail on
+  the RTL before it (commit d96bf32).
+- The top's port registers are held near the mean clock arrival (flow/port_skew.tcl): after the tree every port
+  register more than 25 ps early gets a delay buffer, and the ECO undoes a clock buffer swap that takes one more than
+  40 ps from the mean. Run r25's tree needed none; the routed port registers lie at -13.6 to +25.3 ps at SS.
+- The port document states the row_credit and APB rules around a main reset once, and five places where it was
+  silent or wrong (commit 4793ece).
 
-What is open (each with its figure and cause in signoff/pending): the top's port skew at one register, and make
-ir-pins' validation on VSS. The own checks not run on run r24 are listed in its record.
+What is open (each with its figure and cause in signoff/pending): flat timing's hold at FF on one scan input path,
+and make ir-pins' validation on VSS.
 
 ## Targets and results
 
-The targets of the statement of work are listed below against the measured results of run r24 (flow commit
-d9b99af) where a row names run r24, and of run r21 (flow commit f223c15) elsewhere. Figures resting on the SRAMs' typical-only models are estimates.
+The targets of the statement of work are listed below against the measured results of the run that each row names
+(run r25: flow commit 1afa505; run r24: d9b99af), and of run r21 (flow commit f223c15) where a row names none. Figures resting on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Source |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +2.2 ps (run r24) | +11.8 ps in func (run r24) | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +42.5, +17.2 and +0.8 ps, both modes (run r24) | +25.2, +9.7 and +0.1 ps in func (run r24) | sign-off slack |
-| Flat timing across both levels | met at SS, TT and FF | - | run r24, func: setup +2.2 ps at SS, hold +25.2, +9.7 and +0.1 ps; shift: met, hold +3.9 ps at SS | make flat-timing |
+| Setup at SS, routed and extracted | WNS >= 0 | +2.2 ps (run r25) | +17.2 ps in func (run r25) | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +42.5, +17.2 and +0.8 ps, both modes (run r25) | +27.2, +19.3 and +1.7 ps, both modes (run r25) | sign-off slack |
+| Flat timing across both levels | met at SS, TT and FF | - | run r25, func: setup +2.2 ps at SS, hold +10.2 and +1.7 ps at SS and TT, **-4.4 ps at FF** on one scan input path (open); shift: hold +20.5, +12.1 and +0.8 ps | make flat-timing |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench and goals |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, make gate-latency |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 63.6% final | 54.1% final | make targets |
-| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row | make targets |
-| SLVT share | <= 35% of cells | 0.7% | 0.4% | make targets |
+| Utilization | partition 52%, top logic 55% starting | 63.4% final (run r25) | 55.5% final (run r25) | make targets |
+| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row (run r25) | make targets |
+| SLVT share | <= 35% of cells | 1.0% (run r25) | 0.6% (run r25) | make targets |
 | Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.383% on VDD, 0.456% on VSS (run r24) | run r24: 2.048% and 2.264% at the partitions' centre nodes (sign-off); at the partitions' pins 1.931% and 2.099%, 2.314% and 2.555% with the partition's drop, top's own cells 1.501% and 2.230% (make ir-pins, whose VSS validation misses by 0.006 points, and make ir-split) | sign-off ir, make ir-pins, make ir-split |
-| Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r24) | 264.5 ps worst (run r24) | sign-off electrical |
-| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r24) | **50.46 ps at SS** at one register (run r24, open) | sign-off clocks |
+| Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r25) | 264.5 ps worst (run r24) | sign-off electrical |
+| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r25) | -13.6 to +25.3 ps from the mean at SS on the extracted wires (run r25, the ECO stage's report; sign-off's clocks not ended) | sign-off clocks |
 | Clock pin slew | 60 ps at TT | 38.1 ps | 27.2 ps | sign-off clocks |
-| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r24) | DRC and LVS clean; 0 router markers (run r24) | sign-off drc, lvs, routing |
+| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r25) | DRC and LVS clean (run r25); 0 router markers in the flow's report (run r25; sign-off's routing not ended) | sign-off drc, lvs, routing |
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
 | Power at TT (workload) | - | 30.63 mW | 317.92 mW: 72.9 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
-| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 14,138 final | 32,979 synthesized, 53,325 final | sign-off size, final report |
+| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 13,108 final without fill, decap and taps (run r25) | 33,041 synthesized, 53,673 final with 13,729 taps, without fill (run r25) | sign-off size, final report |
 | Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | sign-off mutants |
-| Scan flush of the final netlists | every chain | 2 chains pass | 16 chains pass | make scan-flush-bank-final, -tile-final |
-| Four-state reset, final netlists | no unknown control output | - | passes | make fourstate with the final netlists |
+| Scan flush of the final netlists | every chain | 2 chains pass (run r25) | 16 chains pass (run r25) | make scan-flush-bank-final, -tile-final |
+| Four-state reset, final netlists | no unknown control output | - | passes (run r25) | make fourstate with the final netlists |
 
 ## Tools
 
