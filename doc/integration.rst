@@ -333,8 +333,8 @@ Own drop analysis        make ir-pins read VSS 0.156 points above sign-off with 
                          centre node in run r24, over its tolerance of 0.15
 =======================  ===============================================================================
 
-The top's whole sign-off run of run r25 had passed 20 groups, with none failed, when this was written, and its
-power, ir, clocks, constrained, exceptions, sdc, routing, levels and goals groups had not ended. make ir-pins and
+The top's whole sign-off run of run r25 was stopped before it ended, with 21 groups passed and none failed. Its ir,
+clocks, constrained, exceptions, sdc, routing, levels and goals groups were not judged. make ir-pins and
 make ir-split, which read its report, were not run on run r25.
 
 10.2 Gaps in the analysis

@@ -45,8 +45,9 @@ port skew passed. Commit fe44dd5 removed the row, and the top's sign-off ran aga
 The partition's sign-off run (in make signoff): **SIGNOFF PASS xbar_bank, 29 passed**, the same figures as run
 r24's (setup +2.2 ps at SS, hold +42.5, +17.2 and +0.8 ps, port skew 19.8 ps, drop 0.383% and 0.456%, 30.62 mW).
 
-The top's sign-off run (from 21:51): it had passed 20 groups, with none failed, when this record was written, and
-power, ir, clocks, constrained, exceptions, sdc, routing, levels and goals had not ended. Among the passed groups,
+The top's sign-off run (from 21:51) was stopped at 23:56, before it ended, with 21 groups passed and none failed.
+Its ir, clocks, constrained, exceptions, sdc, routing, levels and goals groups were not judged. Its single-threaded
+timing audits ran 34 minutes (shift, SS) and over 16 minutes (func, SS) until the stop, and ir had not started. Among the passed groups,
 slack reads setup +17.2 ps at SS and hold +27.2, +19.3 and +1.7 ps at SS, TT and FF in both modes, and crossings
 passes its five items with the new synchronizer u_sync_apb_reset.
 
@@ -75,7 +76,7 @@ Each own check was run by its own make target in the run's checkout and build fo
 top's sign-off from 22:24 (TARGETS_THREADS=2); scan flush, gate latency, targets and the four-state check from 23:16,
 also beside it, once the run's own-checks step had been taken out of the chain so as not to wait for the sign-off's
 last group. ir-pins and ir-split read the top's sign-off report.
-They were not run, since the report had not been written.
+They were not run, since the report was never written.
 
 ==============================  ===============================================================================
 Check                           Result on run r25
@@ -103,6 +104,7 @@ make ir-pins and ir-split       Not run (no top sign-off report)
   tolerance of 0.15). Sign-off holds each source as a square of the strap's width, stretched along the wire to the
   nearest solver node where it covers none, while the own solver ties the source to a node at the point itself; that
   difference is a likely cause and was not measured.
+- A whole sign-off run of the top on this run's databases, and make ir-pins and make ir-split after it.
 - The design is therefore not signed off, and release 1.1 is not made: neither `signoff run --release` nor the tag.
   The hand-off views and pin tables were not made again from this run.
 

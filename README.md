@@ -15,15 +15,15 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 was frozen at commit 6e4e408. Commit 6c87bda then mended two faults of the top after a two-edge main reset (design
 specification, RTL freeze), so the top was laid out again; the partition is unchanged. **The design is not signed
 off**: the own flat timing misses hold at FF on one path, make ir-pins still misses its own validation (run r24), and
-the top's whole sign-off run of run r25 had not ended when this was written. Release 1.1 is not made.
+the top's whole sign-off run of run r25 was stopped before it ended. Release 1.1 is not made.
 
 - Partition, run r25: **SIGNOFF PASS**, 29 groups passed. No router marker, setup +2.2 ps at SS, hold +0.8 ps at FF,
   port skew 19.8 ps against 48.2, drop 0.383% on VDD and 0.456% on VSS against 0.5, the same as run r24.
-- Top, run r25: its whole sign-off run had passed 20 groups, with none failed, when this was written: design, bench,
-  coverage, mutants, gatesim, equiv, rtl, structure, crossings (with the new synchronizer), placement, grid, drc, lvs,
-  parasitics, slack (setup +17.2 ps at SS, hold +27.2, +19.3 and +1.7 ps at SS, TT and FF), corners, electrical,
-  macros, size and lock. Power, ir, clocks, constrained, exceptions, sdc, routing, levels and goals were still
-  running. The flow's own reports read 0 router markers and the port registers at -13.6 to +25.3 ps from the mean at
+- Top, run r25: its whole sign-off run was stopped after 2 h 5 min (at 23:56), before it ended, with 21 groups passed and none
+  failed: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings (with the new synchronizer),
+  placement, grid, drc, lvs, parasitics, slack (setup +17.2 ps at SS, hold +27.2, +19.3 and +1.7 ps at SS, TT and
+  FF), corners, electrical, macros, power, size and lock. Ir, clocks, constrained, exceptions, sdc, routing, levels
+  and goals were not judged. The flow's own reports read 0 router markers and the port registers at -13.6 to +25.3 ps from the mean at
   SS on the extracted wires.
 - Own checks, run r25: flat timing passes at SS and TT and in shift mode, and misses hold at FF in func mode by 4.4 ps
   on one endpoint (scan_in[14] into u_xbar.u_plane1.out_data[361] SI), which signoff/pending lists. Scan flush (2
@@ -44,7 +44,8 @@ What changed since run r24 (record of run r25):
   silent or wrong (commit 4793ece).
 
 What is open (each with its figure and cause in signoff/pending): flat timing's hold at FF on one scan input path,
-and make ir-pins' validation on VSS.
+and make ir-pins' validation on VSS. A whole sign-off run of the top on run r25's databases, and make ir-pins and
+make ir-split after it, are still to be made.
 
 ## Targets and results
 
@@ -64,9 +65,9 @@ The targets of the statement of work are listed below against the measured resul
 | SLVT share | <= 35% of cells | 1.0% (run r25) | 0.6% (run r25) | make targets |
 | Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.383% on VDD, 0.456% on VSS (run r24) | run r24: 2.048% and 2.264% at the partitions' centre nodes (sign-off); at the partitions' pins 1.931% and 2.099%, 2.314% and 2.555% with the partition's drop, top's own cells 1.501% and 2.230% (make ir-pins, whose VSS validation misses by 0.006 points, and make ir-split) | sign-off ir, make ir-pins, make ir-split |
 | Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r25) | 264.5 ps worst (run r24) | sign-off electrical |
-| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r25) | -13.6 to +25.3 ps from the mean at SS on the extracted wires (run r25, the ECO stage's report; sign-off's clocks not ended) | sign-off clocks |
+| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r25) | -13.6 to +25.3 ps from the mean at SS on the extracted wires (run r25, the ECO stage's report; sign-off's clocks group did not end) | sign-off clocks |
 | Clock pin slew | 60 ps at TT | 38.1 ps | 27.2 ps | sign-off clocks |
-| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r25) | DRC and LVS clean (run r25); 0 router markers in the flow's report (run r25; sign-off's routing not ended) | sign-off drc, lvs, routing |
+| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r25) | DRC and LVS clean (run r25); 0 router markers in the flow's report (run r25; sign-off's routing group did not end) | sign-off drc, lvs, routing |
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
 | Power at TT (workload) | - | 30.63 mW | 317.92 mW: 72.9 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
 | Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 13,108 final without fill, decap and taps (run r25) | 33,041 synthesized, 53,673 final with 13,729 taps, without fill (run r25) | sign-off size, final report |
