@@ -51,6 +51,14 @@ timing audits ran 34 minutes (shift, SS) and over 16 minutes (func, SS) until th
 slack reads setup +17.2 ps at SS and hold +27.2, +19.3 and +1.7 ps at SS, TT and FF in both modes, and crossings
 passes its five items with the new synchronizer u_sync_apb_reset.
 
+The tools' own lines for the partition's verdict, the top's last group before the stop and the own check that fails:
+
+.. code-block:: text
+
+   SIGNOFF PASS xbar_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  power        4 of 4 items passed, 5917 s
+   FAIL  hold at FF in func: hold  WNS     -4.4 ps  TNS       -4.4 ps  failing endpoints      1  (1 s)
+
 The top's stages, from the flow's own reports (SS and FF, placement parasitics up to the global route, extracted
 wires from the ECO stage on):
 
