@@ -65,6 +65,20 @@ if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne
   puts "eco: $feed_line"
 }
 
+# The partitions' lead over the top's mean register arrival at FF: the view's
+# insertion at FF on the partitions' clock pins, against the top's registers.
+# Flat timing counts the top's clk inputs from the register nearest the mean
+# over both levels, nearly all of which are the partitions', so its input
+# delays start that much earlier than the top's own.
+set flat_lead ""
+if {[info exists ::env(BANK_INSERTION_FF)] && [info exists bank_pins]} {
+  set handle [open $::env(BANK_INSERTION_FF)]
+  set bank_insertion_ff [dict get [read $handle] ff]
+  close $handle
+  lassign [partition_pin_arrival $bank_pins ff] pins_ff
+  set flat_lead [expr {[register_arrival_ps ff] - $pins_ff - $bank_insertion_ff}]
+}
+
 # pclk register arrival against clk's mean, which shift mode times scan_in by
 set pclk_line ""
 if {[llength [get_ports -quiet pclk]]} {
@@ -146,8 +160,22 @@ proc pin_named {name} {
 # The top's clk data inputs keep the extra hold that the global-route repair
 # gives them (early_input_hold in stage_timing.tcl) in this data-path pass only:
 # in run r19 tin_data[58] into u_bank0 met the top's FF hold and missed flat
-# timing's by 2.7 ps.
-if {$design eq "xbar_tile"} { early_input_hold $::early_input_margin }
+# timing's by 2.7 ps. The scan inputs count from the same reference and take
+# the same margin here, and the margin grows to the partitions' lead at FF
+# where that is larger: in run r25 the lead was 39 ps, and scan_in[14] into
+# u_xbar.u_plane1.out_data[361] SI, which had no margin, met the top's FF hold
+# and missed flat timing's by 4.4 ps.
+proc eco_input_hold {margin} {
+  early_input_hold $margin
+  set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports scan_in*]
+}
+set input_margin $::early_input_margin
+if {$flat_lead ne "" && $flat_lead > $input_margin} { set input_margin $flat_lead }
+if {$design eq "xbar_tile"} {
+  eco_input_hold $input_margin
+  puts [format "eco: clk and scan inputs taken %.1f ps early for hold (partitions lead by %s ps at FF)" \
+    $input_margin [expr {$flat_lead eq "" ? "?" : [format %.1f $flat_lead]}]]
+}
 
 # Paths are read whole before any swap, since a swap invalidates them.
 set hold_ends {}
@@ -182,7 +210,7 @@ foreach hold_end $hold_ends {
   }
 }
 
-if {$design eq "xbar_tile"} { early_input_hold 0 }
+if {$design eq "xbar_tile"} { eco_input_hold 0 }
 
 # A hold miss that no data-path swap clears is a capture clock that comes late:
 # in run r15 a scan path into the far sink of a split leaf (clkbuf_split_13,
@@ -299,6 +327,10 @@ if {[llength [$block getInsts]] != [dict size $masters]} { error "eco: the repai
 puts $report ""
 if {$feed_line ne ""} { puts $report [format "%-26s %s" "clock feed" $feed_line] }
 if {$pclk_line ne ""} { puts $report [format "%-26s %s" "APB clock" $pclk_line] }
+if {$flat_lead ne ""} {
+  puts $report [format "%-26s %.1f ps at FF; clk and scan inputs taken %.1f ps early for hold" \
+    "partitions' lead" $flat_lead $input_margin]
+}
 puts $report [format "%-26s %s" "cells swapped to another Vt" $swapped]
 puts $report [format "%-26s %s" "  of them drivers for slew" $slew_swaps]
 puts $report [format "%-26s %s" "  of them for hold" $hold_swaps]

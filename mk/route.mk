@@ -25,7 +25,8 @@ TILE_ROUTE_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYE
 TILE_FINAL_ENV = DESIGN=xbar_tile SDC_FILE=$(TILE_SDC) TOP_LAYER=$(TILE_TOP_LAYER) \
                  CLOCK_WIRE_RC="$(TILE_CLOCK_WIRE_RC)" \
                  BLOCK_LIBS_SS=$(VIEW_DIR)/xbar_bank_ss.lib BLOCK_LIBS_FF=$(VIEW_DIR)/xbar_bank_ff.lib \
-                 BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN)
+                 BANK_INSERTION=$(VIEW_DIR)/xbar_bank_ss.insertion \
+                 BANK_INSERTION_FF=$(VIEW_DIR)/xbar_bank_ff.insertion PORT_SKEW_MARGIN=$(PORT_SKEW_MARGIN)
 
 .PHONY: cts-bank route-bank eco-bank final-bank views-bank cts-tile route-tile eco-tile final-tile clean-route
 
