@@ -162,9 +162,9 @@ proc pin_named {name} {
 # in run r19 tin_data[58] into u_bank0 met the top's FF hold and missed flat
 # timing's by 2.7 ps. The scan inputs count from the same reference and take
 # the same margin here, and the margin grows to the partitions' lead at FF
-# where that is larger: in run r25 the lead was 39 ps, and scan_in[14] into
-# u_xbar.u_plane1.out_data[361] SI, which had no margin, met the top's FF hold
-# and missed flat timing's by 4.4 ps.
+# where that is larger. On run r25's routed top the lead was 26.4 ps, and
+# scan_in[14] into u_xbar.u_plane1.out_data[361] SI, which had no margin, met
+# the top's FF hold and missed flat timing's by 4.4 ps.
 proc eco_input_hold {margin} {
   early_input_hold $margin
   set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports scan_in*]
