@@ -89,10 +89,15 @@ has no antenna rules and the kit no diode cell, so repair_antennas and check_ant
 runs 20 iterations on the same layers (section 3.2).
 
 The ECO stage extracts the routed database and repairs setup, and slew at the drivers of pins over the limit, by Vt
-swaps alone, which keep every cell's size, place and pins, so the wires and the extraction stay valid. Hold left after
-routing is not repaired there. On a scratch
-copy, hold buffers inserted into the routed database, with an incremental global route, made the detailed router take
-every net with a guide as new and route it again over its old wires (175,911 violations at 30% of its first pass).
+swaps alone, which keep every cell's size, place and pins, so the wires and the extraction stay valid. Hold is mended
+by Vt swaps too: each data-path cell on a path with less than 10 ps of hold at FF goes to the next slower Vt where
+setup at SS keeps 20 ps, and an endpoint still missing hold has the clock buffers above it tried at a faster Vt, kept
+only where the worst hold rises and setup and the port registers' offsets stay in bounds. At the top, the clk data
+and scan inputs count in that pass from a reference taken early by the larger of 25 ps and the partitions' lead over
+the top's mean register arrival at FF, since flat timing counts them from the register nearest the mean over both
+levels (run r26: a lead of 26.4 ps). No cell is added, because on a scratch copy, hold buffers inserted into the
+routed database, with an incremental global route, made the detailed router take every net with a guide as new and
+route it again over its old wires (175,911 violations at 30% of its first pass).
 
 3.1 Global-route overflow
 -------------------------
