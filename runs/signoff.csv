@@ -22,7 +22,7 @@ xbar_tile,bench_write_latency_spread,0
 xbar_tile,cell_area_um2,6132.46
 xbar_tile,core_area_um2,133455
 xbar_tile,die_area_um2,134249
-xbar_tile,excepted_endpoints,2811
+xbar_tile,excepted_endpoints,2813
 xbar_tile,exceptions,9
 xbar_tile,hold_slack_ns,0.002823
 xbar_tile,max_delays_ns,0.9638
