@@ -51,6 +51,7 @@ r24    d9b99af  bank       final       +2.2        0           +0.8 (FF)   0    
 r24    d9b99af  tile       final       +11.8       0           +0.1 (FF)   0         0      6,572 cells
 r25    1afa505  bank       final       +2.2        0           +0.8 (FF)   0         0      2,019 cells
 r25    1afa505  tile       final       +17.2       0           +1.7 (FF)   0         0      6,593 cells
+r26    3dbf5a4  tile       final       +17.2       0           +1.7 (FF)   0         0      6,593 cells
 =====  =======  =========  ==========  ==========  ==========  ==========  ========  =====  ==================
 
 Each record is named after its run.
