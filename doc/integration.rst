@@ -16,9 +16,10 @@ another run is named. Figures that rest on the SRAMs' typical-only timing views 
 power estimates are estimates. Release 1.0 is not signed off, and its open items are listed in section 10, with
 the figures of run r19 (flow commit 5e4f015, the flow after the release), which judges the tile with the partition
 declared as a hardened block. Run r24 (flow commit d9b99af) signed off the partition, with figures named in
-sections 8.3 and 10. Run r25 (flow commit 1afa505) lays out the top again after the reset repair of commit 6c87bda,
-signs off the unchanged partition again, and is the routed top in the picture below. Its open items are in section
-10.1.
+sections 8.3 and 10. Run r25 (flow commit 1afa505) lays out the top again after the reset repair of commit 6c87bda.
+Run r26 is release 1.1 (flow commit 3dbf5a4): run r25's partition and routed top, with the top's ECO and final stages
+run again, signed off at both levels by `signoff run --release` (SIGNOFF PASS). Its routed top is the picture below,
+and its one open item of the own analysis is in section 10.1.
 
 .. image:: img/xbar_tile_routed.png
 
@@ -145,39 +146,48 @@ register arrival for the clk ports and from pclk's for the APB ports.
 4.2 Timing met
 --------------
 
-The top's whole sign-off run of run r18, with the budgets above and the partition's timing views of the same run,
-met setup at SS with +7.9 ps and hold with +31.7, +16.1 and +2.8 ps at SS, TT and FF, in both modes; the partition's
-own run met setup with +1.1 ps and hold with +0.4 ps at FF. Flat timing across both levels (make flat-timing), with
-the partition's netlist and SPEF in all eight copies and the top's SPEF, met every corner and mode of run r18: setup
-+1.1 ps at SS, hold +14.7, +6.9 and +0.4 ps at SS, TT and FF. The worst hold path at FF is the partition's own worst
-scan path, in each bank; the top's worst input path is tin_data[58] into u_bank0 at +0.6 ps.
+The top's release sign-off run of run r26, with the budgets above and the partition's routed timing views, met setup
+at SS with +17.2 ps and hold with +37.6, +20.1 and +1.7 ps at SS, TT and FF, in both modes; the partition's own run
+met setup with +2.2 ps and hold with +0.8 ps at FF. Flat timing across both levels (make flat-timing), with the
+partition's netlist and SPEF in all eight copies and the top's SPEF, met every corner and mode of run r26: setup
++2.2 ps at SS, hold +37.6, +19.5 and +0.8 ps at SS, TT and FF in func mode and +35.2, +20.1 and +0.8 ps in shift
+mode. The worst hold path at FF is the partition's own worst scan path, in each bank; the top's worst input path is
+row_data[137] into g_port[2].u_port.in_data[9] at +2.3 ps. The top's ECO repairs the hold of its clk data and scan
+inputs with the inputs taken early by the partitions' lead over the top's mean register arrival at FF (26.4 ps in run
+r26, section 5), since flat timing counts them from a register nearer the partitions' arrival than the top's own
+timing does.
 
 5 Clocks
 ========
 
 clk and pclk enter on the north edge and are asynchronous to each other. The chip must deliver clk to every tile so
 that the tiles' register arrivals line up with the row station's registers and with each other, since the budgets of
-section 4 count from those arrivals. The insertion delays of run r18, from the clock pin driven by BUFx4_ASAP7_75t_R
+section 4 count from those arrivals. The insertion delays of run r26, from the clock pin driven by BUFx4_ASAP7_75t_R
 to the arrival at the top's registers, are listed below (ps, extracted parasitics, flat timing of make flat-timing).
 
 =====  ======  ======  ======  ======  ==================================
 Clock  Corner  Mean    Min     Max     Note
 =====  ======  ======  ======  ======  ==================================
-clk    SS      539.0   507.2   579.7   7,147 registers, skew 72.5
-clk    FF      324.7   302.5   354.3   skew 51.9
-pclk   SS      507.8   490.7   578.4   67 registers, 31.2 ps ahead of clk's mean
-pclk   FF      265.5   261.4   282.1
+clk    SS      558.9   518.0   589.9   7,149 registers, skew 71.9
+clk    TT      419.8   387.3   444.1   skew 56.8
+clk    FF      339.1   311.0   362.4   skew 51.5
+pclk   SS      510.5   493.0   580.1   67 registers, 48.4 ps ahead of clk's mean
+pclk   TT      355.0   346.2   387.0
+pclk   FF      266.6   262.9   282.9
 =====  ======  ======  ======  ======  ==================================
 
-At TT, sign-off's clocks group read clk's mean register arrival at 402.9 ps and pclk's at 353.3 ps
-(port skew 20.9 and 8.9 ps), and a clock pin slew of 29.2 ps at worst.
+At SS, sign-off's clocks group read the port registers within 27.5 ps of clk's mean and 17.5 ps of pclk's, and at TT
+a clock pin slew of 31.8 ps at worst (run r26).
 
 Inside the tile the partitions' clock pins hang on a trunk of their own, and the top's register tree starts behind a
 chain of delay buffers, so that the partition pins plus the partition's own insertion delay meet the top's mean
-arrival. The partition's insertion delay from its clock pin is 257.7 ps at SS in its timing view (run r18). On run
-r18's routed database the ECO stage measured the partitions' mean register arrival at -25.6 ps against the top's at
-SS. Flat timing of run r18 read the banks' mean register arrival from 507.7 ps (u_bank7) to 529.9 ps (u_bank0)
-against 539.0 ps at the top, at SS; the 1,638 port registers of both levels spread over 42.0 ps at FF.
+arrival. The partition's insertion delay from its clock pin is 261.8 ps at SS and 149.7 ps at FF in its routed
+timing views (run r25). On the routed top the ECO stage measured the partitions' mean register arrival 29.9 ps ahead
+of the top's at SS and 26.4 ps ahead at FF. Flat timing of run r26 read the banks' mean register arrival from
+529.8 ps (u_bank7) to 538.7 ps (u_bank2) against 558.9 ps at the top, at SS; the 1,639 port registers of both levels
+spread over 57.0 ps at SS and 53.2 ps at FF. A chip that times a tile's clk ports from the register nearest the
+mean over both levels, as flat timing does, therefore counts from an arrival about 26 ps earlier than the top's own
+mean, which the tile's input hold allows for (section 4.2).
 
 6 Resets
 ========
@@ -221,21 +231,21 @@ answers normally.
 
 The tile has sixteen scan chains, stitched by location after global placement, each passing through the top's
 flops and then through one chain of a partition. Chain 2i + k enters at scan_in[2i + k], runs through top flops,
-continues through chain k of u_bank<i> and leaves at scan_out[2i + k]. The chains of run r18 are listed below.
+continues through chain k of u_bank<i> and leaves at scan_out[2i + k]. The chains of release 1.1 (stitched in run
+r25, unchanged in run r26) are listed below.
 
 =======  =========  ===============  =====  ==============================================================
 Chains   Top flops  Partition flops  Total  Note
 =======  =========  ===============  =====  ==============================================================
-0 to 12  451        1,191            1,642
-13, 14   450        1,191            1,641
-15       451        1,191            1,642  One lockup latch where the chain passes from pclk to clk flops
+0 to 14  451        1,191            1,642
+15       450        1,191            1,641  One lockup latch where the chain passes from pclk to clk flops
 =======  =========  ===============  =====  ==============================================================
 
 In shift mode scan_en and test_mode are 1, and clk and pclk both run at 10 ns (100 MHz), in phase from one tester
 source. A load of the longest chain takes 1,642 shift cycles. The clock gates are ICGx1 cells whose SE pin is driven
 by scan_en. In functional mode scan_en and test_mode must be held at 0.
 
-A marked pattern was shifted through every chain of the final netlists of run r18 (make scan-flush-bank-final and
+A marked pattern was shifted through every chain of the final netlists of run r26 (make scan-flush-bank-final and
 make scan-flush-tile-final): 2 chains of the partition and all 16 of the tile pass.
 
 8 Supply
@@ -246,7 +256,7 @@ make scan-flush-tile-final): 2 chains of the partition and all 16 of the tile pa
 
 The tile is fed from VDD and VSS bumps on the M9 straps of its supply mesh. Each rail has bumps on a 50 um square
 grid, the VSS grid offset by 25 um in x and y from the VDD grid, and a bump is kept where its 16 um pad lies inside the
-die and clear of the notch. Runs r13 to r18 have 54 VDD and 41 VSS bumps, fed at 285 points on the M9 straps under their pads
+die and clear of the notch. Runs r13 to r26 have 54 VDD and 41 VSS bumps, fed at 285 points on the M9 straps under their pads
 (signoff/xbar_tile.bumps.toml, generated from build/xbar_tile/bumps.csv). M8 (horizontal) and M9 (vertical) straps
 are 1.6 um wide, each rail's straps are 6 um apart, and the two rails 3 um apart. The mesh reaches each partition's M5
 straps and each input buffer's own M5 straps by via stacks.
@@ -264,6 +274,8 @@ Top's own cells and SRAMs  72.8          r18         Partitions draw nothing in 
 One partition              30.6          r18
 Tile                       about 318     r18         72.8 + 8 x 30.6, an estimate
 Tile                       317.9         r19         Each partition counted with its own run's power
+One partition              30.62         r26         Release 1.1, the partition's release run
+Tile                       317.95        r26         Release 1.1, each partition counted with its own run's power
 =========================  ============  ==========  ====================================================
 
 At 0.7 V the tile draws about 454 mA on each rail, on average about 8.4 mA a VDD bump and 11.1 mA a VSS bump. SRAM power includes the statement of work's estimates (2.0 mW per
@@ -284,11 +296,15 @@ xbar_tile  3.10% VDD, 3.86% VSS (27 mV)  2.5%        r19 (sign-off ir), at the p
 xbar_bank  0.383% VDD, 0.456% VSS        0.5%        r24 (sign-off ir)
 xbar_tile  2.05% VDD, 2.26% VSS          2.5%        r24 (sign-off ir), partitions' M8 straps, centre nodes
 xbar_tile  1.93% VDD, 2.10% VSS          2.5%        r24 (make ir-pins), at the partitions' pin straps
+xbar_bank  0.383% VDD, 0.456% VSS        0.5%        r26 (sign-off ir), release 1.1
+xbar_tile  2.048% VDD, 2.264% VSS        2.5%        r26 (sign-off ir), release 1.1, centre nodes
+xbar_tile  1.925% VDD, 2.098% VSS        2.5%        r26 (make ir-pins), at the partitions' pin straps
 =========  ============================  ==========  =====================================================
 
 From run r24 each partition has M8 straps of its own in the top's grid, every 1.2 um of each rail, and make ir-pins
 draws each partition's current at its pin straps in the shares of its own run. The drops through the pins add to
-2.314% on VDD and 2.555% on VSS with the partition's own (make ir-split, limit 3%).
+2.314% on VDD and 2.555% on VSS with the partition's own in run r24, and to 2.308% and 2.555% in run r26 (make
+ir-split, limit 3%); make ir-pins' own validation misses on VSS (section 10.1).
 
 The worst drops add to 2.593% against 3% (make ir-split on run r18's two reports). The analysis holds every bump at the nominal supply, so any drop ahead of the bumps belongs to the chip.
 Run r18's top analysis drew no current for the partitions; run r19's draws each partition's whole current at one
@@ -320,22 +336,21 @@ for chip signals.
 10.1 Open misses
 ----------------
 
-The misses that stand in signoff/pending after run r25 are listed below. The partition is signed off (SIGNOFF PASS,
-run r25).
+Both levels are signed off (SIGNOFF PASS in `signoff run --release`, run r26). The one miss that stands in
+signoff/pending after run r26 is in the project's own drop analysis, not in sign-off:
 
 =======================  ===============================================================================
 Item                     Miss
 =======================  ===============================================================================
-Flat timing              Hold at FF in func mode misses by 4.4 ps on one endpoint, scan_in[14] into
-                         u_xbar.u_plane1.out_data[361] (SI); the top's own sign-off meets hold at FF
-                         (+1.7 ps worst)
-Own drop analysis        make ir-pins read VSS 0.156 points above sign-off with each partition on its
-                         centre node in run r24, over its tolerance of 0.15
+Own drop analysis        make ir-pins reads VSS 0.155 points above sign-off with each partition on its
+                         centre node (2.420% against 2.264%), over its tolerance of 0.15. Per partition it
+                         agrees within 1.6 mV except at u_bank3 on VSS (9.63 against 13.62 mV). Its figures
+                         at the partitions' pins (1.925% and 2.098%) therefore carry that uncertainty;
+                         sign-off's own figures (2.048% and 2.264% against 2.5%) pass
 =======================  ===============================================================================
 
-The top's whole sign-off run of run r25 was stopped before it ended, with 21 groups passed and none failed. Its ir,
-clocks, constrained, exceptions, sdc, routing, levels and goals groups were not judged. make ir-pins and
-make ir-split, which read its report, were not run on run r25.
+Flat timing across both levels, which missed hold at FF by 4.4 ps in run r25, passes in run r26 at SS, TT and FF in
+both modes (hold at FF +0.8 ps, inside the partitions).
 
 10.2 Gaps in the analysis
 -------------------------

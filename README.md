@@ -6,75 +6,71 @@ head cells over two crossbar planes into eight output banks, and each bank, a ha
 128 cells, forwards cells from the tile above and sends the oldest head cell to the tile below. The top level is
 xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
-![Routed top level, run r25](doc/img/xbar_tile_routed.png)
+![Routed top level, run r26 (the same layout as run r25)](doc/img/xbar_tile_routed.png)
 
 ## Status
 
-**Release 1.0** is flow commit c99bae9 (tag v1.0), built as run r18. **Run r25** (record in runs/) built flow commit
-1afa505 from a clean checkout into an empty build folder at THREADS=8, in the steps that its record lists. The RTL
-was frozen at commit 6e4e408. Commit 6c87bda then mended two faults of the top after a two-edge main reset (design
-specification, RTL freeze), so the top was laid out again; the partition is unchanged. **The design is not signed
-off**: the own flat timing misses hold at FF on one path, make ir-pins still misses its own validation (run r24), and
-the top's whole sign-off run of run r25 was stopped before it ended. Release 1.1 is not made.
+**Release 1.1** is flow commit 3dbf5a4 (tag v1.1), signed off as run r26 (record in runs/): **SIGNOFF PASS** at
+both levels in `signoff run --release`. Its partition is run r25's, built from a clean checkout of flow commit
+1afa505 into an empty build folder; its top is run r25's routed top with the ECO and final stages run again at commit
+3dbf5a4, at THREADS=8, in the steps that the two runs' records list. The RTL was frozen at commit 6e4e408, and commit
+6c87bda mended two faults of the top after a two-edge main reset (design specification, RTL freeze). Release 1.0
+(flow commit c99bae9, tag v1.0, run r18) is superseded.
 
-- Partition, run r25: **SIGNOFF PASS**, 29 groups passed. No router marker, setup +2.2 ps at SS, hold +0.8 ps at FF,
-  port skew 19.8 ps against 48.2, drop 0.383% on VDD and 0.456% on VSS against 0.5, the same as run r24.
-- Top, run r25: its whole sign-off run was stopped after 2 h 5 min (at 23:56), before it ended, with 21 groups passed and none
-  failed: design, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings (with the new synchronizer),
-  placement, grid, drc, lvs, parasitics, slack (setup +17.2 ps at SS, hold +27.2, +19.3 and +1.7 ps at SS, TT and
-  FF), corners, electrical, macros, power, size and lock. Ir, clocks, constrained, exceptions, sdc, routing, levels
-  and goals were not judged. The flow's own reports read 0 router markers and the port registers at -13.6 to +25.3 ps from the mean at
-  SS on the extracted wires.
-- Own checks, run r25: flat timing passes at SS and TT and in shift mode, and misses hold at FF in func mode by 4.4 ps
-  on one endpoint (scan_in[14] into u_xbar.u_plane1.out_data[361] SI), which signoff/pending lists. Scan flush (2
-  chains of the partition, 16 of the top), the own targets and the four-state check of the final netlists pass.
-  make gate-latency passes (8 cycles in all 8 banks). make ir-pins and make ir-split read the top's sign-off report
-  and were not run on run r25.
+- Partition, run r26 release run on run r25's databases: **SIGNOFF PASS**, 29 groups passed. No router marker, setup
+  +2.2 ps at SS, hold +42.5, +17.2 and +0.8 ps at SS, TT and FF, port skew 19.8 ps against 48.2, drop 0.383% on VDD
+  and 0.456% on VSS against 0.5.
+- Top, run r26 release run: **SIGNOFF PASS**, 30 groups passed (the second release run; the first failed on the record figure below). Setup +17.2 ps at SS, hold +37.6, +20.1
+  and +1.7 ps at SS, TT and FF in both modes, port skew 27.5 ps against 48.2, drop 2.048% on VDD and 2.264% on VSS
+  against 2.5, no router marker, DRC and LVS clean, crossings 5 of 5, 318 mW at TT.
+- Own checks, run r26: flat timing across both levels passes at SS, TT and FF in both modes (hold at FF +0.8 ps, was
+  -4.4 ps in run r25). Scan flush (2 chains of the partition, 16 of the top), gate latency (8 cycles in all 8 banks),
+  the own targets, the four-state check of the final netlists and make ir-split (2.308% and 2.555% at the partitions'
+  pins with the partition's drop, against 3%) pass. make ir-pins fails its own validation on VSS (0.155 points over
+  sign-off against a tolerance of 0.15), which signoff/pending lists.
 
-What changed since run r24 (record of run r25):
+What changed since run r25 (record of run r26):
 
-- row_credit follows the pin register's view of rst_n, so no credit from before a reset is on the pin at edge R, and
-  the clk side's reset status stays until the pclk side's synchronized copy has come back to clk, so no APB access
-  both ends with pslverr and takes effect (commit 6c87bda). The bench's resets and apb runs check both and fail on
-  the RTL before it (commit d96bf32).
-- The top's port registers are held near the mean clock arrival (flow/port_skew.tcl): after the tree every port
-  register more than 25 ps early gets a delay buffer, and the ECO undoes a clock buffer swap that takes one more than
-  40 ps from the mean. Run r25's tree needed none; the routed port registers lie at -13.6 to +25.3 ps at SS.
-- The port document states the row_credit and APB rules around a main reset once, and five places where it was
-  silent or wrong (commit 4793ece).
+- The top's ECO takes scan_in, as well as the clk data inputs, early for hold by the larger of 25 ps and the
+  partitions' lead over the top's mean register arrival at FF (26.4 ps), since flat timing counts the inputs from the
+  register nearest the mean over both levels (commit b4ee226). It swapped 67 cells to a slower Vt for hold (55 in run
+  r25), the three LVT buffers on scan_in[14] among them, and no wire changed.
+- The top's figures in runs/signoff.csv were recorded again (`signoff run --record --only exceptions`). The reset
+  repair's synchronizer is one more endpoint of the pclk to clk crossing, which both its set_max_delay and its hold
+  false path cover, so excepted_endpoints reads 2,813 against the 2,811 recorded before the repair; the first release
+  run of the top failed on that figure alone.
 
-What is open (each with its figure and cause in signoff/pending): flat timing's hold at FF on one scan input path,
-and make ir-pins' validation on VSS. A whole sign-off run of the top on run r25's databases, and make ir-pins and
-make ir-split after it, are still to be made.
+What is open: make ir-pins' validation on VSS (signoff/pending). Per partition its model agrees with sign-off within
+1.6 mV except at u_bank3 on VSS (9.63 against 13.62 mV); the cause is not found (record of run r26).
 
 ## Targets and results
 
 The targets of the statement of work are listed below against the measured results of the run that each row names
-(run r25: flow commit 1afa505; run r24: d9b99af), and of run r21 (flow commit f223c15) where a row names none. Figures resting on the SRAMs' typical-only models are estimates.
+(run r26: the release run, partition of run r25 at flow commit 1afa505, top's ECO and final at 3dbf5a4; run r24: d9b99af), and of run r21 (flow commit f223c15) where a row names none. Figures resting on the SRAMs' typical-only models are estimates.
 
 | Target | Limit | Partition (xbar_bank) | Top (xbar_tile) | Source |
 |---|---|---|---|---|
-| Setup at SS, routed and extracted | WNS >= 0 | +2.2 ps (run r25) | +17.2 ps in func (run r25) | sign-off slack |
-| Hold at SS, TT and FF | >= 0 | +42.5, +17.2 and +0.8 ps, both modes (run r25) | +27.2, +19.3 and +1.7 ps, both modes (run r25) | sign-off slack |
-| Flat timing across both levels | met at SS, TT and FF | - | run r25, func: setup +2.2 ps at SS, hold +10.2 and +1.7 ps at SS and TT, **-4.4 ps at FF** on one scan input path (open); shift: hold +20.5, +12.1 and +0.8 ps | make flat-timing |
+| Setup at SS, routed and extracted | WNS >= 0 | +2.2 ps (run r26) | +17.2 ps in func (run r26) | sign-off slack |
+| Hold at SS, TT and FF | >= 0 | +42.5, +17.2 and +0.8 ps, both modes (run r26) | +37.6, +20.1 and +1.7 ps, both modes (run r26) | sign-off slack |
+| Flat timing across both levels | met at SS, TT and FF | - | run r26, func: setup +2.2 ps at SS, hold +37.6, +19.5 and +0.8 ps at SS, TT and FF; shift: hold +35.2, +20.1 and +0.8 ps | make flat-timing |
 | Throughput (bench_tile_gbps) | >= 531.0 Gb/s | 531.2 Gb/s (RTL bench) | 531.2 Gb/s | sign-off bench and goals |
 | Write latency, plane 0 | <= 10 cycles | 8 cycles (RTL bench) | 8 cycles in every bank on the final netlists | sign-off bench, make gate-latency |
 | Write latency spread over banks | 0 | 0 | 0 on the final netlists | as above |
-| Utilization | partition 52%, top logic 55% starting | 63.4% final (run r25) | 55.5% final (run r25) | make targets |
-| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row (run r25) | make targets |
-| SLVT share | <= 35% of cells | 1.0% (run r25) | 0.6% (run r25) | make targets |
-| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.383% on VDD, 0.456% on VSS (run r24) | run r24: 2.048% and 2.264% at the partitions' centre nodes (sign-off); at the partitions' pins 1.931% and 2.099%, 2.314% and 2.555% with the partition's drop, top's own cells 1.501% and 2.230% (make ir-pins, whose VSS validation misses by 0.006 points, and make ir-split) | sign-off ir, make ir-pins, make ir-split |
-| Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r25) | 264.5 ps worst (run r24) | sign-off electrical |
-| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r25) | -13.6 to +25.3 ps from the mean at SS on the extracted wires (run r25, the ECO stage's report; sign-off's clocks group did not end) | sign-off clocks |
-| Clock pin slew | 60 ps at TT | 38.1 ps | 27.2 ps | sign-off clocks |
-| DRC and LVS | clean | DRC and LVS clean; 0 router markers (run r25) | DRC and LVS clean (run r25); 0 router markers in the flow's report (run r25; sign-off's routing group did not end) | sign-off drc, lvs, routing |
+| Utilization | partition 52%, top logic 55% starting | 63.4% final (run r26) | 55.5% final (run r26) | make targets |
+| Channels | <= 12 um | - | 9.72 um between rows and over the last row, 10.80 um under the first row (run r26) | make targets |
+| SLVT share | <= 35% of cells | 1.0% (run r26) | 0.6% (run r26) | make targets |
+| Static IR drop | 0.5% partition, 2.5% top, 3% together | 0.383% on VDD, 0.456% on VSS (run r26) | run r26: 2.048% and 2.264% at the partitions' centre nodes (sign-off); at the partitions' pins 1.925% and 2.098%, 2.308% and 2.555% with the partition's drop, top's own cells 1.480% and 2.205% (make ir-pins, whose VSS validation misses by 0.005 points, and make ir-split) | sign-off ir, make ir-pins, make ir-split |
+| Slew at SS (Liberty and SDC limit) | 320 ps | 313.3 ps worst (run r26) | 295.3 ps worst (run r26) | sign-off electrical |
+| Clock skew at port registers | 48.2 ps | 19.8 ps at SS (run r26) | 27.5 ps at SS on clk, 17.5 ps on pclk (run r26) | sign-off clocks |
+| Clock pin slew | 60 ps at TT | 29.5 ps (run r26) | 31.8 ps (run r26) | sign-off clocks |
+| DRC and LVS | clean | DRC and LVS clean, routing clean (run r26) | DRC and LVS clean, routing clean (run r26) | sign-off drc, lvs, routing |
 | Outline (die_area_um2 goal) | 6,820 and 137,000 um2 | 98.280 x 68.040 um, 6,687 um2 | 334.152 x 401.760 um box less a 66.960 x 79.920 um notch, 134,249 um2 | sign-off goals |
-| Power at TT (workload) | - | 30.63 mW | 317.92 mW: 72.9 mW of the top's own cells and SRAMs and 8 x 30.6 mW of partitions | sign-off power |
-| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 13,108 final without fill, decap and taps (run r25) | 33,041 synthesized, 53,673 final with 13,729 taps, without fill (run r25) | sign-off size, final report |
-| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% | 99.8% and 99.2% | sign-off coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 20 | 30 and 20 | sign-off mutants |
-| Scan flush of the final netlists | every chain | 2 chains pass (run r25) | 16 chains pass (run r25) | make scan-flush-bank-final, -tile-final |
-| Four-state reset, final netlists | no unknown control output | - | passes (run r25) | make fourstate with the final netlists |
+| Power at TT (workload) | - | 30.62 mW (run r26) | 317.95 mW (run r26), of which 8 x 30.6 mW are the partitions' | sign-off power |
+| Cells | 20,000 partition, 16,000 top planned | 10,479 synthesized, 13,108 final without fill, decap and taps (run r25) | 33,041 synthesized (run r25), 53,673 final with 13,729 taps, without fill (run r26) | sign-off size, final report |
+| Coverage of the RTL by the bench | 90% of lines and branches | 100% and 99.6% (run r26) | 99.8% and 99.5% (run r26) | sign-off coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 and 17 (run r26: a release run mutates against the main bench only; 30 and 20 with the other benches in run r25) | 30 and 20 (run r26) | sign-off mutants |
+| Scan flush of the final netlists | every chain | 2 chains pass (run r26) | 16 chains pass (run r26) | make scan-flush-bank-final, -tile-final |
+| Four-state reset, final netlists | no unknown control output | - | passes (run r26) | make fourstate with the final netlists |
 
 ## Tools
 
