@@ -10,7 +10,7 @@ xbar_tile with eight xbar_bank instances and 56 SRAM macros in all.
 
 ## Status
 
-**Release 1.1** is flow commit 3dbf5a4 (tag v1.1), signed off as run r26 (record in runs/): **SIGNOFF PASS** at
+**Release 1.1** (tag v1.1) has the flow of commit 3dbf5a4 and was signed off as run r26 (record in runs/): **SIGNOFF PASS** at
 both levels in `signoff run --release`. Its partition is run r25's, built from a clean checkout of flow commit
 1afa505 into an empty build folder; its top is run r25's routed top with the ECO and final stages run again at commit
 3dbf5a4, at THREADS=8, in the steps that the two runs' records list. The RTL was frozen at commit 6e4e408, and commit
