@@ -71,7 +71,10 @@ if {[info exists ::env(BANK_INSERTION)] && [$block findInst clkbuf_part_root] ne
 # over both levels, nearly all of which are the partitions', so its input
 # delays start that much earlier than the top's own.
 set flat_lead ""
-if {[info exists ::env(BANK_INSERTION_FF)] && [info exists bank_pins]} {
+if {[info exists bank_pins]} {
+  if {![info exists ::env(BANK_INSERTION_FF)]} {
+    error "eco: BANK_INSERTION_FF is not set, so the partitions' lead at FF cannot be measured"
+  }
   set handle [open $::env(BANK_INSERTION_FF)]
   set bank_insertion_ff [dict get [read $handle] ff]
   close $handle
@@ -173,8 +176,7 @@ set input_margin $::early_input_margin
 if {$flat_lead ne "" && $flat_lead > $input_margin} { set input_margin $flat_lead }
 if {$design eq "xbar_tile"} {
   eco_input_hold $input_margin
-  puts [format "eco: clk and scan inputs taken %.1f ps early for hold (partitions lead by %s ps at FF)" \
-    $input_margin [expr {$flat_lead eq "" ? "?" : [format %.1f $flat_lead]}]]
+  puts [format "eco: clk and scan inputs taken %.1f ps early for hold" $input_margin]
 }
 
 # Paths are read whole before any swap, since a swap invalidates them.
