@@ -33,7 +33,9 @@ byte-identical to run r25's (sha256 ea73c60b...), so the partition's final stage
 r25's. Commit 3dbf5a4 changed only a comment of flow/eco.tcl: the second make ran both ECO stages again, and the top's
 ECO wrote the same database as the first, so its final stage did not run again; the top's final database, netlist,
 SPEF and GDS are those of 00:24 (their sha256 sums were compared). Commit f9b42f4 changed only the pin tables' header
-lines, which no stage or check reads.
+lines, which no stage or check reads. After the release, commit 38b8423 made the top's ECO stop when the partition's FF
+insertion is not given, where it had fallen back to the 25 ps margin; run again on this run's build folder at 06:19,
+both ECO stages wrote byte-identical databases.
 
 The first release run of the top failed on one item of its record group alone: excepted_endpoints read 2,813
 against the 2,811 in runs/signoff.csv. The reset repair's synchronizer u_sync_apb_reset is one more endpoint of the
