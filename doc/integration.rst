@@ -209,7 +209,9 @@ row_* (start of cell)                Sampled at edge R + 8
 row_credit                           Earliest pulse sampled by the station at edge R + 11
 tin_* (start of cell)                Accepted from edge R + 12. nack_out falls after R + 8, so an upstream tile that
                                      obeys it starts its first transit cell at R + 20 at the earliest.
-APB to a clk-domain register         Setup phase sampled at least four pclk edges after edge R + 8
+APB to a clk-domain register         Setup phase sampled at least four pclk edges after edge R + 8. If pclk stops
+                                     during the reset, "Pokeweed-XBAR ports and registers" (APB accesses during the
+                                     main reset) gives the first transfer.
 APB after presetn                    Setup phase sampled at edge Q + 1
 ===================================  =================================================================================
 

@@ -332,8 +332,10 @@ penable = 0) is sampled at edge Q + 1 or later is served. An access in progress 
 The APB side sees the clk domain's reset state through a two-flop synchronizer. An access to a clk-domain register
 whose setup phase is sampled at least four pclk edges after rst_n is first sampled low, and before edge R, completes
 with pslverr = 1 and prdata = 0 and has no effect. An access whose setup phase is sampled at least four pclk edges
-after edge R + 8 is served normally. An access set up in between completes either with pslverr = 1 and no effect,
-or normally with its effect, never both.
+after edge R + 8 is served normally. If pclk is stopped at any time between edge L and the fourth pclk edge after
+edge R + 8, an access whose setup phase is sampled at one of the first four pclk edges after pclk restarts can also
+complete with pslverr = 1 and no effect. An access set up after edge R and before the fourth pclk edge after
+edge R + 8 completes either with pslverr = 1 and no effect, or normally with its effect, never both.
 
 An access to a clk-domain register that is waiting for the clk domain when rst_n falls, or whose setup phase is
 sampled less than four pclk edges after edge L, never hangs. It completes normally, with data from before the reset,

@@ -208,8 +208,9 @@ apb_sees_clk_reset           u_sync_clk_reset, on pclk            clk reset stat
 The phase counters of in_port, alloc and xbar take phase 1 at edge R + 1, so they agree with phase(e) from then on.
 From edge L + 2 the top accepts no cell. row_credit at the pins follows from pin_rst_n as given in the interface
 specification (Main reset). u_sync_apb_reset brings apb_sees_clk_reset back into clk, so clk_in_reset falls only
-after the pclk side has seen it (section 6.2). After a reset of fifteen edges or longer the fall is at edge R + 8, and
-after a two-edge reset with pclk at 200 MHz it can come up to about five edges later.
+after the pclk side has seen it (section 6.2). With pclk running at 200 MHz, the fall is at edge R + 8 after a reset
+of fifteen edges or longer, and up to about five edges later after a two-edge reset. If pclk stops before the pclk
+side has seen the status, the fall waits until pclk runs again.
 
 5.2 First transfers
 -------------------
@@ -224,7 +225,8 @@ row_credit                             Earliest pulse sampled at R + 11 (a cell 
 wr0_*, wr_tick at the bank pins        Sampled by the bank at R + 14
 tin_*, cout_*, nack_*                  As specified for the bank (transit start of cell sampled at R + 12)
 APB, clk-domain register, rst_n        Setup phase sampled at least four pclk edges after edge R + 8. An
-                                       earlier access ends as given in the interface specification (APB
+                                       earlier access, and an access just after pclk restarts from a stop
+                                       during the reset, end as given in the interface specification (APB
                                        accesses during the main reset).
 APB, any register, presetn             Setup phase sampled at Q + 1
 =====================================  =====================================================================
