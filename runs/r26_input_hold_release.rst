@@ -35,7 +35,10 @@ ECO wrote the same database as the first, so its final stage did not run again; 
 SPEF and GDS are those of 00:24 (their sha256 sums were compared). Commit f9b42f4 changed only the pin tables' header
 lines, which no stage or check reads. After the release, commit 38b8423 made the top's ECO stop when the partition's FF
 insertion is not given, where it had fallen back to the 25 ps margin; run again on this run's build folder at 06:19,
-both ECO stages wrote byte-identical databases.
+both ECO stages wrote byte-identical databases. The stop was seen to fail once on a bad input: flow/eco.tcl, run on
+this run's routed top (9_eco_route.odb, copied to a scratch folder) with BANK_INSERTION_FF left out and every other
+setting of the top's ECO stage, exited with status 1 after its SS offset line, with "eco: BANK_INSERTION_FF is not
+set, so the partitions' lead at FF cannot be measured".
 
 The first release run of the top failed on one item of its record group alone: excepted_endpoints read 2,813
 against the 2,811 in runs/signoff.csv. The reset repair's synchronizer u_sync_apb_reset is one more endpoint of the
